@@ -1,0 +1,557 @@
+Lowick-LB interface
+===================
+
+Lowick-LB is the micro-op loop cache of one core. It sits between the
+branch predictor and decode. It holds 128 trace lines (4 ways by 32 sets)
+of up to ``SLOTS`` micro-ops each, looks a line up by its start PC, matches
+the predictor's directions against the directions recorded in the line,
+and sends the matching prefix to decode as 8-wide packets. A fill unit
+builds lines from the retire stream while the lookup is stopped.
+
+This page specifies what you see at the ports and registers of the top
+module ``lowick_lb``. It is written so that you can verify the block from
+it. ``SLOTS`` is 16, PCs are 48 bits and micro-ops are 64 bits.
+
+Conventions
+-----------
+
+Edges are rising edges of ``core_clk``. Cycle *E* is the clock period that
+begins at edge *E*. An input is sampled at an edge, so an input that you
+drive during cycle *E* is sampled at edge *E+1*. Every output of the block
+is valid for a whole cycle, and the receiver samples it at the end of that
+cycle. All ``core_clk`` ports are rising-edge synchronous. Lane *i* of a
+packed lane-major bus occupies bits ``[64*i+63:64*i]`` of a micro-op bus,
+``[48*i+47:48*i]`` of a PC bus, ``[3*i+2:3*i]`` of ``ret_kind`` and bit *i*
+of the one-bit buses.
+
+The set index of a PC is ``PC[4:0] ^ PC[9:5]`` and its tag is
+``PC[47:5]``. A line is identified by its start PC, and at most one line
+per start PC is resident.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 10 58
+
+   * - port
+     - dir
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     -
+     - main clock, 850 MHz
+   * - ``core_rst_n``
+     - in
+     - async
+     - core-domain reset, active low, synchronized inside
+   * - ``reg_clk``
+     - in
+     -
+     - register-port clock, 200 MHz, asynchronous to ``core_clk``
+   * - ``reg_rst_n``
+     - in
+     - async
+     - register-domain reset, active low, synchronized inside
+   * - ``exe_redirect_valid``
+     - in
+     - core
+     - redirect from execution
+   * - ``exe_redirect_pc[47:0]``
+     - in
+     - core
+     - fetch address of the redirect
+   * - ``pred_fetch_valid``
+     - in
+     - core
+     - the front end fetches ``pred_fetch_pc`` on its own path
+   * - ``pred_fetch_pc[47:0]``
+     - in
+     - core
+     - front-end fetch address, probed while the block is stopped
+   * - ``pred_req_valid``
+     - out
+     - core
+     - the block supplies the line at ``pred_req_pc`` and asks for its
+       directions
+   * - ``pred_req_pc[47:0]``
+     - out
+     - core
+     - start PC of that line
+   * - ``pred_rsp_valid``
+     - in
+     - core
+     - the predictor answers the request of the previous cycle
+   * - ``pred_rsp_taken[2:0]``
+     - in
+     - core
+     - predicted direction of conditional branches 0 to 2 of the line
+       (1 is taken)
+   * - ``pred_upd_valid``
+     - out
+     - core
+     - the line of an answered request was used
+   * - ``pred_upd_count[1:0]``
+     - out
+     - core
+     - how many of the three directions the line used
+   * - ``dec_valid[7:0]``
+     - out
+     - core
+     - lane valids of the packet, contiguous from lane 0
+   * - ``dec_uop[511:0]``
+     - out
+     - core
+     - eight micro-ops, lane-major
+   * - ``dec_pc[47:0]``
+     - out
+     - core
+     - start PC of the line that the packet belongs to
+   * - ``dec_next_pc[47:0]``
+     - out
+     - core
+     - fetch address after the line, or the missing PC with ``dec_miss``
+   * - ``dec_first``
+     - out
+     - core
+     - the packet is the first of its line
+   * - ``dec_last``
+     - out
+     - core
+     - the packet is the last of its line
+   * - ``dec_mismatch``
+     - out
+     - core
+     - the line's path differs from the prediction
+   * - ``dec_miss``
+     - out
+     - core
+     - the lookup of ``dec_next_pc`` missed and the block has stopped
+   * - ``ret_valid[7:0]``
+     - in
+     - core
+     - retired micro-op valid, contiguous from lane 0
+   * - ``ret_uop[511:0]``
+     - in
+     - core
+     - retired micro-ops
+   * - ``ret_pc[383:0]``
+     - in
+     - core
+     - PC of the instruction that each micro-op belongs to
+   * - ``ret_alt_pc[383:0]``
+     - in
+     - core
+     - for a conditional branch, the address of the direction not taken
+   * - ``ret_kind[23:0]``
+     - in
+     - core
+     - micro-op kind, see below
+   * - ``ret_taken[7:0]``
+     - in
+     - core
+     - for a conditional branch, its outcome
+   * - ``ret_eoi[7:0]``
+     - in
+     - core
+     - last micro-op of its instruction
+   * - ``reg_req``
+     - in
+     - reg
+     - four-phase request
+   * - ``reg_write``
+     - in
+     - reg
+     - 1 for a write, 0 for a read
+   * - ``reg_addr[3:0]``
+     - in
+     - reg
+     - register address
+   * - ``reg_wdata[31:0]``
+     - in
+     - reg
+     - write data
+   * - ``reg_ack``
+     - out
+     - reg
+     - four-phase acknowledge
+   * - ``reg_rdata[31:0]``
+     - out
+     - reg
+     - read data, valid while ``reg_ack`` is high after a read
+   * - ``scan_en``
+     - in
+     -
+     - scan shift enable, low in functional mode
+   * - ``scan_in[8:0]``
+     - in
+     -
+     - scan chain inputs, eight ``core_clk`` chains and one ``reg_clk``
+       chain (bit 8)
+   * - ``scan_out[8:0]``
+     - out
+     -
+     - scan chain outputs, tied low in the RTL and driven by the stitched
+       chains in the netlist
+
+The micro-op kinds on ``ret_kind`` are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - kind
+     - effect on a line
+   * - 0
+     - plain
+     - takes a slot
+   * - 1
+     - conditional branch
+     - takes a slot and records its outcome and exit
+   * - 2
+     - direct jump
+     - folded out, takes no slot
+   * - 3
+     - return
+     - takes a slot and ends the line
+   * - 4
+     - indirect branch
+     - takes a slot and ends the line
+   * - 5
+     - serializing
+     - takes a slot and ends the line
+
+Codes 6 and 7 are treated as plain. A direct jump is the whole of its
+instruction, with ``ret_eoi`` set.
+
+Reset and start-up
+------------------
+
+``core_rst_n`` and ``reg_rst_n`` may be asserted and released at any time,
+independently. Each is synchronized into its own domain, and all logic
+behind the synchronizer is reset synchronously.
+
+After ``core_rst_n`` is released, the core domain leaves reset within four
+``core_clk`` cycles and then walks all 32 sets, clearing the valid bit of
+every way. The walk takes 32 cycles. From the assertion of ``core_rst_n``
+until the walk ends, the block is not ready:
+
+* ``pred_req_valid``, ``pred_upd_valid``, every ``dec_valid`` bit and
+  ``dec_miss`` are low.
+* Retire groups are dropped, and redirects and fetch addresses are
+  ignored.
+* No new register request is accepted (see the register port below).
+
+Once ready, the block is stopped and holds no line. The first redirect
+starts a lookup. While ready and stopped, takeover probes run as described
+below. A core reset clears the control register to its reset value, the
+statistics counters to zero and every mismatch count, and
+invalidates every line.
+
+A reset of the register domain alone leaves the core domain running. A
+reset of the core domain alone leaves the register domain running, and a
+register transfer in progress behaves as described under the register
+port.
+
+Lookup
+------
+
+The block runs one lookup every two cycles. The tag arrays are read for a
+lookup only at lookup edges, which are every other edge. Which edges they
+are is fixed after reset, and you see it only as the parity of the timing
+below.
+
+A lookup whose tag read is at edge *T* behaves as follows, when it is not
+cancelled by a redirect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - cycle
+     - what you see
+   * - *T*
+     - On a hit, ``pred_req_valid`` is high with ``pred_req_pc`` set to the
+       line's start PC. On a miss, ``pred_req_valid`` stays low.
+   * - *T+1*
+     - You answer with ``pred_rsp_valid`` and ``pred_rsp_taken``.
+   * - *T+2*
+     - ``pred_upd_valid`` is high with ``pred_upd_count``, if the response
+       was valid. The next lookup reads its tags at edge *T+2*.
+   * - *T+3*
+     - On a hit with a valid response, packet 0 of the line is on
+       ``dec_``. On a miss, ``dec_miss`` is high with the missing PC on
+       ``dec_next_pc`` and every ``dec_valid`` bit low.
+   * - *T+4*
+     - Packet 1 of the line, if the delivered prefix is longer than 8.
+
+Decode samples packet 0 at edge *T+4*. Packet *p* holds slots ``8p`` to
+``8p+7`` of the line in lanes 0 to 7. Lanes past the delivered prefix are
+not valid. ``dec_pc`` and ``dec_next_pc`` are the same for both packets of
+a line. ``dec_first`` is high on packet 0, and ``dec_last`` on the packet
+that holds the last delivered slot. ``dec_mismatch`` is high on both
+packets of a mismatching line. A cycle in which no packet is delivered has
+every ``dec_valid`` bit low and ``dec_first``, ``dec_last``,
+``dec_mismatch`` and ``dec_miss`` low, and the other ``dec_`` outputs are
+then don't care.
+
+Direction compare
+~~~~~~~~~~~~~~~~~
+
+A line holds up to three conditional branches, numbered 0 to 2 in program
+order. Branch *k* has a slot, a recorded outcome and an exit *k*, which is
+the address of the direction that was not taken when the line was filled.
+Exit 3 is the address of the first micro-op after the line.
+
+The block compares ``pred_rsp_taken[k]`` with the recorded outcome of each
+present branch *k*. The first branch whose direction differs is the
+mismatching branch.
+
+* With no mismatch, the whole line is delivered, ``dec_next_pc`` is exit 3
+  and ``pred_upd_count`` is the number of branches in the line.
+* With a mismatch at branch *k*, the prefix up to and including the slot
+  of branch *k* is delivered, ``dec_mismatch`` is high, ``dec_next_pc`` is
+  exit *k* and ``pred_upd_count`` is *k* + 1.
+
+The next lookup is for ``dec_next_pc``. With 16 slots, a loop whose lines
+hit in full delivers 8 micro-ops per cycle.
+
+Predictor not answering
+~~~~~~~~~~~~~~~~~~~~~~~
+
+If ``pred_rsp_valid`` is low in cycle *T+1*, the line is not delivered and
+nothing is counted for it. The same PC is looked up again at edge *T+2*,
+which sends the request again in cycle *T+2*. This repeats until the
+predictor answers or a redirect arrives. No ``pred_upd_valid`` is sent for
+an unanswered request.
+
+Miss
+~~~~
+
+A miss stops the lookup. The block raises ``dec_miss`` once, in cycle
+*T+3*, and latches the missing PC as the fill unit's start PC. It stays
+stopped until a redirect arrives or a takeover probe hits. While stopped,
+``dec_valid`` and ``pred_req_valid`` are low except for a takeover.
+
+Redirect
+~~~~~~~~
+
+A redirect sampled at edge *R* cancels every lookup in flight. From cycle
+*R* on, no packet, ``dec_miss`` or ``pred_upd_valid`` of an older lookup is
+seen, and ``pred_req_valid`` for an older lookup is low. The lookup of the
+redirect PC reads its tags at edge *T* = *R+1* or *R+2*, whichever is a
+lookup edge. Its first packet is therefore sampled by decode 5 or 6 cycles
+after *R*, against the specification's limit of 6. A redirect also drops
+the line that the fill unit is building and latches the redirect PC as the
+fill unit's start PC. A redirect while the block is not ready is ignored.
+
+A redirect in the same cycle as a predictor response, a miss or a takeover
+hit wins over all of them.
+
+Takeover
+~~~~~~~~
+
+While the block is ready, stopped and lookup is enabled, it samples
+``pred_fetch_valid`` and ``pred_fetch_pc`` at each edge *T-1* that
+precedes a lookup edge *T*, and probes the tags with that PC at *T* unless
+the fill unit uses the tag arrays at *T*. Fill has priority, and an
+address that is not probed is dropped. A probe that misses has no visible
+effect. A probe that hits starts the lookup: it is exactly a lookup whose
+tag read is at *T*, with ``pred_req_valid`` in cycle *T* telling the front
+end to stop its own path. Its first packet is sampled by decode 5 cycles
+after ``pred_fetch_pc`` was sampled.
+
+Fill
+----
+
+The fill unit builds lines from the retire stream only while the block is
+ready, stopped, and fill is enabled. It drops retire groups until it sees
+the first micro-op of an instruction whose PC equals its start PC, and
+starts a line there. The first micro-op of an instruction is one whose
+previous retired micro-op had ``ret_eoi`` set, or the first retired after
+a core reset. It then builds lines back to back. Each line starts at the
+exit 3 of the line before it.
+
+A retire group is the set of valid lanes in one cycle, contiguous from
+lane 0 and in program order. An instruction may span retire groups.
+
+Line end rules
+~~~~~~~~~~~~~~
+
+Micro-ops take slots in program order, and direct jumps take none. A line
+ends:
+
+* after the instruction that holds its third conditional branch,
+* after the instruction that holds a return, an indirect branch or a
+  serializing micro-op, which stays in the line,
+* before an instruction that does not fit in the slots that are left,
+* on a redirect, in which case the partial line is dropped.
+
+A line ends only at an instruction boundary. The line is finished, with
+exit 3 known, when the first micro-op after it retires. An instruction with
+more micro-ops than ``SLOTS`` drops the line that it starts, and the next
+line starts at the instruction after it. A line with no slots is never
+written.
+
+A retire group can end more than one line. The first line that ends in a
+group is finished as usual. If the rest of the group holds another line
+end (a return, an indirect branch, a serializing micro-op, or three
+conditional branches), the rest of the group is dropped, and the fill unit
+waits for an instruction whose PC is the exit 3 of the finished line, as
+after a miss. Otherwise the rest of the group starts the next line.
+
+Line write
+~~~~~~~~~~
+
+A finished line waits in one of two line buffers until it is written. A
+line that finishes while both buffers hold finished lines that are not yet
+written is dropped. Finished lines are written whether the block is
+stopped or running, and a redirect does not drop them.
+
+The write first probes the tags for the line's start PC. It reuses the way
+that holds that start PC, else the lowest-numbered invalid way of the set,
+else the pseudo-LRU way. A lookup sees either the whole old line or the
+whole new line, never a mix. A line is visible to every lookup or probe
+that reads the tags after the line's tag write. Writing a line clears its
+mismatch count. The order between a write and a lookup of the same set and
+way is free, apart from that.
+
+Pseudo-LRU
+~~~~~~~~~~
+
+Each set has a three-bit tree. Bit 0 points to the half (ways 0 and 1, or
+2 and 3) to replace next, and bits 1 and 2 point within each half. A
+lookup hit and a line write make the tree point away from the way used.
+
+Mismatch counts and invalidation
+--------------------------------
+
+Each line has a two-bit mismatch count. A delivered mismatching line
+increments its count, saturating at 3. When the new count exceeds the
+threshold in the control register, the line is invalidated and its count
+cleared, unless the fill unit has written that way since the lookup read
+its tags, in which case the invalidation is dropped. A lookup of the same
+line in the next two cycles sees the new count. The invalidation takes
+effect for every lookup that reads the tags four or more cycles after the
+mismatching lookup's tag read, because it has priority over fill and
+invalidate-all on the tag arrays. With threshold *t* (0 to 2), a line that
+mismatches on every lookup is invalidated by its (*t*+1)-th mismatch.
+Threshold 3 never invalidates.
+
+Invalidate-all clears the valid bit of every way, one set per free tag
+cycle, and the invalidate register reads busy until the walk ends.
+Lookups during the walk may hit lines not yet cleared. A line written by
+the fill unit after the walk has passed its set stays valid. Invalidate-all
+does not stop the lookup; a lookup that reads the tags after its set was
+cleared misses.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``reg_clk``. You raise
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, the
+block raises ``reg_ack`` when the access is done (with ``reg_rdata`` valid
+for a read), you lower ``reg_req``, and the block lowers ``reg_ack``. Keep
+the inputs stable while ``reg_req`` is high. A new request may start once
+``reg_ack`` is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 64
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0
+     - control
+     - read, write
+     - bit 0 lookup enable (reset 1), bit 1 fill enable (reset 1), bits 3:2
+       mismatch threshold (reset 2); other bits read 0
+   * - 1
+     - invalidate
+     - read, write
+     - write bit 0 high to start invalidate-all; bit 0 reads 1 while it
+       runs
+   * - 2
+     - status
+     - read
+     - bit 0 ready, bit 1 running (not stopped)
+   * - 4
+     - hits
+     - read, write
+     - lines delivered
+   * - 5
+     - misses
+     - read, write
+     - lookups that missed, takeover probes not counted
+   * - 6
+     - mismatches
+     - read, write
+     - delivered lines with ``dec_mismatch``
+   * - 7
+     - fills
+     - read, write
+     - lines written by the fill unit
+
+Counters are 32 bits and wrap. A write to a counter clears it, whatever
+the data. Other addresses read 0 and ignore writes, and are acknowledged.
+With lookup disabled, no lookup or probe starts, and a redirect only
+latches the fill unit's start PC. Clearing lookup enable while the block
+runs stops it after the lookups in flight, without ``dec_miss``. With fill disabled, retire groups are
+dropped. A write that changes an enable takes effect from the next
+lookup edge.
+
+Resets and the register port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No transfer is accepted while the logic behind the port is in reset.
+
+* While ``reg_rst_n`` is low, or until the register domain has left reset,
+  ``reg_ack`` is low and requests are ignored. After the register domain
+  leaves reset, ``reg_ack`` stays low until the core domain's acknowledge
+  has been seen low, so that an acknowledge of a transfer from before the
+  reset is never taken for a new one. A request raised in the first
+  ``reg_clk`` cycle after the reset ends is then served normally.
+* While the core domain is in reset or walking its sets, a new request is
+  not accepted and ``reg_ack`` stays low. It is served once the block is
+  ready, so a request raised in the first cycle after the walk ends
+  completes normally.
+* A transfer that the core domain has accepted before a core reset
+  completes. ``reg_ack`` rises and falls as usual, and a read returns the
+  data captured when the request was accepted. A write accepted before
+  the reset has been performed, and the reset then clears the register.
+
+The request crosses into ``core_clk`` through two synchronizer flops and
+the acknowledge returns through two, so an access takes about 4
+``reg_clk`` cycles and 4 ``core_clk`` cycles each way.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - fill write and lookup on one set and way
+     - the lookup sees the whole old or the whole new line, decided by
+       whether the line's tag write comes before the lookup's tag read
+   * - threshold invalidation and fill of the same way
+     - a fill write after the mismatching lookup's tag read wins, and the
+       invalidation is dropped
+   * - invalidate-all during traffic
+     - lookups continue, each hits or misses by the state of its set when
+       it reads the tags, and lines written after the walk passed their set
+       stay valid
+   * - redirect and a lookup in flight
+     - the redirect cancels the lookup in every cycle, see Redirect
+   * - takeover probe and fill
+     - fill has priority on the tag arrays and the probe is dropped
+   * - register access during a reset
+     - see Resets and the register port
+   * - predictor not answering
+     - the request repeats every two cycles until answered or redirected

@@ -1,0 +1,163 @@
+Lowick-LB microarchitecture
+===========================
+
+This page describes how the block is built inside. The port-level
+behaviour is in the interface specification (``doc/interface.rst``), and
+the floorplan and clocking are in the design plan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - module
+     - job
+   * - ``lowick_lb``
+     - top level, instances and wiring only
+   * - ``lb_lookup``
+     - fetch PC register, predictor request, tag read and 4-way compare,
+       way encode, takeover probes
+   * - ``lb_storage``
+     - the 24 SRAM wrappers and their per-cycle port schedule between
+       lookup, fill and invalidation
+   * - ``lb_path``
+     - direction compare, matching prefix length, exit and next index
+       select, mismatch flag, predictor update
+   * - ``lb_xbar``
+     - 16 slot outputs to two 8-lane packets, lanes past the prefix
+       cleared, packet 1 staged for the next cycle, ``dec_`` output
+       registers
+   * - ``lb_fill``
+     - retire input registers, folding of direct jumps, 8-lane to 16-slot
+       compaction into two line buffers, line end rules
+   * - ``lb_ctrl``
+     - redirect, takeover restart, reset walk, phase, replacement,
+       mismatch counts and invalidation, register file, statistics
+   * - ``lb_regport``
+     - ``reg_clk`` side of the register handshake
+   * - ``lb_sync``
+     - two-flop synchronizer
+   * - ``lb_clock_gate``
+     - integrated clock gate with test enable
+   * - ``lb_sram_32x46``, ``lb_sram_128x64``
+     - SRAM wrappers
+
+SRAM words
+----------
+
+The tag word of way *w* at set *s* is 46 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 42:0
+     - tag, ``PC[47:5]`` of the start PC
+   * - 43
+     - valid
+   * - 45:44
+     - spare, written as zero
+
+Metadata bank *k* (0 to 3) holds exit *k* of each line at address
+``{way, set}``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 47:0
+     - exit *k* target PC
+   * - 52:48
+     - set index of the exit target, hashed at fill time
+   * - 56:53
+     - slot of conditional branch *k* (zero in bank 3)
+   * - 57
+     - recorded outcome of branch *k*, 1 for taken (zero in bank 3)
+   * - 58
+     - branch *k* present (zero in bank 3)
+   * - 62:59
+     - line length minus one (bank 3 only, zero elsewhere)
+   * - 63
+     - zero
+
+Slot bank *i* holds slot *i* of each line at address ``{way, set}``.
+Slots past the line's length hold don't-care data.
+
+SRAM schedule
+-------------
+
+A global phase flop toggles every cycle once the reset walk ends. Lookup
+edges are the edges at which the phase is 1. A lookup reads the tags at
+a lookup edge *T*, the metadata at *T+1* and the slots at *T+2*.
+
+Fill writes and invalidations use the opposite parity while the lookup
+runs: tag accesses at non-lookup edges, metadata at lookup edges and slots
+at non-lookup edges. A line write is staggered: tag at edge *W*, metadata
+at *W+1* and slots at *W+2*. A lookup whose tag read comes before *W*
+reads old metadata and old slots, and one whose tag read comes after *W*
+reads new ones, so every lookup sees one whole line. While the lookup is
+stopped, fill may also use the tag arrays at lookup edges, and a takeover
+probe takes a lookup edge only when fill does not need it. The tag port
+priority at a free edge is threshold invalidation, then invalidate-all,
+then fill.
+
+Fill interface
+--------------
+
+``lb_fill`` hands finished lines to ``lb_storage`` and knows nothing of
+the SRAM schedule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - port
+     - dir
+     - meaning
+   * - ``clk``
+     - in
+     - ``core_clk``
+   * - ``rst``
+     - in
+     - synchronous core-domain reset, active high
+   * - ``scan_en``
+     - in
+     - test enable of the clock gates
+   * - ``ret_valid`` .. ``ret_eoi``
+     - in
+     - the top-level retire ports, unregistered
+   * - ``accept``
+     - in
+     - the block is ready; retire groups are dropped while it is low
+   * - ``build``
+     - in
+     - ready, stopped and fill enabled; a falling edge drops the partial
+       line
+   * - ``flush``
+     - in
+     - a redirect was sampled; drops the partial line
+   * - ``start_load``, ``start_pc[47:0]``
+     - in
+     - latch a new start PC (miss or redirect), and wait for it
+   * - ``line_valid``
+     - out
+     - the oldest finished line is waiting to be written
+   * - ``line_pc[47:0]``
+     - out
+     - its start PC
+   * - ``line_uop[SLOTS*64-1:0]``
+     - out
+     - its slots, slot-major
+   * - ``line_meta[255:0]``
+     - out
+     - its four metadata words, bank-major, in the format above
+   * - ``line_done``
+     - in
+     - ``lb_storage`` has written the oldest line and its buffer is free
+
+The line outputs stay stable from ``line_valid`` until ``line_done``.
+``line_done`` is a one-cycle pulse after the line's last SRAM write.
