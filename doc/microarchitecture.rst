@@ -99,11 +99,20 @@ runs: tag accesses at non-lookup edges, metadata at lookup edges and slots
 at non-lookup edges. A line write is staggered: tag at edge *W*, metadata
 at *W+1* and slots at *W+2*. A lookup whose tag read comes before *W*
 reads old metadata and old slots, and one whose tag read comes after *W*
-reads new ones, so every lookup sees one whole line. While the lookup is
-stopped, fill may also use the tag arrays at lookup edges, and a takeover
-probe takes a lookup edge only when fill does not need it. The tag port
+reads new ones, so every lookup sees one whole line. The tag port
 priority at a free edge is threshold invalidation, then invalidate-all,
 then fill.
+
+While the lookup is stopped, fill may use the tag arrays at every edge,
+and a takeover probe takes a lookup edge only when fill does not need it.
+A line is then written in two tag cycles so that fill keeps up with a
+16-slot line every two cycles: the probe reads the tags at edge *P*, and
+the tag, metadata and slot writes all happen at *P+1*, with the way taken
+straight from the probe's compare. No lookup is in flight then except a
+takeover probe, and a write is never placed at the metadata or slot read
+of a takeover probe that hit, so every lookup still sees one whole line.
+Once the lookup runs again, lines that are still waiting are written
+staggered in the free cycles.
 
 Fill interface
 --------------
@@ -160,4 +169,7 @@ the SRAM schedule.
      - ``lb_storage`` has written the oldest line and its buffer is free
 
 The line outputs stay stable from ``line_valid`` until ``line_done``.
-``line_done`` is a one-cycle pulse after the line's last SRAM write.
+``line_done`` is high for one cycle, the cycle in which the pins of the
+line's last SRAM write are driven, so the fill unit may reuse the buffer
+from the next edge and present its next finished line in the following
+cycle.

@@ -1,0 +1,722 @@
+# Lowick-LB reference model
+
+from dataclasses import dataclass, field
+
+SLOTS = 16
+WAYS = 4
+SETS = 32
+LANES = 8
+BRANCHES = 3
+PC_BITS = 48
+UOP_BITS = 64
+PC_MASK = (1 << PC_BITS) - 1
+UOP_MASK = (1 << UOP_BITS) - 1
+TAG_BITS = 43
+LOOKUP_PERIOD = 2
+LINE_BUFFERS = 2
+
+# One tag probe, then the tag, metadata and slot writes on consecutive edges.
+# The next line is presented only after line_done, so writes do not overlap.
+WRITE_CYCLES = 2
+
+PLAIN = 0
+COND = 1
+JUMP = 2
+RETURN = 3
+INDIRECT = 4
+SERIAL = 5
+LINE_ENDERS = (RETURN, INDIRECT, SERIAL)
+END_NAMES = {RETURN: "return", INDIRECT: "indirect", SERIAL: "serializing"}
+
+
+# Index hash and tag
+
+def set_index(pc):
+    return (pc ^ (pc >> 5)) & 0x1F
+
+
+def tag_of(pc):
+    return (pc & PC_MASK) >> 5
+
+
+def pc_from(tag, index):
+    low = (index ^ tag) & 0x1F
+    return (tag << 5) | low
+
+
+# Tag word
+
+@dataclass(frozen=True)
+class TagWord:
+    tag: int
+    valid: bool
+    spare: int = 0
+
+
+def pack_tag_word(tag, valid):
+    if not 0 <= tag < (1 << TAG_BITS):
+        raise ValueError(f"tag {tag:#x} does not fit in {TAG_BITS} bits")
+    return tag | (int(bool(valid)) << 43)
+
+
+def unpack_tag_word(word):
+    if not 0 <= word < (1 << 46):
+        raise ValueError(f"tag word {word:#x} is wider than 46 bits")
+    return TagWord(tag=word & ((1 << TAG_BITS) - 1),
+                   valid=bool((word >> 43) & 1),
+                   spare=word >> 44)
+
+
+# Metadata word
+
+@dataclass(frozen=True)
+class MetaWord:
+    target: int
+    index: int
+    slot: int = 0
+    taken: bool = False
+    present: bool = False
+    length: int = 0
+
+
+def pack_meta_word(bank, target, slot=0, taken=False, present=False, length=0):
+    if bank not in range(4):
+        raise ValueError(f"bank {bank} is not 0 to 3")
+    if not 0 <= target <= PC_MASK:
+        raise ValueError(f"target {target:#x} is wider than {PC_BITS} bits")
+    if not 0 <= slot < 16:
+        raise ValueError(f"slot {slot} does not fit in 4 bits")
+
+    # Check the fields that belong to one kind of bank
+    if bank == 3:
+        if slot or taken or present:
+            raise ValueError("bank 3 holds no branch")
+        if not 1 <= length <= 16:
+            raise ValueError(f"line length {length} is not 1 to 16")
+        length_field = length - 1
+    else:
+        if length:
+            raise ValueError("only bank 3 holds the line length")
+        length_field = 0
+
+    word = target
+    word |= set_index(target) << 48
+    word |= slot << 53
+    word |= int(bool(taken)) << 57
+    word |= int(bool(present)) << 58
+    word |= length_field << 59
+    return word
+
+
+def unpack_meta_word(bank, word):
+    if not 0 <= word < (1 << 64):
+        raise ValueError(f"metadata word {word:#x} is wider than 64 bits")
+    if word >> 63:
+        raise ValueError("bit 63 of a metadata word must be zero")
+    length_field = (word >> 59) & 0xF
+    if bank == 3:
+        length = length_field + 1
+    elif length_field:
+        raise ValueError(f"bank {bank} holds a line length")
+    else:
+        length = 0
+    return MetaWord(target=word & PC_MASK,
+                    index=(word >> 48) & 0x1F,
+                    slot=(word >> 53) & 0xF,
+                    taken=bool((word >> 57) & 1),
+                    present=bool((word >> 58) & 1),
+                    length=length)
+
+
+# Lines
+
+@dataclass
+class Branch:
+    slot: int
+    taken: bool
+    exit: int
+
+
+@dataclass
+class Line:
+    start_pc: int
+    slots: list = field(default_factory=list)
+    branches: list = field(default_factory=list)
+    exit: int | None = None
+    end: str = field(default="", compare=False)
+    cycle: int = field(default=-1, compare=False)
+
+    @property
+    def length(self):
+        return len(self.slots)
+
+    def exits(self):
+        targets = [branch.exit for branch in self.branches]
+        targets += [None] * (BRANCHES - len(targets))
+        return targets + [self.exit]
+
+    def meta_words(self):
+        words = []
+        for bank in range(BRANCHES):
+            if bank < len(self.branches):
+                branch = self.branches[bank]
+                words.append(pack_meta_word(bank, branch.exit, branch.slot,
+                                            branch.taken, True))
+            else:
+                words.append(0)
+        words.append(pack_meta_word(3, self.exit, length=self.length))
+        return words
+
+    @classmethod
+    def from_words(cls, start_pc, words, slot_values):
+        last = unpack_meta_word(3, words[3])
+        branches = []
+        for bank in range(BRANCHES):
+            meta = unpack_meta_word(bank, words[bank])
+            if meta.present:
+                branches.append(Branch(meta.slot, meta.taken, meta.target))
+        return cls(start_pc, list(slot_values[:last.length]), branches,
+                   last.target)
+
+
+def line_meta_bus(line):
+    bus = 0
+    for bank, word in enumerate(line.meta_words()):
+        bus |= word << (64 * bank)
+    return bus
+
+
+def line_uop_bus(line):
+    bus = 0
+    for slot, value in enumerate(line.slots):
+        bus |= (value & UOP_MASK) << (64 * slot)
+    return bus
+
+
+# Retire stream
+
+@dataclass(frozen=True)
+class RetiredUop:
+    pc: int
+    kind: int = PLAIN
+    eoi: bool = True
+    taken: bool = False
+    alt_pc: int = 0
+    value: int = 0
+
+
+@dataclass(frozen=True)
+class Redirect:
+    pc: int
+
+
+@dataclass(frozen=True)
+class Halt:
+    pass
+
+
+def holds_line_end(uops):
+    kinds = [uop.kind for uop in uops]
+    if any(kind in LINE_ENDERS for kind in kinds):
+        return True
+    return kinds.count(COND) >= BRANCHES
+
+
+@dataclass
+class RetiredInstruction:
+    pc: int
+    uops: list = field(default_factory=list)
+
+    @property
+    def slots(self):
+        return sum(1 for uop in self.uops if uop.kind != JUMP)
+
+    @property
+    def conds(self):
+        return sum(1 for uop in self.uops if uop.kind == COND)
+
+    @property
+    def ender(self):
+        for uop in self.uops:
+            if uop.kind in LINE_ENDERS:
+                return END_NAMES[uop.kind]
+        return None
+
+
+@dataclass
+class FillResult:
+    lines: list
+    dropped: list
+    resyncs: list
+    pending: Line | None
+    partial: Line | None
+
+
+class FillUnit:
+
+    def __init__(self, start_pc=None, slots=SLOTS, write_cycles=WRITE_CYCLES,
+                 buffers=LINE_BUFFERS, boundary=True):
+        self.slot_count = slots
+        self.write_cycles = write_cycles
+        self.buffers = buffers
+        self.boundary = boundary
+        self.start_pc = start_pc
+        self.mode = "idle" if start_pc is None else "wait"
+        self.line = None
+        self.ended = None
+        self.cycle = 0
+        self.busy = []
+        self.lines = []
+        self.dropped = []
+        self.resyncs = []
+
+    def run(self, stream):
+        instructions = self._assemble(stream)
+        for number, item in enumerate(stream):
+            if isinstance(item, Redirect):
+                self._drop_partial("redirect")
+                self.start_pc = item.pc & PC_MASK
+                self.mode = "wait"
+                continue
+            if isinstance(item, Halt):
+                self._drop_partial("halt")
+                self.mode = "idle"
+                continue
+
+            # One retire group per cycle
+            for lane, uop in enumerate(item):
+                instruction, first = instructions[number, lane]
+                if self._take(uop, instruction, first, item, lane):
+                    break
+            self.cycle += 1
+
+        return FillResult(self.lines, self.dropped, self.resyncs,
+                          self.ended, self.line)
+
+    def _assemble(self, stream):
+        instructions = {}
+        current = None
+        boundary = self.boundary
+        for number, item in enumerate(stream):
+            if isinstance(item, (Redirect, Halt)):
+                continue
+            if len(item) > LANES:
+                raise ValueError(f"retire group of {len(item)} lanes")
+            for lane, uop in enumerate(item):
+                if not 0 <= uop.kind <= 7:
+                    raise ValueError(f"micro-op kind {uop.kind} is not 0 to 7")
+                first = boundary
+                if first:
+                    current = RetiredInstruction(uop.pc)
+                current.uops.append(uop)
+                instructions[number, lane] = (current, first)
+                boundary = uop.eoi
+        return instructions
+
+    def _take(self, uop, instruction, first, group, lane):
+        if first and self._begin(uop, instruction, group, lane):
+            return True
+
+        if self.mode != "build" or self.line is None:
+            return False
+
+        # Put the micro-op in a slot
+        if uop.kind != JUMP:
+            if uop.kind == COND:
+                self.line.branches.append(
+                    Branch(len(self.line.slots), uop.taken, uop.alt_pc & PC_MASK))
+            self.line.slots.append(uop.value & UOP_MASK)
+
+        # End after a third branch or a line-ending kind
+        if not uop.eoi:
+            return False
+        if len(self.line.branches) == BRANCHES:
+            reason = "branches"
+        elif instruction.ender:
+            reason = instruction.ender
+        else:
+            return False
+        line = self.line
+        self.line = None
+        line.end = reason
+        return self._end(line, group, lane + 1)
+
+    def _begin(self, uop, instruction, group, lane):
+        if self.ended is not None:
+            self._finish(self.ended, uop.pc)
+            self.ended = None
+
+        if self.mode == "wait":
+            if uop.pc != self.start_pc:
+                return False
+            self.mode = "build"
+        if self.mode != "build":
+            return False
+
+        # End before an instruction that does not fit
+        if self.line is not None and not self._fits(instruction):
+            line = self.line
+            self.line = None
+            if line.slots:
+                line.end = "full"
+                if self._end(line, group, lane):
+                    return True
+            else:
+                self.dropped.append((line, "no slots"))
+
+        if self.line is None:
+            if instruction.slots > self.slot_count or instruction.conds > BRANCHES:
+                self.dropped.append((Line(uop.pc), "oversize"))
+                return False
+            self.line = Line(uop.pc)
+        return False
+
+    def _fits(self, instruction):
+        if len(self.line.slots) + instruction.slots > self.slot_count:
+            return False
+        return len(self.line.branches) + instruction.conds <= BRANCHES
+
+    def _end(self, line, group, rest_lane):
+        rest = group[rest_lane:]
+        if not rest:
+            self.ended = line
+            return False
+
+        # Drop the rest of a group that holds a second line end
+        self._finish(line, rest[0].pc)
+        if holds_line_end(rest):
+            self.start_pc = rest[0].pc
+            self.mode = "wait"
+            self.resyncs.append((self.cycle, rest[0].pc))
+            return True
+        return False
+
+    def _finish(self, line, exit_pc):
+        line.exit = exit_pc & PC_MASK
+        line.cycle = self.cycle
+
+        # Free the buffers whose write has ended
+        self.busy = [end for end in self.busy if end > self.cycle]
+        if len(self.busy) >= self.buffers:
+            self.dropped.append((line, "buffers full"))
+            return
+        start = max([self.cycle] + self.busy)
+        self.busy.append(start + self.write_cycles)
+        self.lines.append(line)
+
+    def _drop_partial(self, reason):
+        for line in (self.ended, self.line):
+            if line is not None:
+                self.dropped.append((line, reason))
+        self.ended = None
+        self.line = None
+
+
+def fill(stream, start_pc, **options):
+    return FillUnit(start_pc, **options).run(stream)
+
+
+# Path match and packets
+
+def taken_bits(taken):
+    if isinstance(taken, int):
+        return [bool((taken >> k) & 1) for k in range(BRANCHES)]
+    bits = [bool(value) for value in taken]
+    return bits + [False] * (BRANCHES - len(bits))
+
+
+def match_prefix(line, taken):
+    predicted = taken_bits(taken)
+    for k, branch in enumerate(line.branches):
+        if predicted[k] != branch.taken:
+            return branch.slot + 1, k, branch.exit
+    return line.length, None, line.exit
+
+
+def update_count(line, branch):
+    if branch is None:
+        return len(line.branches)
+    return branch + 1
+
+
+@dataclass
+class Packet:
+    valid: int
+    uops: list
+    pc: int | None
+    next_pc: int
+    first: bool = False
+    last: bool = False
+    mismatch: bool = False
+    miss: bool = False
+
+    def uop_bus(self):
+        bus = 0
+        for lane, value in enumerate(self.uops):
+            if value is not None:
+                bus |= value << (64 * lane)
+        return bus
+
+
+def make_packets(line, prefix, next_pc, mismatch):
+    count = (prefix + LANES - 1) // LANES
+    packets = []
+    for number in range(count):
+        values = line.slots[LANES * number:min(LANES * (number + 1), prefix)]
+        packets.append(Packet(valid=(1 << len(values)) - 1,
+                              uops=values + [None] * (LANES - len(values)),
+                              pc=line.start_pc,
+                              next_pc=next_pc,
+                              first=number == 0,
+                              last=number == count - 1,
+                              mismatch=mismatch))
+    return packets
+
+
+def miss_packet(pc):
+    return Packet(valid=0, uops=[None] * LANES, pc=None, next_pc=pc, miss=True)
+
+
+# Lookup, replacement and mismatch counts
+
+@dataclass
+class Way:
+    valid: bool = False
+    tag: int = 0
+    line: Line | None = None
+    count: int = 0
+
+
+@dataclass
+class LookupResult:
+    pc: int
+    hit: bool
+    answered: bool = False
+    index: int = 0
+    way: int | None = None
+    line: Line | None = None
+    prefix: int = 0
+    branch: int | None = None
+    mismatch: bool = False
+    next_pc: int | None = None
+    upd_count: int | None = None
+    packets: list = field(default_factory=list)
+    invalidated: bool = False
+
+    @property
+    def delivered(self):
+        return self.prefix if self.answered else 0
+
+
+class LoopCache:
+
+    def __init__(self, threshold=2):
+        if threshold not in range(4):
+            raise ValueError(f"threshold {threshold} is not 0 to 3")
+        self.threshold = threshold
+        self.sets = [[Way() for _ in range(WAYS)] for _ in range(SETS)]
+        self.trees = [0] * SETS
+        self.counters = {"hits": 0, "misses": 0, "mismatches": 0, "fills": 0}
+
+    def find(self, pc):
+        index = set_index(pc)
+        tag = tag_of(pc)
+        for way, entry in enumerate(self.sets[index]):
+            if entry.valid and entry.tag == tag:
+                return way
+        return None
+
+    def probe(self, pc):
+        return self.find(pc) is not None
+
+    def victim(self, index):
+        tree = self.trees[index]
+        if tree & 1:
+            return 2 + ((tree >> 2) & 1)
+        return (tree >> 1) & 1
+
+    def touch(self, index, way):
+        tree = self.trees[index]
+        if way < 2:
+            tree |= 1
+            tree = (tree & ~2) | ((1 - way) << 1)
+        else:
+            tree &= ~1
+            tree = (tree & ~4) | ((3 - way) << 2)
+        self.trees[index] = tree
+
+    def write(self, line):
+        if not 1 <= line.length <= SLOTS or line.exit is None:
+            raise ValueError("only a finished line with slots is written")
+        index = set_index(line.start_pc)
+        entries = self.sets[index]
+
+        # Reuse the way of the same start PC, else the lowest invalid way
+        way = self.find(line.start_pc)
+        if way is None:
+            free = [number for number, entry in enumerate(entries) if not entry.valid]
+            way = free[0] if free else self.victim(index)
+
+        entries[way] = Way(True, tag_of(line.start_pc), line, 0)
+        self.touch(index, way)
+        self.counters["fills"] += 1
+        return way
+
+    def invalidate_all(self):
+        for entries in self.sets:
+            for entry in entries:
+                entry.valid = False
+
+    def lookup(self, pc, taken):
+        pc &= PC_MASK
+        index = set_index(pc)
+        way = self.find(pc)
+        if way is None:
+            self.counters["misses"] += 1
+            return LookupResult(pc, hit=False, index=index, next_pc=pc,
+                                packets=[miss_packet(pc)])
+
+        self.touch(index, way)
+        entry = self.sets[index][way]
+        result = LookupResult(pc, hit=True, index=index, way=way, line=entry.line)
+        if taken is None:
+            return result
+
+        # Deliver the matching prefix
+        prefix, branch, next_pc = match_prefix(entry.line, taken)
+        result.answered = True
+        result.prefix = prefix
+        result.branch = branch
+        result.mismatch = branch is not None
+        result.next_pc = next_pc
+        result.upd_count = update_count(entry.line, branch)
+        result.packets = make_packets(entry.line, prefix, next_pc, result.mismatch)
+        self.counters["hits"] += 1
+
+        # Count the mismatch and invalidate past the threshold
+        if result.mismatch:
+            self.counters["mismatches"] += 1
+            entry.count = min(entry.count + 1, 3)
+            if entry.count > self.threshold:
+                entry.valid = False
+                entry.count = 0
+                result.invalidated = True
+        return result
+
+
+def follow(cache, pc, predict, lookups):
+    results = []
+    for _ in range(lookups):
+        result = cache.lookup(pc, predict(pc))
+        results.append(result)
+        if not result.hit:
+            break
+        if result.answered:
+            pc = result.next_pc
+    return results
+
+
+def uops_per_cycle(results):
+    delivered = sum(result.delivered for result in results)
+    return delivered / (LOOKUP_PERIOD * len(results))
+
+
+# Programs and execution
+
+@dataclass(frozen=True)
+class Instruction:
+    pc: int
+    kind: int = PLAIN
+    uops: int = 1
+    target: int | None = None
+    size: int = 4
+    values: tuple = ()
+
+    @property
+    def next_pc(self):
+        return (self.pc + self.size) & PC_MASK
+
+
+def uop_value(pc, number):
+    return (number << PC_BITS) | (pc & PC_MASK)
+
+
+class Program:
+
+    def __init__(self):
+        self.code = {}
+
+    def add(self, pc, kind=PLAIN, uops=1, target=None, size=4, values=()):
+        if kind == JUMP and uops != 1:
+            raise ValueError("a direct jump is a single micro-op")
+        if kind in (COND, JUMP) and target is None:
+            raise ValueError(f"branch at {pc:#x} has no target")
+        if values and len(values) != uops:
+            raise ValueError(f"{len(values)} values for {uops} micro-ops")
+        instruction = Instruction(pc & PC_MASK, kind, uops, target, size,
+                                  tuple(values))
+        self.code[instruction.pc] = instruction
+        return instruction.next_pc
+
+    def block(self, pc, count, uops=1):
+        for _ in range(count):
+            pc = self.add(pc, PLAIN, uops)
+        return pc
+
+
+def execute(program, start_pc, path=None, limit=1000):
+    path = {pc: iter(choices) for pc, choices in (path or {}).items()}
+    retired = []
+    pc = start_pc
+    for _ in range(limit):
+        instruction = program.code.get(pc)
+        if instruction is None:
+            break
+        kind = instruction.kind
+        choice = next(path[pc], None) if pc in path else None
+
+        # Resolve the next PC
+        taken = False
+        alt_pc = 0
+        if kind == COND:
+            taken = bool(choice)
+            next_pc = instruction.target if taken else instruction.next_pc
+            alt_pc = instruction.next_pc if taken else instruction.target
+        elif kind == JUMP:
+            next_pc = instruction.target
+        elif kind in (RETURN, INDIRECT):
+            next_pc = choice if choice is not None else instruction.target
+            if next_pc is None:
+                raise ValueError(f"no target for the {pc:#x} branch")
+        else:
+            next_pc = instruction.next_pc
+
+        # Emit the micro-ops, the last one carrying the kind
+        for number in range(instruction.uops):
+            last = number == instruction.uops - 1
+            if instruction.values:
+                value = instruction.values[number]
+            else:
+                value = uop_value(pc, number)
+            retired.append(RetiredUop(pc=pc,
+                                      kind=kind if last else PLAIN,
+                                      eoi=last,
+                                      taken=taken and last,
+                                      alt_pc=alt_pc if last else 0,
+                                      value=value))
+        pc = next_pc
+    return retired
+
+
+def retire_groups(uops, sizes=(LANES,)):
+    groups = []
+    position = 0
+    turn = 0
+    while position < len(uops):
+        size = sizes[turn % len(sizes)]
+        if not 0 <= size <= LANES:
+            raise ValueError(f"group size {size} is not 0 to {LANES}")
+        groups.append(list(uops[position:position + size]))
+        position += size
+        turn += 1
+    return groups

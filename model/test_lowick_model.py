@@ -1,0 +1,743 @@
+# Lowick-LB reference model tests
+
+import random
+
+import pytest
+
+from lowick_model import (
+    COND, INDIRECT, JUMP, LANES, PLAIN, RETURN, SERIAL, SLOTS,
+    Branch, Halt, Line, LoopCache, Program, Redirect, RetiredUop,
+    execute, fill, follow, line_meta_bus, line_uop_bus, match_prefix,
+    pack_meta_word, pack_tag_word, pc_from, retire_groups, set_index, tag_of,
+    unpack_meta_word, unpack_tag_word, uop_value, uops_per_cycle,
+)
+
+
+def uop(pc, kind=PLAIN, eoi=True, taken=False, alt_pc=0, number=0):
+    return RetiredUop(pc, kind, eoi, taken, alt_pc, uop_value(pc, number))
+
+
+def values(pc, count):
+    return [uop_value(pc, number) for number in range(count)]
+
+
+def summary(line):
+    return line.start_pc, line.length, line.exit, line.end
+
+
+def same_set_pcs(count, index=0):
+    return [pc_from(tag, index) for tag in range(1, count + 1)]
+
+
+# Index hash, tag and SRAM words
+
+def test_index_and_tag():
+    assert set_index(0x1234) == 0x14 ^ 0x11
+    assert tag_of(0x1234) == 0x91
+    assert set_index(0x3FF) == 0
+    assert set_index(0x21) == 0
+    assert tag_of(0xFFFF_FFFF_FFFF) == (1 << 43) - 1
+
+    rng = random.Random(7)
+    for _ in range(1000):
+        pc = rng.getrandbits(48)
+        assert pc_from(tag_of(pc), set_index(pc)) == pc
+
+
+def test_tag_word_round_trip():
+    word = pack_tag_word(0x91, True)
+    assert word == 0x91 | (1 << 43)
+    assert pack_tag_word((1 << 43) - 1, False) == (1 << 43) - 1
+
+    rng = random.Random(11)
+    for _ in range(200):
+        tag = rng.getrandbits(43)
+        valid = rng.random() < 0.5
+        unpacked = unpack_tag_word(pack_tag_word(tag, valid))
+        assert (unpacked.tag, unpacked.valid, unpacked.spare) == (tag, valid, 0)
+
+    assert unpack_tag_word(3 << 44).spare == 3
+    with pytest.raises(ValueError):
+        pack_tag_word(1 << 43, True)
+
+
+def test_meta_word_bits():
+    target = 0x1234_5678_9ABC
+    word = pack_meta_word(1, target, slot=9, taken=True, present=True)
+    assert word == (target | set_index(target) << 48 | 9 << 53 | 1 << 57
+                    | 1 << 58)
+    assert pack_meta_word(3, target, length=16) == (
+        target | set_index(target) << 48 | 15 << 59)
+    assert pack_meta_word(3, target, length=16) >> 63 == 0
+    assert pack_meta_word(0, 0, present=True) == 1 << 58
+
+
+def test_meta_word_round_trip():
+    rng = random.Random(13)
+    for _ in range(200):
+        target = rng.getrandbits(48)
+        bank = rng.randrange(3)
+        slot = rng.randrange(16)
+        taken = rng.random() < 0.5
+        meta = unpack_meta_word(bank, pack_meta_word(bank, target, slot, taken, True))
+        assert (meta.target, meta.index, meta.slot, meta.taken, meta.present,
+                meta.length) == (target, set_index(target), slot, taken, True, 0)
+
+        length = rng.randrange(1, 17)
+        meta = unpack_meta_word(3, pack_meta_word(3, target, length=length))
+        assert (meta.target, meta.index, meta.length) == (
+            target, set_index(target), length)
+        assert (meta.slot, meta.taken, meta.present) == (0, False, False)
+
+
+@pytest.mark.parametrize("arguments", [
+    dict(bank=3, target=0, slot=1, length=1),
+    dict(bank=3, target=0, present=True, length=1),
+    dict(bank=3, target=0, length=0),
+    dict(bank=3, target=0, length=17),
+    dict(bank=0, target=0, length=1),
+    dict(bank=4, target=0),
+    dict(bank=0, target=1 << 48),
+])
+def test_meta_word_rejects_bad_fields(arguments):
+    with pytest.raises(ValueError):
+        pack_meta_word(**arguments)
+
+
+def test_line_words_round_trip():
+    line = Line(0x100, values(0x100, 12),
+                [Branch(3, True, 0xA00), Branch(9, False, 0xB00)], 0xD00)
+    words = line.meta_words()
+    assert words[2] == 0
+    assert Line.from_words(0x100, words, line.slots + [0] * 4) == line
+
+    bus = line_meta_bus(line)
+    for bank in range(4):
+        assert (bus >> (64 * bank)) & ((1 << 64) - 1) == words[bank]
+    assert (line_uop_bus(line) >> (64 * 11)) & ((1 << 64) - 1) == line.slots[11]
+
+
+# Fill start
+
+def test_fill_starts_at_instruction_boundary():
+    stream = [
+        [uop(0x200, eoi=False, number=0)],
+        Redirect(0x200),
+        [uop(0x200, number=1),
+         uop(0x204, RETURN),
+         uop(0x200, eoi=False, number=0),
+         uop(0x200, number=1),
+         uop(0x204, RETURN),
+         uop(0x300)],
+    ]
+    result = fill(stream, None)
+    assert len(result.lines) == 1
+    line = result.lines[0]
+    assert summary(line) == (0x200, 3, 0x300, "return")
+    assert line.slots == values(0x200, 2) + values(0x204, 1)
+
+
+def test_fill_starts_mid_group():
+    stream = [[uop(0x100), uop(0x200), uop(0x204, RETURN), uop(0x300)]]
+    result = fill(stream, 0x200)
+    assert [summary(line) for line in result.lines] == [(0x200, 2, 0x300, "return")]
+    assert result.partial.start_pc == 0x300
+
+
+def test_direct_jumps_are_folded():
+    program = Program()
+    program.add(0x100)
+    program.add(0x104, JUMP, target=0x200)
+    program.add(0x200)
+    program.add(0x204, RETURN, target=0x300)
+    program.add(0x300)
+    groups = retire_groups(execute(program, 0x100))
+
+    line = fill(groups, 0x100).lines[0]
+    assert summary(line) == (0x100, 3, 0x300, "return")
+    assert line.slots == [uop_value(0x100, 0), uop_value(0x200, 0), uop_value(0x204, 0)]
+
+    groups = retire_groups(execute(program, 0x104))
+    line = fill(groups, 0x104).lines[0]
+    assert summary(line) == (0x104, 2, 0x300, "return")
+
+
+def test_kinds_six_and_seven_are_plain():
+    stream = [[uop(0x100, 6), uop(0x104, 7), uop(0x108, RETURN), uop(0x10C)]]
+    line = fill(stream, 0x100).lines[0]
+    assert summary(line) == (0x100, 3, 0x10C, "return")
+    assert line.branches == []
+
+
+# Line ends
+
+def test_third_branch_ends_line():
+    program = Program()
+    program.add(0x100, COND, target=0x400)
+    program.add(0x104, COND, target=0x500)
+    program.add(0x500, uops=2)
+    program.add(0x504, COND, uops=2, target=0x600)
+    program.add(0x508)
+    path = {0x100: [False], 0x104: [True], 0x504: [False]}
+    groups = retire_groups(execute(program, 0x100, path))
+
+    result = fill(groups, 0x100)
+    line = result.lines[0]
+    assert summary(line) == (0x100, 6, 0x508, "branches")
+    assert line.branches == [Branch(0, False, 0x400), Branch(1, True, 0x108),
+                             Branch(5, False, 0x600)]
+    assert line.exits() == [0x400, 0x108, 0x600, 0x508]
+
+
+@pytest.mark.parametrize("kind, name, exit_pc", [
+    (RETURN, "return", 0x300),
+    (INDIRECT, "indirect", 0x300),
+    (SERIAL, "serializing", 0x108),
+])
+def test_line_ender_is_last_slot(kind, name, exit_pc):
+    program = Program()
+    program.add(0x100)
+    program.add(0x104, kind, uops=2, target=0x300 if kind != SERIAL else None)
+    program.add(0x108)
+    program.add(0x300)
+    groups = retire_groups(execute(program, 0x100))
+
+    line = fill(groups, 0x100).lines[0]
+    assert summary(line) == (0x100, 3, exit_pc, name)
+    assert line.slots[-1] == uop_value(0x104, 1)
+
+
+def test_instruction_that_does_not_fit():
+    program = Program()
+    pc = program.block(0x100, 7, uops=2)
+    assert pc == 0x11C
+    program.add(0x11C, uops=3)
+    program.add(0x120, RETURN, target=0x100)
+    groups = retire_groups(execute(program, 0x100, limit=12))
+
+    lines = fill(groups, 0x100).lines
+    assert [summary(line) for line in lines[:2]] == [
+        (0x100, 14, 0x11C, "full"),
+        (0x11C, 4, 0x100, "return"),
+    ]
+
+
+def test_line_ends_only_at_instruction_boundary():
+    program = Program()
+    program.block(0x100, 6, uops=3)
+    program.add(0x118, RETURN, target=0x100)
+    groups = retire_groups(execute(program, 0x100, limit=7))
+
+    line = fill(groups, 0x100).lines[0]
+    assert summary(line) == (0x100, 15, 0x114, "full")
+
+
+def test_oversize_instruction_is_dropped():
+    program = Program()
+    program.block(0x100, 2)
+    program.add(0x108, uops=SLOTS + 1)
+    program.add(0x10C)
+    program.add(0x110, RETURN, target=0x900)
+    program.add(0x900)
+    groups = retire_groups(execute(program, 0x100))
+
+    result = fill(groups, 0x100)
+    assert [summary(line) for line in result.lines] == [
+        (0x100, 2, 0x108, "full"),
+        (0x10C, 2, 0x900, "return"),
+    ]
+    assert [(line.start_pc, reason) for line, reason in result.dropped] == [
+        (0x108, "oversize")]
+
+
+def test_instruction_of_exactly_slots_fits():
+    program = Program()
+    program.add(0x100)
+    program.add(0x104, uops=SLOTS)
+    program.block(0x108, 2)
+    groups = retire_groups(execute(program, 0x100))
+
+    result = fill(groups, 0x100)
+    assert [summary(line) for line in result.lines] == [
+        (0x100, 1, 0x104, "full"),
+        (0x104, SLOTS, 0x108, "full"),
+    ]
+    assert result.lines[1].slots == values(0x104, SLOTS)
+    assert result.dropped == []
+    assert result.partial.start_pc == 0x108
+
+
+def test_oversize_at_start_and_empty_line():
+    program = Program()
+    program.add(0x104, JUMP, target=0x108)
+    program.add(0x108, uops=SLOTS + 1)
+    program.add(0x10C, RETURN, target=0x900)
+    program.add(0x900)
+
+    groups = retire_groups(execute(program, 0x108))
+    result = fill(groups, 0x108)
+    assert [summary(line) for line in result.lines] == [(0x10C, 1, 0x900, "return")]
+    assert [(line.start_pc, reason) for line, reason in result.dropped] == [
+        (0x108, "oversize")]
+
+    groups = retire_groups(execute(program, 0x104))
+    result = fill(groups, 0x104)
+    assert [summary(line) for line in result.lines] == [(0x10C, 1, 0x900, "return")]
+    assert [(line.start_pc, reason) for line, reason in result.dropped] == [
+        (0x104, "no slots"), (0x108, "oversize")]
+
+
+# One line end per retire group
+
+def test_second_return_in_group_drops_rest():
+    program = Program()
+    program.add(0x100, RETURN, target=0x200)
+    program.add(0x200)
+    program.add(0x204, RETURN, target=0x100)
+    groups = retire_groups(execute(program, 0x100, limit=32))
+
+    result = fill(groups, 0x100, write_cycles=1)
+    assert [(line.start_pc, line.length, line.exit) for line in result.lines[:4]] == [
+        (0x100, 1, 0x200),
+        (0x200, 2, 0x100),
+        (0x100, 1, 0x200),
+        (0x200, 2, 0x100),
+    ]
+    assert result.resyncs[:4] == [(0, 0x200), (1, 0x100), (2, 0x200), (3, 0x100)]
+    assert result.dropped == []
+
+
+def test_three_branches_in_rest_drop_rest():
+    stream = [[uop(0x100, RETURN),
+               uop(0x200, COND, alt_pc=0x300),
+               uop(0x204, COND, alt_pc=0x300),
+               uop(0x208, COND, alt_pc=0x300),
+               uop(0x20C)]]
+    result = fill(stream, 0x100)
+    assert [summary(line) for line in result.lines] == [(0x100, 1, 0x200, "return")]
+    assert result.resyncs == [(0, 0x200)]
+    assert result.partial is None
+
+
+def test_rest_without_line_end_starts_next_line():
+    stream = [[uop(0x100, RETURN),
+               uop(0x200, COND, alt_pc=0x300),
+               uop(0x204, COND, alt_pc=0x300),
+               uop(0x208)],
+              [uop(0x20C, RETURN), uop(0x500)]]
+    result = fill(stream, 0x100)
+    assert [summary(line) for line in result.lines] == [
+        (0x100, 1, 0x200, "return"),
+        (0x200, 4, 0x500, "return"),
+    ]
+    assert result.resyncs == []
+
+
+def test_dropped_rest_is_not_searched():
+    stream = [[uop(0x100 + 4 * number) for number in range(8)],
+              [uop(0x120 + 4 * number) for number in range(6)],
+              [uop(0x300, eoi=False, number=0), uop(0x300, eoi=False, number=1),
+               uop(0x300, number=2), uop(0x304, RETURN),
+               uop(0x300, eoi=False, number=0), uop(0x300, eoi=False, number=1),
+               uop(0x300, number=2), uop(0x304, RETURN)]]
+    result = fill(stream, 0x100)
+    assert [summary(line) for line in result.lines] == [(0x100, 14, 0x300, "full")]
+    assert result.resyncs == [(2, 0x300)]
+    assert (result.pending, result.partial) == (None, None)
+
+
+def test_large_instruction_after_line_end_in_group():
+    big = [uop(0x208, eoi=number == 14, number=number) for number in range(15)]
+    stream = [[uop(0x100, RETURN), uop(0x200), uop(0x204)] + big[:5],
+              big[5:13],
+              big[13:] + [uop(0x20C, RETURN), uop(0x300)]]
+    result = fill(stream, 0x100, write_cycles=1)
+    assert [summary(line) for line in result.lines] == [
+        (0x100, 1, 0x200, "return"),
+        (0x200, 2, 0x208, "full"),
+        (0x208, 16, 0x300, "return"),
+    ]
+    assert result.resyncs == []
+
+
+def test_line_end_at_group_edge_waits_for_exit():
+    stream = [[uop(0x100), uop(0x104, RETURN)], [], [uop(0x200), uop(0x204, RETURN)]]
+    result = fill(stream, 0x100)
+    assert [(line.start_pc, line.exit, line.cycle) for line in result.lines] == [
+        (0x100, 0x200, 2)]
+    assert result.pending.start_pc == 0x200
+
+
+# Redirects and halts
+
+def test_redirect_drops_partial_line():
+    stream = [[uop(0x100), uop(0x104, RETURN), uop(0x200), uop(0x204)],
+              Redirect(0x500),
+              [uop(0x208), uop(0x500), uop(0x504, RETURN), uop(0x600)]]
+    result = fill(stream, 0x100)
+    assert [summary(line) for line in result.lines] == [
+        (0x100, 2, 0x200, "return"),
+        (0x500, 2, 0x600, "return"),
+    ]
+    assert [(line.start_pc, reason) for line, reason in result.dropped] == [
+        (0x200, "redirect")]
+
+
+def test_redirect_drops_line_without_exit():
+    stream = [[uop(0x100), uop(0x104, RETURN)], Redirect(0x100), [uop(0x200)]]
+    result = fill(stream, 0x100)
+    assert result.lines == []
+    assert [(line.start_pc, reason) for line, reason in result.dropped] == [
+        (0x100, "redirect")]
+
+
+def test_halt_stops_building():
+    stream = [[uop(0x100), uop(0x104)], Halt(), [uop(0x108, RETURN), uop(0x100)],
+              [uop(0x104, RETURN), uop(0x108)]]
+    result = fill(stream, 0x100)
+    assert result.lines == []
+    assert [(line.start_pc, reason) for line, reason in result.dropped] == [
+        (0x100, "halt")]
+
+
+# Line buffers
+
+def return_chain(count):
+    return [[uop(0x1000 + 4 * number, RETURN)] for number in range(count)]
+
+
+@pytest.mark.parametrize("write_cycles, kept", [
+    (4, [0, 1, 4, 8, 12]),
+    (2, [0, 1, 2, 4, 6, 8, 10, 12]),
+    (1, list(range(13))),
+])
+def test_buffer_drop_rule(write_cycles, kept):
+    result = fill(return_chain(14), 0x1000, write_cycles=write_cycles)
+    assert [(line.start_pc - 0x1000) // 4 for line in result.lines] == kept
+    dropped = [number for number in range(13) if number not in kept]
+    assert [((line.start_pc - 0x1000) // 4, reason) for line, reason in result.dropped] == [
+        (number, "buffers full") for number in dropped]
+    assert [line.cycle for line in result.lines] == [number + 1 for number in kept]
+
+
+def one_line_loop(slots=SLOTS, iterations=6):
+    program = Program()
+    top = 0x1000
+    branch_pc = program.block(top, slots - 1)
+    program.add(branch_pc, COND, target=top)
+    path = {branch_pc: [True] * (iterations - 1) + [False]}
+    return program, top, branch_pc, execute(program, top, path, limit=slots * iterations)
+
+
+def test_full_rate_lines_keep_up():
+    program, top, branch_pc, retired = one_line_loop()
+    result = fill(retire_groups(retired), top)
+    assert [line.cycle for line in result.lines] == [2, 4, 6, 8, 10]
+    assert result.dropped == []
+
+
+def test_slow_write_overruns_buffers():
+    program, top, branch_pc, retired = one_line_loop()
+    result = fill(retire_groups(retired), top, write_cycles=4)
+    assert [line.cycle for line in result.lines] == [2, 4, 6, 10]
+    assert [(line.cycle, reason) for line, reason in result.dropped] == [
+        (8, "buffers full")]
+
+
+# Path match
+
+def three_branch_line():
+    return Line(0x100, values(0x100, 12),
+                [Branch(2, True, 0xA00), Branch(6, False, 0xB00),
+                 Branch(10, True, 0xC00)], 0xD00)
+
+
+@pytest.mark.parametrize("taken, prefix, branch, next_pc, count", [
+    (0b101, 12, None, 0xD00, 3),
+    (0b100, 3, 0, 0xA00, 1),
+    (0b010, 3, 0, 0xA00, 1),
+    (0b111, 7, 1, 0xB00, 2),
+    (0b001, 11, 2, 0xC00, 3),
+])
+def test_prefix_match_at_each_branch(taken, prefix, branch, next_pc, count):
+    cache = LoopCache(threshold=3)
+    cache.write(three_branch_line())
+    result = cache.lookup(0x100, taken)
+    assert (result.hit, result.prefix, result.branch, result.next_pc,
+            result.upd_count) == (True, prefix, branch, next_pc, count)
+    assert result.mismatch == (branch is not None)
+    assert all(packet.mismatch == result.mismatch for packet in result.packets)
+
+
+@pytest.mark.parametrize("count", range(4))
+def test_update_count(count):
+    branches = [Branch(3 * k, True, 0xA00 + k) for k in range(count)]
+    line = Line(0x100, values(0x100, 12), branches, 0xD00)
+    assert match_prefix(line, 0b111)[1] is None
+
+    cache = LoopCache(threshold=3)
+    cache.write(line)
+    result = cache.lookup(0x100, 0b111)
+    assert (result.upd_count, result.prefix, result.next_pc) == (count, 12, 0xD00)
+
+    for k in range(count):
+        result = cache.lookup(0x100, 0b111 ^ (1 << k))
+        assert (result.upd_count, result.branch, result.prefix, result.next_pc) == (
+            k + 1, k, 3 * k + 1, 0xA00 + k)
+
+
+def test_predicted_directions_as_list():
+    line = three_branch_line()
+    assert match_prefix(line, [True, False, True]) == (12, None, 0xD00)
+    assert match_prefix(line, [True, True]) == (7, 1, 0xB00)
+
+
+# Packets
+
+@pytest.mark.parametrize("taken, prefix, valids", [
+    (0b001, 1, [0x01]),
+    (0b010, 8, [0xFF]),
+    (0b100, 9, [0xFF, 0x01]),
+    (0b000, 16, [0xFF, 0xFF]),
+])
+def test_packets(taken, prefix, valids):
+    line = Line(0x100, values(0x100, 16),
+                [Branch(0, False, 0xA00), Branch(7, False, 0xB00),
+                 Branch(8, False, 0xC00)], 0xD00)
+    cache = LoopCache(threshold=3)
+    cache.write(line)
+    result = cache.lookup(0x100, taken)
+    assert result.prefix == prefix
+
+    packets = result.packets
+    assert [packet.valid for packet in packets] == valids
+    assert [packet.first for packet in packets] == [True] + [False] * (len(valids) - 1)
+    assert [packet.last for packet in packets] == [False] * (len(valids) - 1) + [True]
+    assert {packet.pc for packet in packets} == {0x100}
+    assert {packet.next_pc for packet in packets} == {result.next_pc}
+    assert not any(packet.miss for packet in packets)
+
+    delivered = [value for packet in packets for value in packet.uops if value is not None]
+    assert delivered == line.slots[:prefix]
+    for number, packet in enumerate(packets):
+        for lane in range(LANES):
+            slot = LANES * number + lane
+            expected = line.slots[slot] if slot < prefix else None
+            assert packet.uops[lane] == expected
+        assert packet.uop_bus() & ((1 << 64) - 1) == line.slots[LANES * number]
+
+
+# Replacement
+
+def test_lowest_invalid_way_first():
+    cache = LoopCache()
+    pcs = same_set_pcs(4)
+    assert [cache.write(Line(pc, [1], [], 0)) for pc in pcs] == [0, 1, 2, 3]
+
+    cache.sets[0][1].valid = False
+    assert cache.write(Line(pc_from(9, 0), [1], [], 0)) == 1
+
+
+def test_plru_order():
+    cache = LoopCache()
+    for pc in same_set_pcs(4):
+        cache.write(Line(pc, [1], [], 0))
+    assert cache.trees[0] == 0b000
+
+    newer = [pc_from(tag, 0) for tag in range(10, 14)]
+    assert [cache.write(Line(pc, [1], [], 0)) for pc in newer] == [0, 2, 1, 3]
+
+
+def test_plru_tree_bits():
+    cache = LoopCache()
+    expected = {0: 0b011, 1: 0b001, 2: 0b100, 3: 0b000}
+    for way, tree in expected.items():
+        cache.trees[5] = 0
+        cache.touch(5, way)
+        assert cache.trees[5] == tree
+    for tree, way in [(0b000, 0), (0b010, 1), (0b001, 2), (0b101, 3), (0b110, 1)]:
+        cache.trees[5] = tree
+        assert cache.victim(5) == way
+
+
+def test_lookup_hit_moves_plru():
+    cache = LoopCache()
+    pcs = same_set_pcs(4)
+    for pc in pcs:
+        cache.write(Line(pc, [1], [], 0))
+    assert cache.victim(0) == 0
+    cache.lookup(pcs[0], 0)
+    assert cache.victim(0) == 2
+    cache.lookup(pcs[2], None)
+    assert cache.victim(0) == 1
+
+
+def test_same_start_pc_reuses_way():
+    cache = LoopCache()
+    pcs = same_set_pcs(4)
+    for pc in pcs:
+        cache.write(Line(pc, [1], [], 0))
+    assert cache.write(Line(pcs[2], [2, 3], [], 0x40)) == 2
+    assert all(cache.probe(pc) for pc in pcs)
+    assert cache.lookup(pcs[2], 0).prefix == 2
+
+
+# Mismatch counts
+
+@pytest.mark.parametrize("threshold", range(4))
+def test_mismatch_threshold(threshold):
+    cache = LoopCache(threshold)
+    cache.write(Line(0x100, values(0x100, 4), [Branch(1, True, 0xA00)], 0xD00))
+
+    invalidated_at = None
+    for number in range(1, 9):
+        result = cache.lookup(0x100, 0b000)
+        if not result.hit:
+            break
+        assert result.mismatch
+        if result.invalidated:
+            invalidated_at = number
+    expected = threshold + 1 if threshold < 3 else None
+    assert invalidated_at == expected
+    assert cache.probe(0x100) == (threshold == 3)
+    if threshold == 3:
+        assert cache.sets[set_index(0x100)][0].count == 3
+
+
+def test_write_clears_mismatch_count():
+    cache = LoopCache(threshold=2)
+    line = Line(0x100, values(0x100, 4), [Branch(1, True, 0xA00)], 0xD00)
+    cache.write(line)
+    for _ in range(2):
+        assert not cache.lookup(0x100, 0).invalidated
+    cache.write(line)
+    for _ in range(2):
+        assert not cache.lookup(0x100, 0).invalidated
+    assert cache.lookup(0x100, 0).invalidated
+    assert not cache.probe(0x100)
+
+
+# Miss, unanswered requests, counters
+
+def test_miss():
+    cache = LoopCache()
+    result = cache.lookup(0x1234, 0)
+    assert not result.hit
+    assert result.next_pc == 0x1234
+    [packet] = result.packets
+    assert (packet.miss, packet.valid, packet.first, packet.last, packet.mismatch) == (
+        True, 0, False, False, False)
+    assert not cache.probe(0x1234)
+    assert cache.counters["misses"] == 1
+
+
+def test_unanswered_request():
+    cache = LoopCache(threshold=0)
+    cache.write(Line(0x100, values(0x100, 4), [Branch(1, True, 0xA00)], 0xD00))
+    result = cache.lookup(0x100, None)
+    assert (result.hit, result.answered, result.packets, result.upd_count) == (
+        True, False, [], None)
+    assert cache.probe(0x100)
+    assert cache.counters == {"hits": 0, "misses": 0, "mismatches": 0, "fills": 1}
+
+    answers = iter([None, None, 0b001])
+    results = follow(cache, 0x100, lambda pc: next(answers), 3)
+    assert [(result.pc, result.answered) for result in results] == [
+        (0x100, False), (0x100, False), (0x100, True)]
+
+
+def test_counters_and_invalidate_all():
+    cache = LoopCache(threshold=3)
+    cache.write(three_branch_line())
+    cache.lookup(0x100, 0b101)
+    cache.lookup(0x100, 0b001)
+    cache.lookup(0x200, 0)
+    assert cache.probe(0x100)
+    assert not cache.probe(0x200)
+    assert cache.counters == {"hits": 2, "misses": 1, "mismatches": 1, "fills": 1}
+
+    cache.invalidate_all()
+    assert not cache.lookup(0x100, 0b101).hit
+    assert cache.counters["misses"] == 2
+
+
+# Loops and throughput
+
+def test_one_line_loop():
+    program, top, branch_pc, retired = one_line_loop()
+    result = fill(retire_groups(retired), top)
+    assert {summary(line) for line in result.lines} == {(top, SLOTS, top, "full")}
+    line = result.lines[0]
+    assert line.branches == [Branch(SLOTS - 1, True, branch_pc + 4)]
+
+    cache = LoopCache()
+    ways = {cache.write(line) for line in result.lines}
+    assert ways == {0}
+    results = follow(cache, top, lambda pc: 0b001, 20)
+    assert all(result.hit and result.next_pc == top for result in results)
+    assert uops_per_cycle(results) == 8.0
+
+    leave = cache.lookup(top, 0b000)
+    assert (leave.prefix, leave.next_pc, leave.mismatch) == (SLOTS, branch_pc + 4, True)
+
+
+def test_throughput_follows_slots():
+    program, top, branch_pc, retired = one_line_loop(slots=12)
+    result = fill(retire_groups(retired), top, slots=12)
+    cache = LoopCache()
+    cache.write(result.lines[0])
+    assert uops_per_cycle(follow(cache, top, lambda pc: 0b001, 10)) == 6.0
+
+
+def test_two_line_loop_through_fill():
+    program = Program()
+    pc = program.block(0x2000, 6, uops=2)
+    program.add(pc, COND, target=0x3000)
+    program.add(0x3000, uops=4)
+    program.add(0x3004, RETURN, target=0x2000)
+    path = {pc: [True] * 4}
+    retired = execute(program, 0x2000, path)
+
+    result = fill(retire_groups(retired, sizes=(5,)), 0x2000, write_cycles=1)
+    starts = [(line.start_pc, line.length, line.exit) for line in result.lines]
+    assert starts == [(0x2000, 13, 0x3000), (0x3000, 5, 0x2000)] * 4
+    assert result.dropped == []
+    assert result.partial.start_pc == 0x2000
+
+    # The return shares a group with the end before 0x3000
+    result = fill(retire_groups(retired, sizes=(8, 5, 0)), 0x2000, write_cycles=1)
+    assert result.resyncs == [(3, 0x3000), (15, 0x3000)]
+
+    cache = LoopCache()
+    for line in result.lines:
+        cache.write(line)
+    results = follow(cache, 0x2000, lambda pc: 0b001, 8)
+    assert [result.prefix for result in results] == [13, 5] * 4
+    assert uops_per_cycle(results) == 4.5
+
+
+# Program and retire groups
+
+def test_executor_micro_ops():
+    program = Program()
+    program.add(0x100, COND, uops=2, target=0x200)
+    program.add(0x104, JUMP, target=0x300)
+    program.add(0x300, INDIRECT, target=0x400)
+    retired = execute(program, 0x100, {0x100: [False], 0x300: [0x500]})
+    assert [(item.pc, item.kind, item.eoi, item.taken, item.alt_pc) for item in retired] == [
+        (0x100, PLAIN, False, False, 0),
+        (0x100, COND, True, False, 0x200),
+        (0x104, JUMP, True, False, 0),
+        (0x300, INDIRECT, True, False, 0),
+    ]
+    with pytest.raises(ValueError):
+        program.add(0x600, JUMP, uops=2, target=0)
+
+
+def test_retire_groups():
+    items = list(range(20))
+    groups = retire_groups(items, sizes=(8, 0, 3))
+    assert [len(group) for group in groups] == [8, 0, 3, 8, 0, 1]
+    assert sum(groups, []) == items
+    with pytest.raises(ValueError):
+        fill([list(range(9))], 0)
