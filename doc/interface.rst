@@ -230,13 +230,17 @@ Reset and start-up
 ------------------
 
 ``core_rst_n`` and ``reg_rst_n`` may be asserted and released at any time,
-independently. Each is synchronized into its own domain, and all logic
-behind the synchronizer is reset synchronously.
+independently, while their clocks run. Each is sampled by a two-flop
+synchronizer in its own domain, and all logic behind the synchronizer is
+reset synchronously, because no ASAP7 scan flop has an asynchronous reset.
+A reset therefore takes effect at the third rising edge of its clock after
+it is asserted, and you must hold it asserted for at least four cycles of
+its clock.
 
-After ``core_rst_n`` is released, the core domain leaves reset within four
-``core_clk`` cycles and then walks all 32 sets, clearing the valid bit of
-every way. The walk takes 32 cycles. From the assertion of ``core_rst_n``
-until the walk ends, the block is not ready:
+After ``core_rst_n`` is released, the core domain leaves reset at the
+third edge and then walks all 32 sets, clearing the valid bit of every way.
+The walk takes 32 cycles. From the third edge after the assertion of
+``core_rst_n`` until the walk ends, the block is not ready:
 
 * ``pred_req_valid``, ``pred_upd_valid``, every ``dec_valid`` bit and
   ``dec_miss`` are low.

@@ -1,0 +1,123 @@
+Lowick-LB design review
+=======================
+
+The plan was reviewed against the requirements before design work began,
+by readers who had no part in it and who worked concrete cases through
+it. Each finding below has its failing case, its severity, the fix that is
+now in the design, and the testbench run (``+test=NAME``), script or
+layout run that covers it. The testbench runs are listed in
+``design.json`` and run by the sign-off command's bench check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 26 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The kit's model of ``fakeram_32x46`` ORs each write into the old
+       word. From a random power-up the reset walk cannot clear the valid
+       bits, a replaced tag becomes old OR new, and an invalidation never
+       takes effect.
+     - high
+     - Own plain-write models of both macros, named in the sign-off
+       configuration.
+     - ``reset`` (random SRAM contents, then lookups that must miss);
+       gate simulation from random starts (sign-off ``gatesim``); the
+       four-state reset check
+   * - R2
+     - After a miss the lookup restarted only on a redirect, and fill
+       started lines at arbitrary offsets, so a loop entered on the
+       predicted path was never served.
+     - high
+     - ``pred_fetch_valid`` and ``pred_fetch_pc`` let the stopped block
+       probe its tags and take over on a hit. Fill starts lines at the
+       latched miss or redirect PC.
+     - ``takeover``, ``workload``
+   * - R3
+     - The mismatch count shared the tag word and was written back two
+       cycles after the read. A one-line loop lost increments, and a
+       count write after a fill restored the old tag over the new line.
+     - high
+     - Counts in 256 flops, cleared when fill writes the way. Tags are
+       written only by fill, threshold invalidation, invalidate-all and
+       the reset walk. An invalidation whose way was rewritten after the
+       read is dropped.
+     - ``mismatch`` (one-line loop invalidated after exactly the
+       threshold count, invalidate-all during mismatching traffic),
+       ``fill_race`` (fill and threshold invalidation of one set and way
+       in consecutive cycles)
+   * - R4
+     - The tag arrays had one free cycle per line, but a fill needs a
+       probe and a write, so one line buffer was overrun by the third
+       line.
+     - medium
+     - Fill builds lines only while the lookup is stopped, and then
+       writes a line in two tag cycles. Two line buffers.
+     - ``fill_rate`` (retire at 8 micro-ops a cycle after a miss, every
+       finished line written and later hit)
+   * - R5
+     - The predictor was never told how many of its three directions a
+       line used, so its speculative history drifted off the fetched
+       path.
+     - medium
+     - ``pred_upd_valid`` and ``pred_upd_count``, one cycle after the
+       direction compare.
+     - ``branches`` (lines with 0 to 3 branches, a mismatch at each)
+   * - R6
+     - A late predictor response after a redirect was paired with the
+       next lookup.
+     - medium
+     - Responses are positional, and an unanswered request is sent again.
+     - ``predictor`` (``pred_rsp_valid`` low for several cycles, with a
+       redirect during the wait)
+   * - R7
+     - The register port accepted transfers while its logic was in reset,
+       and a core reset during a read let ``reg_ack`` rise with reset
+       data.
+     - high
+     - Request, address and data are registered under ``reg_rst_n`` and
+       only those flops cross. The core-side acknowledge and read-data
+       hold flops are not cleared by a core reset. ``reg_ack`` stays low
+       after a register-domain reset until the core's acknowledge is seen
+       low.
+     - ``reset`` (each reset alone in mid-transfer and mid-traffic, and an
+       access in the first cycle after each reset ends), ``registers``
+   * - R8
+     - An instruction with more micro-ops than a line produced a zero-slot
+       line that looped the front end, or a truncated instruction.
+     - high
+     - No zero-slot line is written. The oversize instruction drops the
+       line that it starts, and the next line starts after it.
+     - ``long_instr`` (``SLOTS`` + 1 micro-ops, and exactly ``SLOTS``)
+   * - R9
+     - The flop estimate left out named registers and taps, so an outline
+       built from it would be over 52% utilized.
+     - high
+     - Estimate raised to about 5,700 flops, taps counted, outline fixed
+       at RTL freeze from the measured area.
+     - floorplan check script on the placed design (utilization)
+   * - R10
+     - Over the slot array M6 is the only free horizontal layer, so the
+       fill bus and the packet data cannot both cross the columns, and
+       the west pins do not fit on M4 alone.
+     - medium
+     - Row gaps carry the fill data on M2 and M4, only the 512 packet
+       bits cross the east columns, and west and east pins use M4 and
+       M6.
+     - global route with no overflow, congestion map in the run record
+   * - R11
+     - The insertion delay target of 350 ps is missed with RVT clock
+       buffers and the platform's clock wire estimate.
+     - medium
+     - LVT clock buffers and clock wires estimated on M5.
+     - insertion delay and skew script over all flops and the 24 macro
+       clock pins at the slow corner
+
+The one-cycle budgets at the slow corner, the I/O budgets, the
+fetch-to-first-packet count, the macro area, static IR at the stated
+macro powers, the SLVT share and the scan chain split were worked through
+without a finding.
