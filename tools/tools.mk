@@ -70,31 +70,45 @@ $(SYNTH_DIR)/cell_report.txt: $(SYNTH_NETLIST) $(CELLS_LIST) scripts/cell_report
 synth-early: $(SYNTH_NETLIST)
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(SYNTH_NETLIST) --out $(SYNTH_DIR)/early
 
-# Equivalence of the synthesized netlist with the RTL
+# Equivalence of a netlist with the RTL
 # Run in the real folder, because the checker refuses a path through the
 # build link, with its inputs one folder below.
+EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_DIR  = $(shell readlink -f $(SYNTH_DIR))/eq
 EQ_LIBS = $(sort $(wildcard $(CELLS_DIR)/lib/*_SS_nldm_*.lib*)) \
           $(CELLS_DIR)/lib/fakeram_32x46.lib $(CELLS_DIR)/lib/fakeram7_128x64.lib
 
-.PHONY: eqcheck
-eqcheck: $(SYNTH_NETLIST) tools/eqcheck/job.yaml
+.PHONY: equiv equiv-placed
+equiv: $(EQ_NETLIST) tools/eqcheck/job.yaml
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	@echo "eqcheck: reference of the RTL without scan_out"
-	@$(SYNTH_EXE) ref --top $(DESIGN) -G SLOTS=$(SLOTS) --ignore-assertions --remove-port scan_out \
-	    $(addprefix --lib ,$(EQ_LIBS)) --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(SYNTH_COPY) \
+	@echo "equiv: $(EQ_NETLIST) against the RTL"
+	@echo "equiv: reference of the RTL without scan_out"
+	$(SYNTH_EXE) ref --top $(DESIGN) -G SLOTS=$(SLOTS) --ignore-assertions --remove-port scan_out \
+	    $(addprefix --lib ,$(EQ_LIBS)) --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(SYNTH_RTL) \
 	    > $(EQ_DIR)/ref.log 2>&1 || { tail -n 20 $(EQ_DIR)/ref.log; exit 1; }
-	@echo "eqcheck: netlist copy without scan_out"
-	@$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	@echo "equiv: netlist copy without scan_out"
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	    text, ports = re.subn(r"\boutput\s+(\[[^]]*\]\s*)?scan_out\s*;", r"wire \1scan_out;", text); \
 	    text, heads = re.subn(r",\s*scan_out\b(?=[^;]*\);)", "", text, count=1); \
 	    sys.exit("scan_out not found") if (ports, heads) != (1, 1) else open(sys.argv[2], "w").write(text)' \
-	    $(SYNTH_NETLIST) $(EQ_DIR)/in/net.v
+	    $(EQ_NETLIST) $(EQ_DIR)/in/net.v
 	@cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	@golden_x=free; grep -qE '^(x|undriven|full_case|parallel_case)\b' $(EQ_DIR)/in/ref.found && golden_x=dont_care; \
 	    libs=$$(for lib in $(EQ_LIBS); do printf "'%s', " $$(readlink -f $$lib); done); \
 	    sed -e "s|@LIBS@|$${libs%, }|" -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@THREADS@|$(THREADS)|" \
 	    tools/eqcheck/job.yaml > $(EQ_DIR)/job.yaml; \
-	    echo "eqcheck: golden_x $$golden_x, running in $(EQ_DIR)"
-	@cd $(EQ_DIR) && $(EQ_EXE) --config job.yaml > run.log 2>&1; status=$$?; grep -v "at work" run.log | tail -n 12; \
-	    echo "eqcheck: exit $$status (0 is equivalent)"; exit $$status
+	    echo "equiv: golden_x $$golden_x, running in $(EQ_DIR)"
+	cd $(EQ_DIR) && $(EQ_EXE) --config job.yaml > run.log 2>&1; status=$$?; tail -n 15 run.log; \
+	    echo "equiv: exit $$status (0 is equivalent)"; exit $$status
+
+# Equivalence of the globally placed netlist, with its scan chains
+PLACED_ODB = $(BUILD)/flow/results/asap7/$(DESIGN)/base/3_3_place_gp.odb
+PLACED_NETLIST = $(BUILD)/flow/results/asap7/$(DESIGN)/base/3_3_place_gp.v
+
+$(PLACED_NETLIST): $(PLACED_ODB) scripts/write_netlist.tcl
+	NETLIST_ODB=$(abspath $<) NETLIST_FILE=$(abspath $@) \
+	    $(PNR_EXE) -no_init -exit scripts/write_netlist.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+
+equiv-placed: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(PLACED_NETLIST) \
+	    EQ_DIR=$(shell readlink -f $(SYNTH_DIR))/eq_placed
