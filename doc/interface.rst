@@ -361,7 +361,12 @@ While the block is ready, stopped and lookup is enabled, it samples
 ``pred_fetch_valid`` and ``pred_fetch_pc`` at each edge *T-1* that
 precedes a lookup edge *T*, and probes the tags with that PC at *T* unless
 the fill unit uses the tag arrays at *T*. Fill has priority, and an
-address that is not probed is dropped. A probe that misses has no visible
+address that is not probed is dropped. A sampled address that was dropped
+at one lookup edge reserves the next lookup edge, so the fill unit leaves
+it free and the next sampled address is probed there. A loop that retires
+at full rate is therefore still taken over, and fill writes about one
+line every four cycles while the front end keeps offering addresses.
+With ``pred_fetch_valid`` low, fill writes a line every two cycles. A probe that misses has no visible
 effect. A probe that hits starts the lookup: it is exactly a lookup whose
 tag read is at *T*, with ``pred_req_valid`` in cycle *T* telling the front
 end to stop its own path. Its first packet is sampled by decode 5 cycles
@@ -554,7 +559,8 @@ Requests that meet
    * - redirect and a lookup in flight
      - the redirect cancels the lookup in every cycle, see Redirect
    * - takeover probe and fill
-     - fill has priority on the tag arrays and the probe is dropped
+     - fill has priority on the tag arrays and the probe is dropped, but a
+       dropped probe reserves the next lookup edge for the next one
    * - register access during a reset
      - see Resets and the register port
    * - predictor not answering

@@ -105,6 +105,9 @@ then fill.
 
 While the lookup is stopped, fill may use the tag arrays at every edge,
 and a takeover probe takes a lookup edge only when fill does not need it.
+A takeover probe that was refused at a lookup edge reserves the next one:
+fill then starts no probe or write pair that would use it, so the front
+end is never starved by a loop that retires at full rate.
 A line is then written in two tag cycles so that fill keeps up with a
 16-slot line every two cycles: the probe reads the tags at edge *P*, and
 the tag, metadata and slot writes all happen at *P+1*, with the way taken

@@ -1,10 +1,13 @@
 include = "signoff/lowick_lb.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/lowick_lb.v"
-def = "build/flow/results/final.def"
-gds = "build/flow/results/final.gds"
+synth = "$build/synth/lowick_lb.v"
+def = "$build/flow/results/final.def"
+gds = "$build/flow/results/final.gds"
 
 [[mode]]
 name = "func"
@@ -13,6 +16,12 @@ sdc = ["constraints/lowick_lb_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/lowick_lb_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
 
 [[macro]]
 name = "fakeram_32x46"
