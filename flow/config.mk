@@ -10,6 +10,13 @@ export PLATFORM    = asap7
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER       = WC
 
+# Timing corners
+# Every stage times SS and FF together, so repairs see hold at both. The
+# SRAMs have a typical view only, which both corners read.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 PLATFORM_LIBRARY = $(FLOW_HOME)/platforms/asap7
 export ADDITIONAL_LEFS = $(PLATFORM_LIBRARY)/lef/fakeram_32x46.lef \
                          $(PLATFORM_LIBRARY)/lef/fakeram7_128x64.lef
@@ -53,10 +60,10 @@ export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 
 # Macros
-# Rows stop 0.54 um (ten sites, two rows) short of every macro edge, and a
-# soft keep-out of 1.08 um holds global placement back from the pins. The
-# stock step draws that keep-out from MACRO_PLACE_HALO, whose default of
-# 10 um would empty the channels.
+# Rows stop 0.54 um (ten sites, two rows) short of every macro edge.
+# MACRO_PLACE_HALO reaches only the stock macro placer, which leaves the
+# fixed macros where they are; doubling it changed no placement. It is
+# kept below the platform's 10 um in case that placer ever moves them.
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X   = 0.54
 export MACRO_ROWS_HALO_Y   = 0.54
@@ -71,3 +78,31 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/upper_layer_rc.tcl
 export PLACE_DENSITY         = 0.55
 export BUFFER_PORTS_ARGS     = -buffer_cell BUFx2_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+
+# Clock tree
+# LVT buffers only, since the repairs may not take SLVT. The skew bound
+# leaves 30 ps of the 80 ps target to routing and the macro clock pins.
+CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+              BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {$(CTS_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_L -max_skew 50
+export PRE_CTS_TCL  = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Timing repair after the tree and after global routing
+# Times are in ps. The SRAM inputs need about 50 ps of hold, so hold is
+# repaired with a margin at both corners.
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 0
+
+# Global route
+export FASTROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+
+# Detailed route and fill
+# Fill cells go in after routing, so decaps, whose metal can meet the
+# wires, are left out. The placer fills beside each cell with fillers of
+# its own Vt, so all three are listed. The platform appends its decaps,
+# hence the override.
+override export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+  FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL

@@ -3,7 +3,8 @@
 FLOW_HOME     ?= /opt/orfs/flow
 FLOW_WORK     ?= $(BUILD)/flow
 FLOW_NETLIST  ?= $(BUILD)/synth/$(DESIGN).v
-FLOW_SDC      ?= constraints/$(DESIGN)_func.sdc
+FLOW_FUNC_SDC ?= constraints/$(DESIGN)_func.sdc
+FLOW_SDC      ?= $(FLOW_WORK)/$(DESIGN)_flow.sdc
 FLOW_DONT_USE ?= $(BUILD)/cells/dont_use.txt
 FLOW_CONFIG   := flow/config.mk
 FLOW_PYTHON   ?= python3
@@ -17,6 +18,8 @@ FLOW_PICTURE = $(FLOW_WORK)/$(DESIGN)_place.png
 FLOW_FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/geometry.tcl flow/scan_replace.tcl flow/pins.tcl \
                          flow/macros.tcl flow/pdn.tcl flow/supply_check.tcl
 FLOW_PLACE_SCRIPTS     = flow/place.tcl flow/scan_stitch.tcl flow/supply_check.tcl
+FLOW_CTS_SCRIPTS       = flow/cts_prepare.tcl flow/cts_finish.tcl
+FLOW_ROUTE_SCRIPTS     = flow/route_layers.tcl
 
 # Keep repairs off SLVT and delay cells
 # The floorplan and placement repairs take SLVT cells with no limit on their
@@ -36,6 +39,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
   SDC_FILE=$(abspath $(FLOW_SDC)) \
+  FLOW_SDC_PATH=$(abspath $(FLOW_SDC)) \
   DONT_USE_CELLS="$$(tr '\n' ' ' < $(FLOW_DONT_USE)) $(FLOW_DONT_USE_EXTRA)"
 
 # Write a stage's DEF beside its database
@@ -60,9 +64,26 @@ $(eval $(call flow_stamp,synth,$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_DONT_USE) $(FL
 $(eval $(call flow_stamp,floorplan,$(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc $(FLOW_CONFIG) $(FLOW_FLOORPLAN_SCRIPTS),$(FLOW_STAMP_TEXT)))
 $(eval $(call flow_stamp,place_global,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_CONFIG) $(FLOW_PLACE_SCRIPTS),$(FLOW_STAMP_TEXT)))
 $(eval $(call flow_stamp,place,$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_CONFIG),$(FLOW_STAMP_TEXT)))
+$(eval $(call flow_stamp,cts,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_WORK)/cells/3_place.txt $(FLOW_SDC) $(FLOW_CONFIG) $(FLOW_CTS_SCRIPTS),$(FLOW_STAMP_TEXT)))
+$(eval $(call flow_stamp,grt,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_WORK)/cells/4_cts.txt $(FLOW_CONFIG) $(FLOW_ROUTE_SCRIPTS),$(FLOW_STAMP_TEXT)))
+$(eval $(call flow_stamp,route,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_WORK)/cells/5_1_grt.txt $(FLOW_CONFIG),$(FLOW_STAMP_TEXT)))
+$(eval $(call flow_stamp,final,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_WORK)/cells/5_route.txt $(FLOW_CONFIG),$(FLOW_STAMP_TEXT)))
 
 .PHONY: FORCE
 FORCE:
+
+# Leave scan_en free in the flow
+# The functional SDC holds scan_en low, which would leave the shift paths
+# without hold repair, so the flow's copy drops that line and gives
+# scan_en a minimum delay. Sign-off reads the committed mode files.
+FLOW_SCAN_CASE  = ^set_case_analysis 0 \[get_ports scan_en\]$$
+FLOW_SCAN_PORTS = flow/scan_ports.sdc
+$(FLOW_SDC): $(FLOW_FUNC_SDC) $(FLOW_SCAN_PORTS)
+	@mkdir -p $(dir $@)
+	@test "$$(grep -c '$(FLOW_SCAN_CASE)' $<)" = 1 || \
+	  { echo "flow: $< must hold scan_en low in exactly one line"; exit 1; }
+	@{ grep -v '$(FLOW_SCAN_CASE)' $<; echo; cat $(FLOW_SCAN_PORTS); } > $@
+	@echo "flow: wrote $@ with scan_en free"
 
 # Take the banned cells from the cell subset
 $(FLOW_DONT_USE): $(CELLS_LIST) ;
@@ -88,15 +109,108 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.sha256
 	$(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call flow_write_def,3_place)
 
+# Clock tree, macro clock pins and repair
+$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc: $(FLOW_STAMPS)/cts.sha256
+	$(FLOW_MAKE) do-4_1_cts do-4_cts
+	$(call flow_write_def,4_cts)
+
+# Global route and repair
+$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc: $(FLOW_STAMPS)/grt.sha256
+	$(FLOW_MAKE) do-5_1_grt
+	$(call flow_write_def,5_1_grt)
+
+# Detailed route, antenna check and fill cells
+$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc: $(FLOW_STAMPS)/route.sha256
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call flow_write_def,5_route)
+
+# Final database, report and GDS
+# The GDS is streamed from the DEF written here, which sign-off reads too.
+FLOW_FINAL_DEF = $(FLOW_WORK)/results/final.def
+FLOW_FINAL_GDS = $(FLOW_WORK)/results/final.gds
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final.sha256
+	$(FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call flow_write_def,6_final)
+	$(FLOW_MAKE) do-gds
+
+$(FLOW_FINAL_DEF) $(FLOW_FINAL_GDS): $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/cells/6_final.txt
+	cp $(FLOW_RESULTS)/6_final.def $(FLOW_FINAL_DEF)
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_FINAL_GDS)
+
+# Check the cells of each stage
+# The report fails on any cell off the subset or an SLVT share over the
+# cap, and the next stage waits for it.
+$(FLOW_WORK)/cells/%.txt: $(FLOW_RESULTS)/%.odb $(CELLS_LIST) scripts/cell_report.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/cell_report.py $(FLOW_RESULTS)/$*.def --allowed $(CELLS_LIST) --stage $* --out $@.new
+	@mv $@.new $@
+
+# Time each stage at both corners
+$(FLOW_WORK)/timing/%.txt: $(FLOW_RESULTS)/%.odb flow/timing_report.tcl $(FLOW_WORK)/settings.txt
+	@mkdir -p $(dir $@)
+	FLOW_SETTINGS=$(abspath $(FLOW_WORK)/settings.txt) REPORT_STAGE=$* \
+	  REPORT_DB=$(abspath $<) REPORT_SDC=$(abspath $(FLOW_RESULTS))/$*.sdc REPORT_FILE=$(abspath $@) \
+	  $(PNR_EXE) -no_init -threads $(THREADS) -exit flow/timing_report.tcl > $(FLOW_WORK)/timing/$*.log 2>&1
+	@cat $@
+
+# Check clock insertion and skew after the tree and after routing
+# The check times the slow corner with the functional SDC. Routed stages
+# are extracted, the tree stage uses placement estimates.
+FLOW_CLOCK_CHECK = $(PYTHON) scripts/clock_check.py --exe $(PNR_EXE) --sdc $(FLOW_SDC) \
+  --settings $(FLOW_WORK)/settings.txt
+$(FLOW_WORK)/clock/4_cts.txt: $(FLOW_RESULTS)/4_cts.odb scripts/clock_check.py $(FLOW_WORK)/settings.txt
+	@mkdir -p $(dir $@)
+	$(FLOW_CLOCK_CHECK) --db $< --work $(FLOW_WORK)/clock/4_cts --out $@.new
+	@mv $@.new $@
+$(FLOW_WORK)/clock/6_final.txt: $(FLOW_RESULTS)/6_final.odb scripts/clock_check.py $(FLOW_WORK)/settings.txt
+	@mkdir -p $(dir $@)
+	$(FLOW_CLOCK_CHECK) --db $< --extract --work $(FLOW_WORK)/clock/6_final --out $@.new
+	@mv $@.new $@
+
+# Show the clock check failing on a skewed tree
+# One flop of the case sits behind 24 buffers, so both limits are missed,
+# and the case has no macro.
+CLOCK_BAD_CASE = tests/cases/clock_check_skewed
+clock-check-cases: $(FLOW_WORK)/settings.txt
+	@mkdir -p $(FLOW_WORK)/clock
+	@echo "clock-check-cases: a skewed tree must fail the check"
+	@$(PYTHON) scripts/clock_check.py --exe $(PNR_EXE) --verilog $(CLOCK_BAD_CASE)/netlist.v \
+	  --top clock_check_skewed --sdc $(CLOCK_BAD_CASE)/constraints.sdc --settings $(FLOW_WORK)/settings.txt \
+	  --work $(FLOW_WORK)/clock/case > $(FLOW_WORK)/clock/case.log; test $$? -eq 1
+	@for expected in 'skew [0-9.]* ps over 80' 'insertion delay [0-9.]* ps over 350' \
+	    '0 macro clock pins found, 24 expected'; do \
+	  grep -q "FAIL $$expected" $(FLOW_WORK)/clock/case.log || \
+	    { echo "clock-check-cases: missing failure: $$expected"; exit 1; }; done
+	@echo "clock-check-cases: the check failed as it must, see $(FLOW_WORK)/clock/case.log"
+
+# Draw the global route congestion
+FLOW_PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+$(FLOW_WORK)/$(DESIGN)_congestion.png: $(FLOW_RESULTS)/5_1_grt.odb flow/congestion_map.py
+	$(PYTHON) flow/congestion_map.py --guides $(FLOW_RESULTS)/route.guide --def $(FLOW_RESULTS)/5_1_grt.def \
+	  --tech-lef $(FLOW_PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+	  --macro-lefs $(FLOW_PLATFORM_LEF)/fakeram_32x46.lef $(FLOW_PLATFORM_LEF)/fakeram7_128x64.lef \
+	  --congestion $(FLOW_REPORTS)/congestion.rpt --out $@
+
+# Draw the routed design
+$(FLOW_WORK)/$(DESIGN)_final.png: $(FLOW_FINAL_DEF) flow/picture.tcl $(FLOW_WORK)/settings.txt
+	FLOW_SETTINGS=$(abspath $(FLOW_WORK)/settings.txt) \
+	  PICTURE_DEF=$(abspath $(FLOW_FINAL_DEF)) PICTURE_FILE=$(abspath $@) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl \
+	  > $(FLOW_WORK)/logs/picture_final.log 2>&1
+	@echo "flow: drew $@"
+
 # Record the flow's settings for the checks
+# The file is replaced only when a setting changes, so the reports that
+# read it do not rerun, and a private temporary file keeps two make runs
+# from mixing their output.
 $(FLOW_WORK)/settings.txt: FORCE
 	@mkdir -p $(FLOW_WORK)
 	@$(FLOW_MAKE) -s print-DIE_AREA print-CORE_AREA print-UTILIZATION_TARGET \
 	  print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER print-MACRO_ROWS_HALO_X \
 	  print-MACRO_ROWS_HALO_Y print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS \
 	  print-PDN_TCL print-CORE_WIDTH_UM print-CORE_HEIGHT_UM print-PLACEMENT_GROWTH \
-	  print-TAP_DENSITY > $@.new
-	@mv $@.new $@
+	  print-TAP_DENSITY print-SLOW_LIB_FILES print-FAST_LIB_FILES print-SET_RC_TCL print-RCX_RULES \
+	  > $@.$$$$.new && if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # Draw the placed design
 $(FLOW_PICTURE): $(FLOW_RESULTS)/3_place.odb flow/picture.tcl $(FLOW_WORK)/settings.txt
@@ -106,9 +220,18 @@ $(FLOW_PICTURE): $(FLOW_RESULTS)/3_place.odb flow/picture.tcl $(FLOW_WORK)/setti
 	  > $(FLOW_WORK)/logs/picture.log 2>&1
 	@echo "flow: drew $@"
 
-.PHONY: floorplan place-global place picture floorplan-check floorplan-check-cases outline
+.PHONY: floorplan place-global place cts grt route final picture floorplan-check floorplan-check-cases outline \
+  clock-check clock-check-cases
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
-place: $(FLOW_RESULTS)/3_place.odb
+place: $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/cells/3_place.txt
+cts: $(FLOW_RESULTS)/4_cts.odb $(FLOW_WORK)/cells/4_cts.txt $(FLOW_WORK)/timing/4_cts.txt $(FLOW_WORK)/clock/4_cts.txt
+grt: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_WORK)/cells/5_1_grt.txt $(FLOW_WORK)/timing/5_1_grt.txt \
+  $(FLOW_WORK)/$(DESIGN)_congestion.png
+route: $(FLOW_RESULTS)/5_route.odb $(FLOW_WORK)/cells/5_route.txt $(FLOW_WORK)/timing/5_route.txt
+final: $(FLOW_FINAL_DEF) $(FLOW_FINAL_GDS) $(FLOW_WORK)/timing/4_cts.txt $(FLOW_WORK)/clock/4_cts.txt \
+  $(FLOW_WORK)/timing/6_final.txt $(FLOW_WORK)/clock/6_final.txt \
+  $(FLOW_WORK)/$(DESIGN)_final.png
+clock-check: $(FLOW_WORK)/clock/4_cts.txt $(FLOW_WORK)/clock/6_final.txt
 
 # Hold the constraints to the design
 # An SDC object that matches nothing, or an endpoint that no constraint
@@ -153,3 +276,23 @@ outline: $(FLOW_RESULTS)/1_synth.odb $(FLOW_WORK)/settings.txt
 	FLOW_SETTINGS=$(abspath $(FLOW_WORK)/settings.txt) \
 	  OUTLINE_DB=$(abspath $(FLOW_RESULTS))/1_synth.odb \
 	  $(PNR_EXE) -no_init -exit flow/outline.tcl
+
+# Sign-off
+# The whole run: the flow to GDS from the committed files, the sign-off
+# command in both modes at both corners, then the project's own checks.
+# Every part runs even when an earlier one fails, and the target fails if
+# any did.
+SIGNOFF_OUT  ?= $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_JOBS ?= $(THREADS)
+.PHONY: signoff
+signoff: final
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@status=0; \
+	echo "signoff: signoff/$(DESIGN).toml, log in $(SIGNOFF_OUT).log"; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
+	tail -n 1 $(SIGNOFF_OUT).log; \
+	for check in clock-check floorplan-check scan-shift reset-xcheck; do \
+	  echo "signoff: make $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status

@@ -49,7 +49,8 @@ proc driving_source {iterm through_gates} {
 
 # Find the load net behind an input port
 # Port buffering leaves a single buffer on the port net; its output is the
-# net that the logic reads.
+# net that the logic reads. An input that the netlist left unread, as a
+# scan input is, got no buffer, so it gets one here beside its pin.
 proc port_load_net {bterm name} {
   set block [ord::get_db_block]
   set net [$bterm getNet]
@@ -64,7 +65,27 @@ proc port_load_net {bterm name} {
       return [[$inst findITerm Y] getNet]
     }
   }
+  if {[llength $loads] == 0} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${name}_buffer"]
+    set buffered [odb::dbNet_create $block "${name}_buffered"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    place_beside_pin $buffer $bterm
+    return $buffered
+  }
   return $net
+}
+
+# Place a cell at a port pin, inside the core
+proc place_beside_pin {inst bterm} {
+  set block [ord::get_db_block]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set master [$inst getMaster]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
 }
 
 # Give an output pin a net
@@ -228,12 +249,7 @@ dict for {chain order} $chains {
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $port_net
     $scan_out connect $port_net
-    set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
-    set core [$block getCoreArea]
-    set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
-    set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    place_beside_pin $buffer $scan_out
   } else {
     $load connect $previous
   }
@@ -266,7 +282,7 @@ proc split_by_place {items limit} {
 proc drive_group {items master name input_net} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block "${name}_net"]
   [$buffer findITerm Y] connect $net
   [$buffer findITerm A] connect $input_net
   set x 0
