@@ -49,4 +49,26 @@ puts "place: [llength $macros] macros fixed, R0 or MY, on the grid and apart"
 
 # Report unconstrained endpoints
 # The place-global target fails on any, once the database is written.
-check_setup -unconstrained_endpoints -verbose > $::env(REPORTS_DIR)/unconstrained.rpt
+check_setup -unconstrained_endpoints -verbose > $::env(REPORTS_DIR)/unconstrained_raw.rpt
+
+# Drop the endpoints that a maximum delay bounds
+# Each reset's first synchronizer stage is bounded only by a set_max_delay
+# from its unclocked port, which the report above counts as unconstrained.
+set raw [open $::env(REPORTS_DIR)/unconstrained_raw.rpt]
+set left {}
+foreach line [split [read $raw] "\n"] {
+  if {[regexp {^\s+(\S+)$} $line -> pin_name]} {
+    set pins [get_pins -quiet $pin_name]
+    if {[llength $pins] == 0 || [llength [find_timing_paths -to $pins -path_delay max]] == 0} {
+      lappend left $pin_name
+    }
+  }
+}
+close $raw
+set report [open $::env(REPORTS_DIR)/unconstrained.rpt w]
+puts $report "There are [llength $left] unconstrained endpoints."
+foreach pin_name $left {
+  puts $report "  $pin_name"
+}
+close $report
+puts "place: [llength $left] unconstrained endpoints after the bounded ones are dropped"
