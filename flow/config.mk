@@ -32,13 +32,14 @@ export ADDITIONAL_LIBS = $(PLATFORM_LIBRARY)/lib/NLDM/fakeram_32x46.lib \
 #   core height  = core width / 1.5, rounded up to a whole row (0.27 um)
 # Placement growth covers port buffers, the scan enable tree and the repairs
 # of floorplan and placement, and the tap density the share of the core
-# that taps take. Both were measured on the first placed run of the full
-# netlist (6,159 flops, 33,425 cells). `make outline` prints the figures for
-# the current netlist. The outline is fixed at RTL freeze.
-export PLACEMENT_GROWTH = 0.14
+# that taps take. Both were measured on the placed run of the frozen RTL
+# (run full-2: 6,244 flops, 4,860 um2 of cells with scan, 5,589 um2
+# placed). `make outline` prints the figures for the current netlist. The
+# outline was fixed from them at RTL freeze.
+export PLACEMENT_GROWTH = 0.15
 export TAP_DENSITY      = 0.0053
-export CORE_WIDTH_UM  ?= 191.97
-export CORE_HEIGHT_UM ?= 127.98
+export CORE_WIDTH_UM  ?= 195.318
+export CORE_HEIGHT_UM ?= 130.41
 
 # The margin is 1.5 times wider east to west, so the die keeps the core's
 # aspect ratio. Both are whole rows and whole sites.
@@ -91,8 +92,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Timing repair after the tree and after global routing
-# Times are in ps. The SRAM inputs need about 50 ps of hold, so hold is
-# repaired with a margin at both corners.
+# Times are in ps. Hold is repaired at both corners with 15 ps in hand,
+# because hold at FF lost about 6 ps from the estimate after the tree to
+# extraction (run route-3).
 export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 0
 

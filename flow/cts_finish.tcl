@@ -1,4 +1,4 @@
-# Clock tree completion and timing repair
+# Clock tree checks and timing repair
 
 set block [ord::get_db_block]
 set db [ord::get_db]

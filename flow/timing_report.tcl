@@ -71,6 +71,7 @@ close $report
 
 # Keep the worst paths
 set paths [file rootname $::env(REPORT_FILE)]_paths.rpt
+file delete $paths
 foreach corner {slow fast} {
   report_checks -path_delay max -corner $corner -group_path_count 3 -fields {slew cap fanout} >> $paths
   report_checks -path_delay min -corner $corner -group_path_count 3 -fields {slew cap fanout} >> $paths

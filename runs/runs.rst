@@ -1,0 +1,35 @@
+Layout runs
+===========
+
+Each run below starts from a synthesized netlist and goes as far as the
+stage given. Timing is the flow's own report at both corners
+(``flow/timing_report.tcl``): setup at SS, hold at FF, extracted once the
+design is routed and estimated from placement before (est). Figures marked
+so are the sign-off command's. Overflow is the global router's last count
+of tracks over the adjusted capacity, after its repairs. DRC counts the
+detailed router's violations. Area is the standard-cell area without fill.
+A dash marks a figure that the run did not produce.
+
+==========  =======  =============  =========  ========  =========  ========  ===  ==========  ===========================
+run         netlist  stage reached  WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC  area (um2)  record
+==========  =======  =============  =========  ========  =========  ========  ===  ==========  ===========================
+cts-trials  first    clock tree     --         --        --         --        --   --          cts_macro_clock_pins.rst
+grt-stock   second   global route   +45.2 est  0         +14.9 est  190       --   5,654       global_route_congestion.rst
+grt-gap     second   global route   --         --        --         320       --   --          global_route_congestion.rst
+route-1     second   GDS            +26.0      0         +5.0       2         0    5,837       scan_port_hold.rst
+route-2     third    GDS            +33.9      0         +12.3      0         0    5,846       scan_port_hold.rst
+signoff-1   fourth   sign-off       +54.5 so   0         +10.0 so   1         0    5,764       signoff_1.rst
+route-3     fourth   GDS            +48.8 so   0         +9.4 so    1         0    5,820       signoff_1.rst
+full-1      fifth    GDS            +50.3      0         +6.4       4         0    5,771       rtl_freeze.rst
+full-2      sixth    GDS            +30.8      0         +9.6       4         0    6,338       rtl_freeze.rst
+full-3      sixth    GDS            +43.2      0         +8.8       1         0    6,234       rtl_freeze.rst
+==========  =======  =============  =========  ========  =========  ========  ===  ==========  ===========================
+
+The timing of ``grt-stock`` is that of its clock tree stage. The netlists
+are successive outputs of synthesis during the work, in the order given.
+``signoff-1`` and ``route-3`` share a netlist, and ``route-3`` adds the
+scan enable naming fix.
+Runs ``full-1`` to ``full-3`` are rebuilds from the RTL with an empty
+build folder (``make final``). ``full-3`` is the first on the frozen RTL
+and outline.
+
