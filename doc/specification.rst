@@ -253,3 +253,44 @@ at build time from the installed libraries, and only removes cells:
 SLVT cells may be at most 25% of the instances. A report of instances by
 threshold voltage, and a check that finds no off-list cell, run after
 synthesis, placement, clock tree, routing and every repair.
+
+Derived sizes
+-------------
+
+The figures below come from run ``full-3`` of the frozen RTL (see the run
+records in ``runs/``). Synthesis gives 35,936 cells, 6,244 of them
+flops, and the routed block holds 50,632 standard cells besides fill, taps
+and the 24 macros, close to the planned 50,000. ``SLOTS`` stays at 16,
+the top of its range: 12 slots gave about 3,300 fewer cells at the first
+synthesis and would have cut the loop throughput to 6 micro-ops per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - flops
+     - 6,244, all scan flops
+   * - scan chains
+     - eight of 772 to 775 flops on ``core_clk``, one of 47 on ``reg_clk``
+   * - placed cell area, taps included
+     - 5,716 um2
+   * - macro area
+     - 7,495 um2
+   * - core
+     - 195.318 x 130.410 um (1.498:1), 25,471 um2
+   * - die
+     - 201.798 x 134.730 um, 27,188 um2
+   * - utilization after placement
+     - 51.9%
+
+The core area is the placed cell area, grown by 15% from the synthesized
+cells with scan flops, plus the macros, over 52% less the 0.53% that taps
+take. Its width is the square root of 1.5 times that area, rounded up to a
+whole site, and its height a third less, rounded up to a whole row.
+
+The clock tree of ``full-3`` has 155 ps of insertion delay and 47 ps of
+skew over every flop and the 24 macro clock pins at the slow corner,
+against 350 ps and 80 ps, which leaves room for the core spine to balance
+the block with decode and the predictor.
+

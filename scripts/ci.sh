@@ -40,9 +40,9 @@ signoff_step() {
 step model python3 -m pytest -q -p no:cacheprovider model
 step cell-cases make cell-cases
 
-# Specification, bench and mutants
+# Specification, bench, coverage and mutants
 step function signoff_step "$out/function.out" \
-    signoff run signoff/lowick_lb.toml --only lock,design,bench,mutants --out "$out/function"
+    signoff run signoff/lowick_lb.toml --only lock,design,bench,coverage,mutants --out "$out/function"
 
 # Synthesis and the flow through global placement
 step synth make synth
