@@ -121,3 +121,27 @@ The one-cycle budgets at the slow corner, the I/O budgets, the
 fetch-to-first-packet count, the macro area, static IR at the stated
 macro powers, the SLVT share and the scan chain split were worked through
 without a finding.
+
+Results
+-------
+
+Every testbench run above passes on the frozen RTL, in Verilator as the
+sign-off command runs it and in the four-state simulator. The layout
+findings were checked on run ``full-3``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - result
+   * - R9
+     - utilization 51.9% after placement in the outline derived at RTL
+       freeze
+   * - R10
+     - the global router ends with an overflow of one track on one gcell
+       edge after its repairs, so the run does not yet meet "no overflow";
+       the detailed router then finishes with no violation
+   * - R11
+     - 155 ps of insertion delay and 47 ps of skew over every flop and the
+       24 macro clock pins at the slow corner
+
