@@ -138,9 +138,10 @@ findings were checked on run ``full-3``:
      - utilization 51.9% after placement in the outline derived at RTL
        freeze
    * - R10
-     - the global router ends with an overflow of one track on one gcell
-       edge after its repairs, so the run does not yet meet "no overflow";
-       the detailed router then finishes with no violation
+     - the global router ends with six gcell edges one track over their
+       adjusted capacity after its repairs (each still has free tracks), so
+       the run does not yet meet "no overflow"; the detailed router then
+       finishes with no violation
    * - R11
      - 155 ps of insertion delay and 47 ps of skew over every flop and the
        24 macro clock pins at the slow corner

@@ -59,6 +59,25 @@ router expects detailed routing to find over full. The detailed router
 finished ``grt-layers`` and ``route-2`` with no violation in 11 s of
 routing, and ``grt_congestion_layers.png`` shows the ``grt-layers`` map.
 
-Not done: a cell keep-out along the macro pin edges, where the tightest
-areas lie. ``MACRO_PLACE_HALO`` turned out to have no effect with the
-project's own macro placement, so that keep-out does not exist yet.
+Residual overflow
+-----------------
+
+The layout of ``full-3`` (frozen RTL and outline) ended global routing
+with 1 track over after the first route and 6 after the repairs, which
+add about 2,000 hold buffers beside the macro pins. Two fixes were tried
+on that netlist and neither was kept:
+
+============================================  ==========  ============  ================
+trial                                         first       repaired      setup WNS SS
+============================================  ==========  ============  ================
+flow as committed                             1           6             +37.0 ps est
+full route again after the repairs            1           3             +37.0 ps est
+soft blockage 2.16 um off each pin edge       4           2             +22.8 ps est
+============================================  ==========  ============  ================
+
+The soft blockage cost 14 ps of setup and raised the area that the router
+expects over full from 2.8% to 4.1% of the die. ``MACRO_PLACE_HALO`` has
+no effect with the project's own macro placement. The router finished
+every layout with no violation, and the residual tracks all lie on gcell
+edges that still have free tracks (GRT-9010), but the rule of no overflow
+before detailed routing is not met.

@@ -34,7 +34,7 @@ setup WNS at SS (ps)        +50.3        +30.8        +43.2
 hold WNS at FF (ps)         +6.4         +9.6         +8.8
 insertion delay (ps)        163.6        159.6        154.9
 skew (ps)                   39.8         38.6         47.4
-global route overflow       4            4            1
+global route overflow       5            2            6
 router violations           0            0            0
 SLVT share                  0.06%        --           0.54%
 ==========================  ===========  ===========  ===========

@@ -20,15 +20,20 @@ route-1     second   GDS            +26.0      0         +5.0       2         0 
 route-2     third    GDS            +33.9      0         +12.3      0         0    5,846       scan_port_hold.rst
 signoff-1   fourth   sign-off       +54.5 so   0         +10.0 so   1         0    5,764       signoff_1.rst
 route-3     fourth   GDS            +48.8 so   0         +9.4 so    1         0    5,820       signoff_1.rst
-full-1      fifth    GDS            +50.3      0         +6.4       4         0    5,771       rtl_freeze.rst
-full-2      sixth    GDS            +30.8      0         +9.6       4         0    6,338       rtl_freeze.rst
-full-3      sixth    GDS            +43.2      0         +8.8       1         0    6,234       rtl_freeze.rst
+full-1      fifth    GDS            +50.3      0         +6.4       5         0    5,771       rtl_freeze.rst
+full-2      sixth    GDS            +30.8      0         +9.6       2         0    6,338       rtl_freeze.rst
+full-3      sixth    GDS            +43.2      0         +8.8       6         0    6,234       rtl_freeze.rst
 ==========  =======  =============  =========  ========  =========  ========  ===  ==========  ===========================
 
 The timing of ``grt-stock`` is that of its clock tree stage. The netlists
 are successive outputs of synthesis during the work, in the order given.
 ``signoff-1`` and ``route-3`` share a netlist, and ``route-3`` adds the
-scan enable naming fix.
+scan enable naming fix. The flow rebuilt the layout of ``full-3`` the same
+(50,632 cells, setup +43.2 ps, hold +8.8 ps), and sign-off's slack,
+electrical and parasitics checks passed on it, with setup +57.0 ps at SS
+and hold +8.1 ps at FF. Its global router ended with 6 tracks over after
+the repairs, 1 after the first route.
+
 Runs ``full-1`` to ``full-3`` are rebuilds from the RTL with an empty
 build folder (``make final``). ``full-3`` is the first on the frozen RTL
 and outline.

@@ -94,5 +94,7 @@ gatesim                 FAIL    the two failing testbench runs alone
 
 With five ``[[crossing]]`` entries (request and acknowledge
 synchronizers, both reset synchronizers, and the write and read data
-qualified by them) crossings passed, 7 of 7 items. None of these entries
-is in the committed configuration yet, and this was no whole run.
+qualified by them) crossings passed, 7 of 7 items. With a functional-mode
+``[[timing.port]]`` for ``scan_*`` (the south edge's driver and load, and
+the SDC's [0, 0.4] ns) sdc passed, 23 of 23 items. None of these entries
+is in the committed configuration yet, and these were no whole run.
