@@ -23,6 +23,7 @@ route-3     fourth   GDS            +48.8 so   0         +9.4 so    1         0 
 full-1      fifth    GDS            +50.3      0         +6.4       5         0    5,771       rtl_freeze.rst
 full-2      sixth    GDS            +30.8      0         +9.6       2         0    6,338       rtl_freeze.rst
 full-3      sixth    GDS            +43.2      0         +8.8       6         0    6,234       rtl_freeze.rst
+signoff-3   sixth    sign-off       +57.0 so   0         +8.1 so    6         0    6,234       signoff_3.rst
 ==========  =======  =============  =========  ========  =========  ========  ===  ==========  ===========================
 
 The timing of ``grt-stock`` is that of its clock tree stage. The netlists
