@@ -84,7 +84,7 @@ which tool runs each step.
 | `make final` | the layout to GDS, with the cell report after every stage and the clock check |
 | `make signoff` | the whole rebuild and `signoff run signoff/lowick_lb.toml`, then the clock, floorplan, scan shift and reset checks |
 | `make handoff` | the views for integration in `build/handoff` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC, cell report) |
-| `make bench-verilator`, `make bench-poppy` | every testbench run in the two simulators |
+| `make bench-verilator` | every testbench run in the two-state simulator, as the sign-off command runs it; `tools/README.rst` names the four-state target |
 
 `build/` can be a link to a folder outside the checkout. A stage reruns
 only when the content of its inputs changes.
