@@ -39,3 +39,6 @@ Runs ``full-1`` to ``full-3`` are rebuilds from the RTL with an empty
 build folder (``make final``). ``full-3`` is the first on the frozen RTL
 and outline.
 
+
+``runs/signoff.csv`` holds the main figures of ``signoff-3`` for the
+sign-off command's record check. The command wrote it with ``--record``.

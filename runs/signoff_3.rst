@@ -27,6 +27,13 @@ Results
   PASS  ir           2 of 2 items passed
   PASS  drc          3 of 3 items passed
   FAIL  mutants      2 of 3 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  sdc          23 of 23 items passed
+  PASS  goals        3 of 3 items passed
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL lowick_lb (not signed off): 26 passed; failed: mutants, gatesim
 
 ==========================  ==============================  ===========
 figure                      signoff-3                       limit
@@ -40,10 +47,10 @@ static IR drop              1.48% VDD, 1.16% VSS            3%
 
 The mutants failure is the pending row of an earlier draw, which nothing
 failed under any more (28 of 30 and 15 of 17 decided caught); the row was
-removed after the run started. The clocks, sdc, constrained, exceptions
-and goals checks were still running in the timer after 55 minutes when
-the hand-off was written, so neither their verdict nor the record file
-comes from this run.
+removed after the run started. The whole run took 62 minutes on 8
+threads, most of it in the clocks check. ``runs/signoff.csv`` is written
+by the sign-off command with ``--record`` in this run, for later runs'
+record check.
 
 Gate simulation from all ones
 -----------------------------

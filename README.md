@@ -43,15 +43,13 @@ The RTL is frozen, and the outline was derived from its measured area
 (`runs/rtl_freeze.rst`). All twelve testbench runs pass, with 99.8% of
 lines and 99.7% of branches covered and 28 of 30 mutants caught. The
 sign-off run `signoff-3` on `full-3` (`make final`, then `signoff run
-signoff/lowick_lb.toml -D build=build/r3 --record`) passed lock, size,
-design, structure, placement, grid, equiv, crossings, lvs, parasitics,
-electrical, slack, corners, bench, rtl, coverage, power, macros, routing,
-ir and drc. Its clocks, sdc, constrained, exceptions, goals and record
-checks had not finished when this hand-off was written, so they are not
-claimed here; the same checks passed on the earlier whole run `signoff-1`
-(`runs/signoff_1.rst`), and sdc, constrained and exceptions pass in CI's
-early run on the placed design. `runs/signoff.csv` for the record check is
-not written yet.
+signoff/lowick_lb.toml -D build=build/r3 --record`) ended SIGNOFF FAIL
+with 26 checks passed, among them slack, clocks, sdc, constrained,
+electrical, crossings, equiv, rtl, power, ir, routing, drc, lvs, bench,
+coverage and goals. It failed gatesim, now listed below, and mutants only
+on a pending row of an earlier draw that had already been removed (28 of
+30 and 15 of 17 decided mutants caught). The sign-off command wrote
+`runs/signoff.csv` for its record check in that run.
 
 Still open, in `signoff/pending`:
 
@@ -64,8 +62,6 @@ Still open, in `signoff/pending`:
 * The global router ends with six gcell edges one track over their
   adjusted capacity (each with free tracks); the detailed router finishes
   with no violation.
-* Not yet judged to a verdict: clocks, sdc, constrained, exceptions and
-  goals on `full-3`, and the record file.
 
 ## Building
 
