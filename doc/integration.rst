@@ -4,7 +4,7 @@ Lowick-LB integration notes
 Lowick-LB is delivered as one hard block, ``lowick_lb``, for each core.
 This page tells you what you receive, how to build it, and what the core
 must provide around it. The port and register behaviour is in the
-interface specification (``doc/interface.rst``).
+interface specification ("Lowick-LB interface").
 
 Hand-off views
 --------------

@@ -244,8 +244,8 @@ The walk takes 32 cycles. From the third edge after the assertion of
 
 * ``pred_req_valid``, ``pred_upd_valid``, every ``dec_valid`` bit and
   ``dec_miss`` are low.
-* Retire groups are dropped, and redirects and fetch addresses are
-  ignored.
+* Retire groups are dropped and fetch addresses are ignored. A redirect
+  during the walk is held until the walk ends (see Redirect).
 * No new register request is accepted (see the register port below).
 
 Once ready, the block is stopped and holds no line. The first redirect
@@ -307,7 +307,8 @@ Direction compare
 A line holds up to three conditional branches, numbered 0 to 2 in program
 order. Branch *k* has a slot, a recorded outcome and an exit *k*, which is
 the address of the direction that was not taken when the line was filled.
-Exit 3 is the address of the first micro-op after the line.
+Exit 3 is the address of the first micro-op after the line that is not a
+direct jump.
 
 The block compares ``pred_rsp_taken[k]`` with the recorded outcome of each
 present branch *k*. The first branch whose direction differs is the
@@ -322,6 +323,27 @@ mismatching branch.
 The next lookup is for ``dec_next_pc``. With 16 slots, a loop whose lines
 hit in full delivers 8 micro-ops per cycle.
 
+Micro-op PCs
+~~~~~~~~~~~~
+
+The block passes micro-ops through unchanged and reads none of their bits,
+so decode takes instruction boundaries, instruction lengths and the taken
+target of each conditional branch from its own micro-op encoding. A line
+never holds a direct jump, because a jump ends the line and its target
+becomes exit 3 (see Line end rules). The PC of every delivered micro-op
+therefore follows from ``dec_pc`` and the directions that the predictor
+gave for the line:
+
+* Slot 0 belongs to the instruction at ``dec_pc``.
+* Every later instruction starts at the fall-through address of the
+  instruction before it, or at that instruction's taken target if it is a
+  conditional branch predicted taken.
+
+A conditional branch that is followed by a delivered slot has a recorded
+outcome equal to its prediction, so the predicted directions describe the
+delivered path exactly. The same PCs are the ones that the
+core drives on ``ret_pc`` when these micro-ops retire.
+
 Predictor not answering
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -330,6 +352,20 @@ nothing is counted for it. The same PC is looked up again at edge *T+2*,
 which sends the request again in cycle *T+2*. This repeats until the
 predictor answers or a redirect arrives. No ``pred_upd_valid`` is sent for
 an unanswered request.
+
+Pausing the stream
+~~~~~~~~~~~~~~~~~~
+
+Decode has no backpressure on the ``dec_`` ports. To pause the stream for
+any length of time, for example during a back-end stall, hold
+``pred_rsp_valid`` low. If it is low in every cycle from cycle *C* on, at
+most three packets are sent in cycles *C* to *C+2* (packet 1 of one line
+and both packets of the next), and none after cycle *C+2* until the
+predictor answers again. Decode therefore needs room for three packets
+beyond the cycle in which it lowers ``pred_rsp_valid``. When
+``pred_rsp_valid`` is high again in cycle *D*, the first packet can follow
+in cycle *D+2*. A lookup that misses during a pause still raises
+``dec_miss``, which carries no micro-op.
 
 Miss
 ~~~~
@@ -349,7 +385,17 @@ redirect PC reads its tags at edge *T* = *R+1* or *R+2*, whichever is a
 lookup edge. Its first packet is therefore sampled by decode 5 or 6 cycles
 after *R*, against the specification's limit of 6. A redirect also drops
 the line that the fill unit is building and latches the redirect PC as the
-fill unit's start PC. A redirect while the block is not ready is ignored.
+fill unit's start PC. A redirect while the core domain is in reset is
+ignored.
+
+A redirect sampled during the reset walk is held, and a later one during
+the walk replaces it. The held redirect is then taken as if it were
+sampled at the first edge at which the block is ready, unless a redirect
+is sampled at that edge, which replaces it. Every line is invalid after the
+walk, so its lookup misses and raises ``dec_miss`` with the redirect PC,
+and the fill unit starts at that PC. A front end that waits for a packet
+or ``dec_miss`` after its first redirect therefore gets an answer even when
+it redirects before the walk has ended.
 
 A redirect in the same cycle as a predictor response, a miss or a takeover
 hit wins over all of them.
@@ -375,13 +421,27 @@ after ``pred_fetch_pc`` was sampled.
 Fill
 ----
 
-The fill unit builds lines from the retire stream only while the block is
+The fill unit builds lines from the retire stream while the block is
 ready, stopped, and fill is enabled. It drops retire groups until it sees
 the first micro-op of an instruction whose PC equals its start PC, and
 starts a line there. The first micro-op of an instruction is one whose
 previous retired micro-op had ``ret_eoi`` set, or the first retired after
 a core reset. It then builds lines back to back. Each line starts at the
 exit 3 of the line before it.
+
+Each new start PC, from a miss or a redirect, arms the fill unit, and it
+stays armed until the line that starts at that PC is finished, whether
+the lookup runs or not. When a takeover probe hit starts the lookup
+again, the fill unit therefore keeps waiting for its start PC, or
+completes the line that starts there, and then stops. A later line that
+it is building when the lookup starts again is dropped. A miss of the same
+PC while the fill unit is armed changes nothing, so a line that misses on
+every pass of a loop is still filled when the retire stream lags the
+lookup. A redirect or a miss of another PC replaces the start PC. Clearing
+fill enable or a core reset ends the armed state, and setting fill enable
+again does not restore it, so the fill unit then waits for the next miss
+or redirect. After invalidate-all the fill unit is armed again for its
+start PC.
 
 A retire group is the set of valid lanes in one cycle, contiguous from
 lane 0 and in program order. An instruction may span retire groups.
@@ -395,21 +455,28 @@ ends:
 * after the instruction that holds its third conditional branch,
 * after the instruction that holds a return, an indirect branch or a
   serializing micro-op, which stays in the line,
+* at a direct jump, which is folded out, so the line exits to the jump's
+  target,
 * before an instruction that does not fit in the slots that are left,
 * on a redirect, in which case the partial line is dropped.
 
-A line ends only at an instruction boundary. The line is finished, with
-exit 3 known, when the first micro-op after it retires. An instruction with
-more micro-ops than ``SLOTS`` drops the line that it starts, and the next
-line starts at the instruction after it. A line with no slots is never
-written.
+A line ends only at an instruction boundary. Direct jumps that follow a
+line end belong to no line, and exit 3 is the PC of the first micro-op
+after them. The line is finished, with exit 3 known, when that micro-op
+retires. An instruction with more micro-ops than ``SLOTS`` drops the line
+that it starts, and the next line starts at the instruction after it. A
+line with no slots is never written. In particular, a line whose start PC
+is a direct jump (after a miss or redirect to that address) holds no slot,
+and the next line starts at the first micro-op after the jump that is not
+a direct jump.
 
 A retire group can end more than one line. The first line that ends in a
-group is finished as usual. If the rest of the group holds another line
-end (a return, an indirect branch, a serializing micro-op, or three
-conditional branches), the rest of the group is dropped, and the fill unit
-waits for an instruction whose PC is the exit 3 of the finished line, as
-after a miss. Otherwise the rest of the group starts the next line.
+group is finished as usual. If the rest of the group, past the direct
+jumps that follow that line end, holds another line end (a direct jump, a
+return, an indirect branch, a serializing micro-op, or three conditional
+branches), the rest of the group is dropped, and the fill unit waits for
+an instruction whose PC is the exit 3 of the finished line, as after a
+miss. Otherwise the rest of the group starts the next line.
 
 Line write
 ~~~~~~~~~~
@@ -417,7 +484,8 @@ Line write
 A finished line waits in one of two line buffers until it is written. A
 line that finishes while both buffers hold finished lines that are not yet
 written is dropped. Finished lines are written whether the block is
-stopped or running, and a redirect does not drop them.
+stopped or running, and a redirect does not drop them. Invalidate-all
+drops them (see below).
 
 The write first probes the tags for the line's start PC. It reuses the way
 that holds that start PC, else the lowest-numbered invalid way of the set,
@@ -433,6 +501,8 @@ Pseudo-LRU
 Each set has a three-bit tree. Bit 0 points to the half (ways 0 and 1, or
 2 and 3) to replace next, and bits 1 and 2 point within each half. A
 lookup hit and a line write make the tree point away from the way used.
+Whether a hit that a redirect cancels before its packets moves the tree
+is free, and the counters count only what is seen at the ports.
 
 Mismatch counts and invalidation
 --------------------------------
@@ -450,10 +520,20 @@ mismatches on every lookup is invalidated by its (*t*+1)-th mismatch.
 Threshold 3 never invalidates.
 
 Invalidate-all clears the valid bit of every way, one set per free tag
-cycle, and the invalidate register reads busy until the walk ends.
-Lookups during the walk may hit lines not yet cleared. A line written by
-the fill unit after the walk has passed its set stays valid. Invalidate-all
-does not stop the lookup; a lookup that reads the tags after its set was
+cycle. The write that starts it is acknowledged only after the walk has
+ended, and no line that the fill unit built from micro-ops retired before
+the acknowledge is valid after it:
+
+* A line write that has begun when the command is accepted is completed
+  first, and the walk starts after it.
+* The fill unit then drops both line buffers and the line that it is
+  building, and drops retire groups until the walk ends. No line is
+  written during the walk.
+* After the walk, the fill unit is armed again and waits for its start
+  PC, as after a miss.
+
+Invalidate-all does not stop the lookup. Lookups during the walk may hit
+lines not yet cleared, and a lookup that reads the tags after its set was
 cleared misses.
 
 Register port
@@ -482,8 +562,8 @@ the inputs stable while ``reg_req`` is high. A new request may start once
    * - 1
      - invalidate
      - read, write
-     - write bit 0 high to start invalidate-all; bit 0 reads 1 while it
-       runs
+     - write bit 0 high to start invalidate-all, acknowledged when it has
+       ended; bit 0 reads 1 while it runs
    * - 2
      - status
      - read
@@ -507,9 +587,13 @@ the inputs stable while ``reg_req`` is high. A new request may start once
 
 Counters are 32 bits and wrap. A write to a counter clears it, whatever
 the data. Other addresses read 0 and ignore writes, and are acknowledged.
-With lookup disabled, no lookup or probe starts, and a redirect only
-latches the fill unit's start PC. Clearing lookup enable while the block
-runs stops it after the lookups in flight, without ``dec_miss``. With fill disabled, retire groups are
+With lookup disabled, every lookup misses, whatever the tags hold, and no
+takeover probe starts. A running block therefore stops at its next lookup
+and raises ``dec_miss`` with that lookup's PC on ``dec_next_pc``, and a
+redirect is answered with ``dec_miss`` and the redirect PC, with the
+timing of a miss. These lookups count as misses, and the fill unit latches
+their PCs as after any miss, so the front end always learns where to
+fetch. With fill disabled, retire groups are
 dropped. A write that changes an enable takes effect from the next
 lookup edge.
 
@@ -554,8 +638,18 @@ Requests that meet
        invalidation is dropped
    * - invalidate-all during traffic
      - lookups continue, each hits or misses by the state of its set when
-       it reads the tags, and lines written after the walk passed their set
-       stay valid
+       it reads the tags; a line write in progress completes before the
+       walk, buffered and partial lines are dropped, and the write is
+       acknowledged after the walk with no line valid
+   * - lookup enable cleared while lines are delivered
+     - the lookups in flight complete, and the next lookup misses with
+       ``dec_miss`` and its PC
+   * - redirect during the reset walk
+     - held, and answered after the walk with ``dec_miss`` and its PC
+   * - miss of the PC that the fill unit is armed for
+     - no effect on the fill unit, which keeps waiting or building
+   * - ``pred_rsp_valid`` held low while lines are delivered
+     - at most three packets follow, then none until it is high again
    * - redirect and a lookup in flight
      - the redirect cancels the lookup in every cycle, see Redirect
    * - takeover probe and fill

@@ -2,7 +2,7 @@ Lowick-LB microarchitecture
 ===========================
 
 This page describes how the block is built inside. The port-level
-behaviour is in the interface specification (``doc/interface.rst``), and
+behaviour is in the interface specification ("Lowick-LB interface"), and
 the floorplan and clocking are in the design plan.
 
 Units
@@ -115,7 +115,14 @@ straight from the probe's compare. No lookup is in flight then except a
 takeover probe, and a write is never placed at the metadata or slot read
 of a takeover probe that hit, so every lookup still sees one whole line.
 Once the lookup runs again, lines that are still waiting are written
-staggered in the free cycles.
+staggered in the free cycles. The line that the fill unit completes after a
+takeover, while armed for its start PC, is written the same way.
+
+Invalidate-all first stops ``lb_storage`` from starting another line
+write and waits until a write in progress has finished. It then raises
+``purge`` to ``lb_fill`` and walks the sets in free tag cycles. ``purge``
+stays high until the walk ends, and the register write is acknowledged
+then.
 
 Fill interface
 --------------
@@ -145,16 +152,25 @@ the SRAM schedule.
    * - ``accept``
      - in
      - the block is ready; retire groups are dropped while it is low
+   * - ``enable``
+     - in
+     - ready and fill enabled; while low, the partial line is dropped and
+       retire groups are dropped
    * - ``build``
      - in
-     - ready, stopped and fill enabled; a falling edge drops the partial
-       line
+     - ready, stopped and fill enabled; while low, the unit only completes
+       the line at its armed start PC
+   * - ``purge``
+     - in
+     - invalidate-all; while high, both buffers, the partial line and
+       retire groups are dropped, and the unit then waits for its start PC
    * - ``flush``
      - in
      - a redirect was sampled; drops the partial line
    * - ``start_load``, ``start_pc[47:0]``
      - in
-     - latch a new start PC (miss or redirect), and wait for it
+     - latch a new start PC (miss or redirect), and wait for it; a miss
+       of the armed start PC without ``flush`` is ignored
    * - ``line_valid``
      - out
      - the oldest finished line is waiting to be written
@@ -171,7 +187,10 @@ the SRAM schedule.
      - in
      - ``lb_storage`` has written the oldest line and its buffer is free
 
-The line outputs stay stable from ``line_valid`` until ``line_done``.
+The start PC, the metadata and the slots up to the line's length stay
+stable from ``line_valid`` until ``line_done``. Slots past the length may
+change meanwhile, because the compaction shares them with the next line,
+and their SRAM words are don't care.
 ``line_done`` is high for one cycle, the cycle in which the pins of the
 line's last SRAM write are driven, so the fill unit may reuse the buffer
 from the next edge and present its next finished line in the following

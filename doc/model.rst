@@ -2,10 +2,12 @@ Lowick-LB reference model
 =========================
 
 The reference model (``model/lowick_model.py``) describes what the loop
-cache does with its lines, without a clock. It builds trace lines from a
-retire stream as the fill unit does, holds them in 4 ways by 32 sets,
-looks them up against predicted directions and cuts the matching prefix
-into 8-lane packets for decode. It follows "Lowick-LB interface" for
+cache does with its lines. It builds trace lines from a retire stream as
+the fill unit does, holds them in 4 ways by 32 sets, looks them up against
+predicted directions and cuts the matching prefix into 8-lane packets for
+decode. The fill unit counts retire groups as cycles, and a separate
+cycle-timed schedule of the lookup gives the timing of requests, packets,
+misses and redirects at the ports. It follows "Lowick-LB interface" for
 behaviour and "Lowick-LB microarchitecture" (section "SRAM words") for the
 word formats. Partial matching, per-line exit targets and retire-time fill come
 from "Alternative Fetch and Issue Policies for the Trace Cache Fetch
@@ -28,9 +30,10 @@ from the top of the repository:
    python3 -m pip install pytest
    python3 -m pytest -v model
 
-The 70 tests take under a second. Each fill rule, each line end, the
-direction compare at each branch, the packets, the replacement order and
-the mismatch threshold have a test of their own.
+The 108 tests take about two seconds. Each fill rule, each line end, the
+direction compare at each branch, the packets, the replacement order, the
+mismatch threshold, the armed fill after a takeover, invalidate-all, the
+lookup timing and the recovery of micro-op PCs have a test of their own.
 
 A typical use
 -------------
@@ -88,14 +91,17 @@ Functions and classes
    * - ``RetiredUop``
      - one retired micro-op (PC, kind, end of instruction, outcome,
        alternate PC, value)
-   * - ``Redirect``, ``Halt``
+   * - ``Redirect``, ``Miss``, ``Takeover``, ``Halt``, ``InvalidateAll``
      - events between retire groups, see below
    * - ``FillUnit``, ``fill``
      - the fill unit, run over a stream of groups and events
    * - ``FillResult``
      - lines kept in write order, dropped lines with their reason, the
        cycles where a group was cut, the line that still waits for its
-       exit 3 and the partial line
+       exit 3, the partial line and one ``Purge`` per invalidate-all
+   * - ``replay``
+     - writes a result's lines into a ``LoopCache`` and clears it where
+       each invalidate-all walk fell
    * - ``match_prefix``, ``update_count``
      - direction compare, delivered prefix, next PC and ``pred_upd_count``
    * - ``make_packets``, ``Packet``
@@ -110,6 +116,11 @@ Functions and classes
    * - ``follow``, ``uops_per_cycle``
      - a chain of lookups that follows ``dec_next_pc``, and its rate at
        one lookup every two cycles
+   * - ``run_lookups``, ``Timeline``, ``Cycle``, ``packet_count``
+     - the cycle-timed lookup and the ports it drives in each cycle
+   * - ``recover_pcs``
+     - the PC of every delivered micro-op, from ``dec_pc`` and the
+       predicted directions
    * - ``Program``, ``Instruction``, ``execute``, ``retire_groups``
      - static code, the executor and the cut into retire groups
 
@@ -129,15 +140,39 @@ taken as the start of an instruction, as after a core reset.
    * - event
      - effect
    * - ``Redirect(pc)``
-     - drops the partial line and latches ``pc`` as the start PC. Use it
-       also for a miss, which latches the missing PC in the same way.
+     - drops the partial line, latches ``pc`` as the start PC and arms
+       the unit for it. The block is taken to be stopped, as after a
+       redirect whose lookup misses.
+   * - ``Miss(pc)``
+     - a lookup missed at ``pc``. If the unit is armed for ``pc`` nothing
+       changes except that the block is stopped again. Otherwise it acts
+       as ``Redirect(pc)``.
+   * - ``Takeover()``
+     - a takeover probe hit and the lookup runs. An armed unit keeps
+       waiting for, or building, the line at its start PC, finishes it and
+       then stops. An unarmed unit drops its partial line and stops.
    * - ``Halt()``
-     - fill stops building (the lookup restarted, or fill was disabled).
-       The partial line is dropped and groups are ignored until the next
-       ``Redirect``.
+     - fill stops building (fill was disabled). The partial line is
+       dropped, the armed state ends and groups are ignored until the next
+       ``Redirect`` or ``Miss``.
+   * - ``InvalidateAll(walk)``
+     - invalidate-all. A line write that has begun completes, the
+       buffered, waiting and partial lines are dropped, and the groups of
+       the next cycles are dropped until the walk of ``walk`` cycles (32
+       by default) has ended. A stopped unit then waits for its start PC
+       again.
+
+A direct jump ends the line and takes no slot. Jumps that follow a line
+end belong to no line, and exit 3 is the PC of the first micro-op after
+them that is not a jump. A line that starts at a jump holds no slot and
+is dropped, and the next line starts at the first micro-op after the
+jump that is not a jump. The end of a line is kept in ``Line.end`` as
+``jump``, ``return``, ``indirect``, ``serializing``, ``branches`` or
+``full``.
 
 A line is finished in the cycle of the group that holds the first
-micro-op after it, and then takes one of the two line buffers. The buffer
+micro-op after it that is not a jump, and then takes one of the two line
+buffers. The buffer
 stays busy until the line has been written, ``write_cycles`` after the
 later of its finish and the end of the previous write. The default of 2
 cycles is the write while the lookup is stopped: a tag probe, then the
@@ -163,9 +198,20 @@ Dropped lines are listed with one of these reasons:
    * - ``oversize``
      - the line started at an instruction of more than ``SLOTS`` micro-ops
    * - ``no slots``
-     - the line held only folded jumps when an oversize instruction came
-   * - ``redirect``, ``halt``
+     - the line started at a direct jump
+   * - ``redirect``, ``halt``, ``takeover``
      - the line was partial, or waited for its exit 3, at the event
+       (``redirect`` also for a ``Miss`` of another PC)
+   * - ``invalidate``
+     - the line was buffered and its write had not begun, waited for its
+       exit 3, or was partial when invalidate-all was accepted
+
+Each invalidate-all adds a ``Purge`` to the result with the cycle of the
+command, the cycle in which the walk starts (after the write in
+progress), the cycle of the acknowledge at the end of the walk, and the
+number of lines written before it. ``replay(cache, result)`` writes the
+lines in order and calls ``invalidate_all`` at each purge, so the cache
+then holds only lines built after the last acknowledge.
 
 Lookup and replacement
 ----------------------
@@ -175,12 +221,72 @@ integer (bit *k* for branch *k*) or a list. Pass ``None`` for a predictor
 that does not answer. The line is then not delivered and nothing is
 counted. A miss returns one packet with ``miss`` set and ``next_pc`` equal
 to the missing PC, and counts a miss. ``probe`` answers a takeover probe
-and changes nothing.
+and changes nothing. Set ``lookup_enable`` to ``False`` to model lookup
+disabled, in which case every lookup misses and counts a miss, whatever
+the tags hold, and ``probe`` never hits.
 
 The tree of each set has bit 0 set to 1 when it points to ways 2 and 3,
 bit 1 set to 1 when it points to way 1 rather than way 0, and bit 2 set to
 1 when it points to way 3 rather than way 2. Trees start at 0. A hit and a
 write point the tree away from the way used.
+
+Cycle-timed lookup
+------------------
+
+``run_lookups(cache, cycles, ...)`` runs the lookup against ``cache`` edge
+by edge and returns a ``Timeline``. Its ``cycles`` list holds, for each
+cycle, ``req`` (``pred_req_pc`` while ``pred_req_valid`` is high), ``upd``
+(``pred_upd_count`` while ``pred_upd_valid`` is high) and ``packet`` (the
+``dec_`` packet, or a packet with ``miss`` set). Its ``starts`` list holds
+each start PC that the fill unit latches, with the edge and whether it came
+from a redirect or a miss. You drive it with these arguments:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - argument
+     - meaning
+   * - ``redirects``
+     - map from edge to the redirect PC sampled at that edge
+   * - ``fetches``
+     - map from edge to the ``pred_fetch_pc`` sampled at that edge with
+       ``pred_fetch_valid`` high
+   * - ``answer``
+     - function of (cycle, PC) that gives the directions driven in that
+       cycle, or ``None`` for ``pred_rsp_valid`` low. By default the
+       predictor agrees with the line.
+   * - ``enables``
+     - map from edge to the lookup enable written then, applied at the
+       first lookup edge from then on
+   * - ``phase``
+     - parity of the lookup edges (0 or 1)
+   * - ``ready``
+     - first edge at which the block is ready. The 32 edges before it are
+       the reset walk, in which a redirect is held, and earlier edges are
+       in reset. A non-zero value invalidates every line first.
+
+The tests use it for the full-rate loop, the latency from a redirect or a
+fetch address to the first packet, the repeated request while the
+predictor does not answer, the pause bound, lookup disabled and the
+redirect held through the reset walk. For the pause bound, with
+``pred_rsp_valid`` low from cycle *C* on, every *C* from 12 to 29 at both
+parities gives at most three packets in cycles *C* to *C+2* and none after,
+and three is reached (``test_pause_bound``).
+
+Micro-op PCs
+------------
+
+``recover_pcs(program, dec_pc, count, taken)`` rebuilds the PCs of the
+first ``count`` delivered micro-ops of a line from ``dec_pc`` and the
+predicted directions. It reads from ``program`` only what decode takes from
+its own micro-op encoding, which is the number of micro-ops, the length
+and the taken target of each instruction. It raises ``ValueError`` if it
+meets a direct jump or if ``count`` ends inside an instruction. The
+executor gives each micro-op a value that holds its PC, so the tests
+compare the recovered PCs with the delivered values, on every prefix of
+every line filled from 40 random programs with jumps and taken branches,
+and with the retire stream of a loop.
 
 Readings of open cases
 ----------------------
@@ -196,15 +302,33 @@ below, and a testbench that checks them must take the same ones.
 * A line that ends before an instruction that does not fit ends in the
   group that holds the first micro-op of that instruction. The rest of
   the group starts at that micro-op.
-* The rest of a group holds another line end when it contains a return,
-  an indirect branch or a serializing micro-op, or three conditional
-  branch micro-ops. The check is made after each line end in the group. A
-  line that ends in the rest before a large instruction that does not fit
-  is finished as usual.
+* A full line followed by a direct jump ends at the jump, because the jump
+  takes no slot and so fits.
+* The rest of a group, past the jumps that follow the line end, holds
+  another line end when it contains a direct jump, a return, an indirect
+  branch or a serializing micro-op, or three conditional branch
+  micro-ops. The check is made after each line end in the group. A line
+  that ends in the rest before a large instruction that does not fit is
+  finished as usual.
+* The unit is armed from the latch of a start PC until the line at that
+  PC is finished or dropped (oversize, no slots or buffers full). After a
+  takeover it then stops at once, so a later line is never begun.
+* ``Redirect`` takes the block to be stopped. A redirect whose lookup
+  hits is written as ``Redirect`` followed by ``Takeover()``, so that the
+  unit completes the line at the redirect PC, as the interface's Fill
+  section gives for every start PC.
+* After invalidate-all the unit is armed again and waits for its start
+  PC, whether the block runs or not.
+* A line write has begun when its line finished in a cycle before the
+  invalidate-all command. Groups from the command to the end of the walk
+  are all dropped, since whatever fill builds from them before the walk
+  starts is dropped with the buffers.
 * A redirect drops a line that has ended but still waits for the micro-op
   that gives its exit 3.
 * A lookup hit moves the pseudo-LRU tree when the tags are read, also when
-  the predictor does not answer.
+  the predictor does not answer. In the timed lookup the counters, the
+  tree and the mismatch count change at the tag read, also when a
+  redirect later cancels the lookup's outputs.
 * Exit words of absent branches (banks 0 to 2) are written as zero.
 * Invalidate-all clears valid bits only. A mismatch count is cleared when
   its way is written again.
@@ -212,11 +336,16 @@ below, and a testbench that checks them must take the same ones.
 What the model leaves out
 -------------------------
 
-The model has no clock. It does not show the lookup edges, the latency
-from a fetch address to the first packet, the cancelling of lookups in
-flight by a redirect, or the order between a lookup and a fill write of
-the same set. An invalidation takes effect at once, and the case in which
-a fill of the same way drops it is not modelled. Invalidate-all clears all
-sets at once. Resets, the reset walk, the register port and the enable
-bits are not modelled. Slot contents past a line's length are don't care
-in the SRAM, and the model does not produce them.
+The fill unit and the cache are not timed against each other. The model
+does not time the share of the tag arrays between fill, takeover probes
+and invalidation, so a probe is never dropped for fill and no edge is
+reserved, and the order between a lookup and a fill write of the same set
+is not shown. ``run_lookups`` therefore sees no fill traffic, and a
+takeover probe in it always reads the tags. A threshold invalidation takes
+effect at once, and the case in which a fill of the same way drops it is
+not modelled. Invalidate-all clears all sets at once in the cache, and its
+walk length is a parameter of the fill events, not derived from free tag
+cycles. The time that a register write takes to cross into the core
+domain, the register port itself, the reset synchronizers and the fill
+enable bit's timing are not modelled. Slot contents past a line's length
+are don't care in the SRAM, and the model does not produce them.

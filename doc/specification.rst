@@ -10,7 +10,7 @@ product's yield-approved cell subset at 850 MHz.
 
 The port and register behaviour is specified in the interface
 specification (``doc/interface.rst``), and the unit split, SRAM words and
-SRAM schedule in the microarchitecture page (``doc/microarchitecture.rst``).
+SRAM schedule in the microarchitecture page ("Lowick-LB microarchitecture").
 This page gives the plan: sizes, pipeline, clocking, floorplan and the
 budgets that the implementation is held to.
 

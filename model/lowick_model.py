@@ -14,6 +14,7 @@ UOP_MASK = (1 << UOP_BITS) - 1
 TAG_BITS = 43
 LOOKUP_PERIOD = 2
 LINE_BUFFERS = 2
+WALK_CYCLES = SETS
 
 # One tag probe, then the tag, metadata and slot writes on consecutive edges.
 # The next line is presented only after line_done, so writes do not overlap.
@@ -211,13 +212,35 @@ class Redirect:
 
 
 @dataclass(frozen=True)
+class Miss:
+    pc: int
+
+
+@dataclass(frozen=True)
+class Takeover:
+    pass
+
+
+@dataclass(frozen=True)
 class Halt:
     pass
 
 
+@dataclass(frozen=True)
+class InvalidateAll:
+    walk: int = SETS
+
+
+def skip_jumps(uops):
+    position = 0
+    while position < len(uops) and uops[position].kind == JUMP:
+        position += 1
+    return uops[position:]
+
+
 def holds_line_end(uops):
     kinds = [uop.kind for uop in uops]
-    if any(kind in LINE_ENDERS for kind in kinds):
+    if any(kind in LINE_ENDERS or kind == JUMP for kind in kinds):
         return True
     return kinds.count(COND) >= BRANCHES
 
@@ -236,11 +259,23 @@ class RetiredInstruction:
         return sum(1 for uop in self.uops if uop.kind == COND)
 
     @property
+    def jump(self):
+        return self.uops[0].kind == JUMP
+
+    @property
     def ender(self):
         for uop in self.uops:
             if uop.kind in LINE_ENDERS:
                 return END_NAMES[uop.kind]
         return None
+
+
+@dataclass
+class Purge:
+    cycle: int
+    walk_start: int
+    ack: int
+    written: int
 
 
 @dataclass
@@ -250,6 +285,7 @@ class FillResult:
     resyncs: list
     pending: Line | None
     partial: Line | None
+    purges: list = field(default_factory=list)
 
 
 class FillUnit:
@@ -262,26 +298,33 @@ class FillUnit:
         self.boundary = boundary
         self.start_pc = start_pc
         self.mode = "idle" if start_pc is None else "wait"
+        self.armed = start_pc is not None
+        self.stopped = True
+        self.purge_until = None
         self.line = None
         self.ended = None
         self.cycle = 0
-        self.busy = []
+        self.writes = []
         self.lines = []
         self.dropped = []
         self.resyncs = []
+        self.purges = []
 
     def run(self, stream):
         instructions = self._assemble(stream)
         for number, item in enumerate(stream):
-            if isinstance(item, Redirect):
-                self._drop_partial("redirect")
-                self.start_pc = item.pc & PC_MASK
-                self.mode = "wait"
+            if not isinstance(item, list):
+                self._event(item)
                 continue
-            if isinstance(item, Halt):
-                self._drop_partial("halt")
-                self.mode = "idle"
-                continue
+
+            # Drop groups until the invalidate walk ends
+            if self.purge_until is not None:
+                if self.cycle < self.purge_until:
+                    self.cycle += 1
+                    continue
+                self.purge_until = None
+                self.armed = self.start_pc is not None
+                self.mode = "wait" if self.armed else "idle"
 
             # One retire group per cycle
             for lane, uop in enumerate(item):
@@ -291,14 +334,61 @@ class FillUnit:
             self.cycle += 1
 
         return FillResult(self.lines, self.dropped, self.resyncs,
-                          self.ended, self.line)
+                          self.ended, self.line, self.purges)
+
+    def _event(self, item):
+        if isinstance(item, Redirect):
+            self._latch(item.pc)
+        elif isinstance(item, Miss):
+            if self.armed and item.pc & PC_MASK == self.start_pc:
+                self.stopped = True
+            else:
+                self._latch(item.pc)
+        elif isinstance(item, Takeover):
+            self.stopped = False
+            if not self.armed:
+                self._drop_partial("takeover")
+                self.mode = "idle"
+        elif isinstance(item, Halt):
+            self._drop_partial("halt")
+            self.mode = "idle"
+            self.armed = False
+            self.stopped = False
+        elif isinstance(item, InvalidateAll):
+            self._invalidate(item.walk)
+        else:
+            raise TypeError(f"unknown stream item {item!r}")
+
+    def _latch(self, pc):
+        self._drop_partial("redirect")
+        self.start_pc = pc & PC_MASK
+        self.mode = "wait"
+        self.armed = True
+        self.stopped = True
+
+    def _invalidate(self, walk):
+        # Let the write in progress end, drop the lines not yet begun
+        begun = [write for write in self.writes if write[0] < self.cycle]
+        waiting = [write for write in self.writes if write[0] >= self.cycle]
+        for _, _, line in waiting:
+            self.lines.remove(line)
+            self.dropped.append((line, "invalidate"))
+        walk_start = max([self.cycle] + [end for _, end, _ in begun])
+        self.writes = []
+
+        self._drop_partial("invalidate")
+        self.armed = False
+        self.mode = "purge"
+        self.purge_until = walk_start + walk
+        self.purges.append(Purge(self.cycle, walk_start, self.purge_until,
+                                 len(self.lines)))
 
     def _assemble(self, stream):
         instructions = {}
         current = None
         boundary = self.boundary
         for number, item in enumerate(stream):
-            if isinstance(item, (Redirect, Halt)):
+            if not isinstance(item, list):
                 continue
             if len(item) > LANES:
                 raise ValueError(f"retire group of {len(item)} lanes")
@@ -306,6 +396,8 @@ class FillUnit:
                 if not 0 <= uop.kind <= 7:
                     raise ValueError(f"micro-op kind {uop.kind} is not 0 to 7")
                 first = boundary
+                if uop.kind == JUMP and not (first and uop.eoi):
+                    raise ValueError(f"direct jump at {uop.pc:#x} is not a whole instruction")
                 if first:
                     current = RetiredInstruction(uop.pc)
                 current.uops.append(uop)
@@ -321,11 +413,10 @@ class FillUnit:
             return False
 
         # Put the micro-op in a slot
-        if uop.kind != JUMP:
-            if uop.kind == COND:
-                self.line.branches.append(
-                    Branch(len(self.line.slots), uop.taken, uop.alt_pc & PC_MASK))
-            self.line.slots.append(uop.value & UOP_MASK)
+        if uop.kind == COND:
+            self.line.branches.append(
+                Branch(len(self.line.slots), uop.taken, uop.alt_pc & PC_MASK))
+        self.line.slots.append(uop.value & UOP_MASK)
 
         # End after a third branch or a line-ending kind
         if not uop.eoi:
@@ -342,9 +433,14 @@ class FillUnit:
         return self._end(line, group, lane + 1)
 
     def _begin(self, uop, instruction, group, lane):
-        if self.ended is not None:
-            self._finish(self.ended, uop.pc)
+        # Skip jumps that follow a line end
+        if instruction.jump and self.line is None and self.mode == "build":
+            return False
+
+        if self.ended is not None and not instruction.jump:
+            line = self.ended
             self.ended = None
+            self._finish(line, uop.pc)
 
         if self.mode == "wait":
             if uop.pc != self.start_pc:
@@ -352,6 +448,17 @@ class FillUnit:
             self.mode = "build"
         if self.mode != "build":
             return False
+
+        # End at a direct jump, which takes no slot
+        if instruction.jump:
+            line = self.line if self.line is not None else Line(uop.pc)
+            self.line = None
+            if not line.slots:
+                self.dropped.append((line, "no slots"))
+                self._line_over()
+                return self.mode != "build"
+            line.end = "jump"
+            return self._end(line, group, lane + 1)
 
         # End before an instruction that does not fit
         if self.line is not None and not self._fits(instruction):
@@ -363,11 +470,15 @@ class FillUnit:
                     return True
             else:
                 self.dropped.append((line, "no slots"))
+                self._line_over()
+                if self.mode != "build":
+                    return True
 
         if self.line is None:
             if instruction.slots > self.slot_count or instruction.conds > BRANCHES:
                 self.dropped.append((Line(uop.pc), "oversize"))
-                return False
+                self._line_over()
+                return self.mode != "build"
             self.line = Line(uop.pc)
         return False
 
@@ -377,13 +488,15 @@ class FillUnit:
         return len(self.line.branches) + instruction.conds <= BRANCHES
 
     def _end(self, line, group, rest_lane):
-        rest = group[rest_lane:]
+        rest = skip_jumps(group[rest_lane:])
         if not rest:
             self.ended = line
             return False
+        self._finish(line, rest[0].pc)
+        if self.mode != "build":
+            return True
 
         # Drop the rest of a group that holds a second line end
-        self._finish(line, rest[0].pc)
         if holds_line_end(rest):
             self.start_pc = rest[0].pc
             self.mode = "wait"
@@ -394,15 +507,23 @@ class FillUnit:
     def _finish(self, line, exit_pc):
         line.exit = exit_pc & PC_MASK
         line.cycle = self.cycle
+        self._line_over()
 
         # Free the buffers whose write has ended
-        self.busy = [end for end in self.busy if end > self.cycle]
-        if len(self.busy) >= self.buffers:
+        self.writes = [write for write in self.writes if write[1] > self.cycle]
+        if len(self.writes) >= self.buffers:
             self.dropped.append((line, "buffers full"))
             return
-        start = max([self.cycle] + self.busy)
-        self.busy.append(start + self.write_cycles)
+        start = max([self.cycle] + [end for _, end, _ in self.writes])
+        self.writes.append((start, start + self.write_cycles, line))
         self.lines.append(line)
+
+    def _line_over(self):
+        # Stop after the armed line once the lookup runs
+        if self.armed:
+            self.armed = False
+            if not self.stopped:
+                self.mode = "idle"
 
     def _drop_partial(self, reason):
         for line in (self.ended, self.line):
@@ -414,6 +535,16 @@ class FillUnit:
 
 def fill(stream, start_pc, **options):
     return FillUnit(start_pc, **options).run(stream)
+
+
+def replay(cache, result):
+    marks = [purge.written for purge in result.purges]
+    for number, line in enumerate(result.lines + [None]):
+        while marks and marks[0] == number:
+            cache.invalidate_all()
+            marks.pop(0)
+        if line is not None:
+            cache.write(line)
 
 
 # Path match and packets
@@ -517,6 +648,7 @@ class LoopCache:
         self.sets = [[Way() for _ in range(WAYS)] for _ in range(SETS)]
         self.trees = [0] * SETS
         self.counters = {"hits": 0, "misses": 0, "mismatches": 0, "fills": 0}
+        self.lookup_enable = True
 
     def find(self, pc):
         index = set_index(pc)
@@ -527,7 +659,7 @@ class LoopCache:
         return None
 
     def probe(self, pc):
-        return self.find(pc) is not None
+        return self.lookup_enable and self.find(pc) is not None
 
     def victim(self, index):
         tree = self.trees[index]
@@ -570,7 +702,7 @@ class LoopCache:
     def lookup(self, pc, taken):
         pc &= PC_MASK
         index = set_index(pc)
-        way = self.find(pc)
+        way = self.find(pc) if self.lookup_enable else None
         if way is None:
             self.counters["misses"] += 1
             return LookupResult(pc, hit=False, index=index, next_pc=pc,
@@ -619,6 +751,104 @@ def follow(cache, pc, predict, lookups):
 def uops_per_cycle(results):
     delivered = sum(result.delivered for result in results)
     return delivered / (LOOKUP_PERIOD * len(results))
+
+
+# Cycle-timed lookup
+
+@dataclass
+class Cycle:
+    req: int | None = None
+    upd: int | None = None
+    packet: Packet | None = None
+
+
+@dataclass
+class Timeline:
+    cycles: list
+    starts: list
+
+
+def recorded_taken(cache, pc):
+    way = cache.find(pc)
+    if way is None:
+        return 0
+    line = cache.sets[set_index(pc)][way].line
+    return [branch.taken for branch in line.branches]
+
+
+def run_lookups(cache, cycles, redirects=None, fetches=None, answer=None,
+                enables=None, phase=0, ready=0):
+    redirects = redirects or {}
+    fetches = fetches or {}
+    enables = enables or {}
+    if answer is None:
+        answer = lambda cycle, pc: recorded_taken(cache, pc)
+    trace = [Cycle() for _ in range(cycles + 5)]
+    starts = []
+
+    # Clear every line in the reset walk
+    if ready:
+        cache.invalidate_all()
+
+    fetch_pc = None
+    earliest = 0
+    held = None
+    enable = None
+    for edge in range(cycles):
+        redirect = redirects.get(edge)
+        if edge < ready:
+            if redirect is not None and edge >= ready - WALK_CYCLES:
+                held = redirect
+            continue
+        if edge == ready and redirect is None:
+            redirect = held
+        if edge in enables:
+            enable = enables[edge]
+
+        # Cancel the lookups in flight and restart at the redirect PC
+        if redirect is not None:
+            for later in trace[edge:]:
+                later.req = later.upd = later.packet = None
+            fetch_pc = redirect & PC_MASK
+            earliest = edge + 1
+            starts.append((edge, fetch_pc, "redirect"))
+
+        if (edge - ready) % LOOKUP_PERIOD != phase:
+            continue
+        if enable is not None:
+            cache.lookup_enable = enable
+            enable = None
+
+        # Pick the running lookup, else a takeover probe that hits
+        if fetch_pc is not None:
+            if edge < earliest:
+                continue
+            pc = fetch_pc
+        else:
+            pc = fetches.get(edge - 1)
+            if pc is None or edge - 1 < ready or not cache.probe(pc):
+                continue
+
+        result = cache.lookup(pc, answer(edge + 1, pc))
+        earliest = edge + LOOKUP_PERIOD
+        if not result.hit:
+            trace[edge + 3].packet = result.packets[0]
+            fetch_pc = None
+            starts.append((edge, pc, "miss"))
+            continue
+        trace[edge].req = pc
+        fetch_pc = pc
+        if result.answered:
+            trace[edge + 2].upd = result.upd_count
+            for number, packet in enumerate(result.packets):
+                trace[edge + 3 + number].packet = packet
+            fetch_pc = result.next_pc
+    return Timeline(trace[:cycles], starts)
+
+
+def packet_count(timeline, first, last):
+    cycles = timeline.cycles[first:last + 1]
+    return sum(1 for cycle in cycles if cycle.packet is not None and cycle.packet.valid)
 
 
 # Programs and execution
@@ -720,3 +950,31 @@ def retire_groups(uops, sizes=(LANES,)):
         position += size
         turn += 1
     return groups
+
+
+# Micro-op PCs
+
+def recover_pcs(program, dec_pc, count, taken):
+    predicted = taken_bits(taken)
+    pcs = []
+    branch = 0
+    pc = dec_pc & PC_MASK
+    while len(pcs) < count:
+        instruction = program.code.get(pc)
+        if instruction is None:
+            raise ValueError(f"no instruction at {pc:#x}")
+        if instruction.kind == JUMP:
+            raise ValueError(f"a line holds no direct jump, found one at {pc:#x}")
+        pcs += [pc] * instruction.uops
+
+        # Follow the predicted direction of a conditional branch
+        if instruction.kind == COND:
+            if branch >= BRANCHES:
+                raise ValueError("more than three conditional branches")
+            pc = instruction.target if predicted[branch] else instruction.next_pc
+            branch += 1
+        else:
+            pc = instruction.next_pc
+    if len(pcs) != count:
+        raise ValueError(f"{count} micro-ops end inside the instruction at {pcs[-1]:#x}")
+    return pcs

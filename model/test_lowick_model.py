@@ -5,11 +5,13 @@ import random
 import pytest
 
 from lowick_model import (
-    COND, INDIRECT, JUMP, LANES, PLAIN, RETURN, SERIAL, SLOTS,
-    Branch, Halt, Line, LoopCache, Program, Redirect, RetiredUop,
+    COND, INDIRECT, JUMP, LANES, PC_MASK, PLAIN, RETURN, SERIAL, SLOTS,
+    Branch, Halt, InvalidateAll, Line, LoopCache, Miss, Program, Purge,
+    Redirect, RetiredUop, Takeover,
     execute, fill, follow, line_meta_bus, line_uop_bus, match_prefix,
-    pack_meta_word, pack_tag_word, pc_from, retire_groups, set_index, tag_of,
-    unpack_meta_word, unpack_tag_word, uop_value, uops_per_cycle,
+    pack_meta_word, pack_tag_word, packet_count, pc_from, recover_pcs, replay,
+    retire_groups, run_lookups, set_index, tag_of, unpack_meta_word,
+    unpack_tag_word, uop_value, uops_per_cycle,
 )
 
 
@@ -144,22 +146,85 @@ def test_fill_starts_mid_group():
     assert result.partial.start_pc == 0x300
 
 
-def test_direct_jumps_are_folded():
+def test_direct_jump_ends_line():
     program = Program()
     program.add(0x100)
     program.add(0x104, JUMP, target=0x200)
     program.add(0x200)
     program.add(0x204, RETURN, target=0x300)
     program.add(0x300)
-    groups = retire_groups(execute(program, 0x100))
+    groups = retire_groups(execute(program, 0x100), sizes=(2,))
 
-    line = fill(groups, 0x100).lines[0]
-    assert summary(line) == (0x100, 3, 0x300, "return")
-    assert line.slots == [uop_value(0x100, 0), uop_value(0x200, 0), uop_value(0x204, 0)]
+    result = fill(groups, 0x100)
+    assert [summary(line) for line in result.lines] == [
+        (0x100, 1, 0x200, "jump"),
+        (0x200, 2, 0x300, "return"),
+    ]
+    assert result.lines[0].slots == [uop_value(0x100, 0)]
 
-    groups = retire_groups(execute(program, 0x104))
-    line = fill(groups, 0x104).lines[0]
-    assert summary(line) == (0x104, 2, 0x300, "return")
+    # Start at a jump, which holds no slot
+    groups = retire_groups(execute(program, 0x104), sizes=(2,))
+    result = fill(groups, 0x104)
+    assert [summary(line) for line in result.lines] == [(0x200, 2, 0x300, "return")]
+    assert [(line.start_pc, reason) for line, reason in result.dropped] == [
+        (0x104, "no slots")]
+
+
+def test_full_line_ends_at_jump():
+    stream = [[uop(0x100 + 4 * number) for number in range(8)],
+              [uop(0x120 + 4 * number) for number in range(8)],
+              [uop(0x140, JUMP), uop(0x500), uop(0x504)],
+              [uop(0x508, RETURN), uop(0x600)]]
+    result = fill(stream, 0x100)
+    assert [summary(line) for line in result.lines] == [
+        (0x100, SLOTS, 0x500, "jump"),
+        (0x500, 3, 0x600, "return"),
+    ]
+
+
+def test_jumps_after_line_end_belong_to_no_line():
+    stream = [[uop(0x100), uop(0x104, RETURN), uop(0x200, JUMP)],
+              [uop(0x300, JUMP), uop(0x400), uop(0x404, SERIAL)],
+              [uop(0x408)]]
+    result = fill(stream, 0x100)
+    assert [(line.start_pc, line.length, line.exit, line.end, line.cycle)
+            for line in result.lines] == [
+        (0x100, 2, 0x400, "return", 1),
+        (0x400, 2, 0x408, "serializing", 2),
+    ]
+    assert result.resyncs == []
+
+
+def test_jump_end_skips_following_jumps():
+    stream = [[uop(0x100), uop(0x104, COND, taken=True, alt_pc=0x108),
+               uop(0x200, JUMP), uop(0x300, JUMP), uop(0x400, JUMP),
+               uop(0x500), uop(0x504)],
+              [uop(0x508, RETURN), uop(0x600)]]
+    result = fill(stream, 0x100)
+    assert [summary(line) for line in result.lines] == [
+        (0x100, 2, 0x500, "jump"),
+        (0x500, 3, 0x600, "return"),
+    ]
+    assert result.lines[0].exits() == [0x108, None, None, 0x500]
+
+
+def test_third_branch_then_jump():
+    stream = [[uop(0x100, COND, alt_pc=0x900), uop(0x104, COND, alt_pc=0x904),
+               uop(0x108, COND, alt_pc=0x908)],
+              [uop(0x10C, JUMP)],
+              [uop(0x700), uop(0x704, RETURN), uop(0x800)]]
+    result = fill(stream, 0x100)
+    assert [(line.start_pc, line.exit, line.end, line.cycle) for line in result.lines] == [
+        (0x100, 0x700, "branches", 2),
+        (0x700, 0x800, "return", 2),
+    ]
+
+
+def test_jump_not_whole_instruction_is_rejected():
+    with pytest.raises(ValueError):
+        fill([[uop(0x100, eoi=False), uop(0x100, JUMP)]], 0x100)
+    with pytest.raises(ValueError):
+        fill([[uop(0x100, JUMP, eoi=False), uop(0x100)]], 0x100)
 
 
 def test_kinds_six_and_seven_are_plain():
@@ -360,6 +425,55 @@ def test_large_instruction_after_line_end_in_group():
     assert result.resyncs == []
 
 
+def test_jump_in_rest_drops_rest():
+    stream = [[uop(0x100, RETURN), uop(0x200), uop(0x204, JUMP), uop(0x300),
+               uop(0x304)],
+              [uop(0x200), uop(0x204, JUMP)],
+              [uop(0x300)]]
+    result = fill(stream, 0x100)
+    assert [summary(line) for line in result.lines] == [
+        (0x100, 1, 0x200, "return"),
+        (0x200, 1, 0x300, "jump"),
+    ]
+    assert result.resyncs == [(0, 0x200)]
+
+
+def test_rest_is_checked_past_jumps():
+    stream = [[uop(0x100, RETURN), uop(0x180, JUMP), uop(0x1C0, JUMP),
+               uop(0x200), uop(0x204)],
+              [uop(0x208, RETURN), uop(0x300)]]
+    result = fill(stream, 0x100)
+    assert [summary(line) for line in result.lines] == [
+        (0x100, 1, 0x200, "return"),
+        (0x200, 3, 0x300, "return"),
+    ]
+    assert result.resyncs == []
+
+    # Separate two line ends by a jump only
+    stream = [[uop(0x100, RETURN), uop(0x180, JUMP), uop(0x200, RETURN),
+               uop(0x300)],
+              [uop(0x200, RETURN), uop(0x300)]]
+    result = fill(stream, 0x100)
+    assert [summary(line) for line in result.lines] == [
+        (0x100, 1, 0x200, "return"),
+        (0x200, 1, 0x300, "return"),
+    ]
+    assert result.resyncs == [(0, 0x200)]
+
+
+def test_jump_ended_line_with_line_end_in_rest():
+    stream = [[uop(0x100), uop(0x104, JUMP), uop(0x200), uop(0x204, INDIRECT),
+               uop(0x300)],
+              [uop(0x200), uop(0x204, INDIRECT)],
+              [uop(0x300)]]
+    result = fill(stream, 0x100)
+    assert [summary(line) for line in result.lines] == [
+        (0x100, 1, 0x200, "jump"),
+        (0x200, 2, 0x300, "indirect"),
+    ]
+    assert result.resyncs == [(0, 0x200)]
+
+
 def test_line_end_at_group_edge_waits_for_exit():
     stream = [[uop(0x100), uop(0x104, RETURN)], [], [uop(0x200), uop(0x204, RETURN)]]
     result = fill(stream, 0x100)
@@ -442,6 +556,163 @@ def test_slow_write_overruns_buffers():
     assert [line.cycle for line in result.lines] == [2, 4, 6, 10]
     assert [(line.cycle, reason) for line, reason in result.dropped] == [
         (8, "buffers full")]
+
+
+# Armed fill after a takeover
+
+def test_takeover_while_waiting_keeps_armed_pc():
+    stream = [[uop(0x100), uop(0x104)],
+              Takeover(),
+              [uop(0x108)],
+              [uop(0x3000), uop(0x3004, RETURN)],
+              [uop(0x3100), uop(0x3104, RETURN)],
+              [uop(0x3200)]]
+    result = fill(stream, 0x3000)
+    assert [summary(line) for line in result.lines] == [(0x3000, 2, 0x3100, "return")]
+    assert (result.pending, result.partial, result.dropped) == (None, None, [])
+
+    # Disable fill instead, which ends the armed state
+    stream[1] = Halt()
+    assert fill(stream, 0x3000).lines == []
+
+
+def test_takeover_while_building_completes_armed_line():
+    stream = [[uop(0x3000), uop(0x3004)],
+              Takeover(),
+              [uop(0x3008, RETURN), uop(0x3100)],
+              [uop(0x3104, RETURN), uop(0x3200)]]
+    result = fill(stream, 0x3000)
+    assert [summary(line) for line in result.lines] == [(0x3000, 3, 0x3100, "return")]
+    assert (result.pending, result.partial, result.dropped) == (None, None, [])
+
+
+def test_takeover_waits_for_armed_exit():
+    stream = [[uop(0x3000), uop(0x3004, RETURN)],
+              Takeover(),
+              [],
+              [uop(0x3100), uop(0x3104, RETURN)],
+              [uop(0x3200)]]
+    result = fill(stream, 0x3000)
+    assert [(line.start_pc, line.exit, line.cycle) for line in result.lines] == [
+        (0x3000, 0x3100, 2)]
+    assert result.partial is None
+
+
+def test_takeover_drops_later_line():
+    stream = [[uop(0x3000), uop(0x3004, RETURN), uop(0x3100)],
+              Takeover(),
+              [uop(0x3104, RETURN), uop(0x3200)]]
+    result = fill(stream, 0x3000)
+    assert [summary(line) for line in result.lines] == [(0x3000, 2, 0x3100, "return")]
+    assert [(line.start_pc, reason) for line, reason in result.dropped] == [
+        (0x3100, "takeover")]
+
+
+def test_armed_line_dropped_as_oversize_stops_fill():
+    big = [uop(0x3000, eoi=number == SLOTS, number=number) for number in range(SLOTS + 1)]
+    stream = [Takeover(), big[:8], big[8:16],
+              big[16:] + [uop(0x3004, RETURN), uop(0x3100)], [uop(0x3104, RETURN)]]
+    result = fill(stream, 0x3000)
+    assert result.lines == []
+    assert [(line.start_pc, reason) for line, reason in result.dropped] == [
+        (0x3000, "oversize")]
+    assert result.partial is None
+
+
+def test_miss_of_armed_pc_changes_nothing():
+    head = [[uop(0x3000), uop(0x3004)]]
+    tail = [[uop(0x3008, RETURN), uop(0x3100)], [uop(0x5000), uop(0x5004, RETURN)],
+            [uop(0x5100)]]
+
+    result = fill(head + [Miss(0x3000)] + tail, 0x3000)
+    assert [summary(line) for line in result.lines] == [
+        (0x3000, 3, 0x3100, "return"),
+        (0x3100, 3, 0x5100, "return"),
+    ]
+    assert result.dropped == []
+
+    # Miss another PC, which is latched and drops the partial line
+    result = fill(head + [Miss(0x5000)] + tail, 0x3000)
+    assert [summary(line) for line in result.lines] == [
+        (0x5000, 2, 0x5100, "return")]
+    assert [(line.start_pc, reason) for line, reason in result.dropped] == [
+        (0x3000, "redirect")]
+
+
+def test_line_that_misses_every_pass_is_filled():
+    top = [uop(0x4000 + 4 * number) for number in range(8)]
+    body = [uop(0x5000 + 4 * number) for number in range(8)] + [uop(0x5020, RETURN)]
+
+    # Miss at 0x5000 on each pass while 0x5000 is still retiring
+    stream = [top, body[:4], Takeover(), body[4:8], Miss(0x5000), body[8:],
+              top, body[:4], Takeover(), body[4:8], Miss(0x5000), body[8:], top]
+    result = fill(stream, 0x5000)
+    assert [summary(line) for line in result.lines] == [
+        (0x5000, 9, 0x4000, "return")]
+    assert [(line.start_pc, reason) for line, reason in result.dropped] == [
+        (0x4000, "takeover")]
+
+    # Treat the miss as a new start PC, which drops the line on every pass
+    stream = [Redirect(0x5000) if isinstance(item, Miss) else item for item in stream]
+    result = fill(stream, 0x5000)
+    assert all(line.start_pc != 0x5000 for line in result.lines)
+
+
+def test_redirect_replaces_and_invalidate_rearms():
+    stream = [[uop(0x100)], Takeover(), Redirect(0x6000),
+              [uop(0x3000), uop(0x3004, RETURN), uop(0x6000), uop(0x6004, RETURN)],
+              [uop(0x6100), uop(0x6104, RETURN)], [uop(0x6200)]]
+    result = fill(stream, 0x3000)
+    assert [summary(line) for line in result.lines] == [
+        (0x6000, 2, 0x6100, "return"),
+        (0x6100, 2, 0x6200, "return"),
+    ]
+
+    # Invalidate while running, after which fill is armed for its start PC again
+    stream = [[uop(0x100)], Takeover(), InvalidateAll(walk=2), [], [],
+              [uop(0x3000), uop(0x3004, RETURN)], [uop(0x3100), uop(0x3104, RETURN)],
+              [uop(0x3200)]]
+    assert [summary(line) for line in fill(stream, 0x3000).lines] == [
+        (0x3000, 2, 0x3100, "return"),
+    ]
+
+
+# Invalidate-all and fill
+
+def test_invalidate_all_drops_buffers_and_walks():
+    walk = [[] for _ in range(33)]
+    walk[6] = [uop(0x1000, RETURN)]
+    stream = (return_chain(3) + [[uop(0x2000)]] + [InvalidateAll()] + walk
+              + [[uop(0x1010, RETURN)], [uop(0x1000, RETURN)],
+                 [uop(0x1004, RETURN)], [uop(0x1008)]])
+    result = fill(stream, 0x1000)
+
+    # Complete the write in progress, drop the buffered and partial lines
+    assert [(line.start_pc, line.cycle) for line in result.lines] == [
+        (0x1000, 1), (0x1004, 2), (0x1000, 39), (0x1004, 40)]
+    assert [(line.start_pc, reason) for line, reason in result.dropped] == [
+        (0x1008, "invalidate"), (0x2000, "invalidate")]
+    assert result.purges == [Purge(cycle=4, walk_start=5, ack=37, written=2)]
+
+    # Check that no line built before the acknowledge stays valid
+    cache = LoopCache()
+    replay(cache, result)
+    valid = [entry.line for entries in cache.sets for entry in entries if entry.valid]
+    assert sorted((line.start_pc, line.cycle) for line in valid) == [
+        (0x1000, 39), (0x1004, 40)]
+    assert cache.counters["fills"] == 4
+
+
+def test_invalidate_all_with_no_write_in_progress():
+    stream = [[uop(0x1000)], InvalidateAll(walk=4), [uop(0x1004)], [], [], [],
+              [uop(0x1004, RETURN)], [uop(0x1000)], [uop(0x1004, RETURN)],
+              [uop(0x2000)]]
+    result = fill(stream, 0x1000)
+    assert result.purges == [Purge(cycle=1, walk_start=1, ack=5, written=0)]
+    assert [(line.start_pc, line.length, line.exit) for line in result.lines] == [
+        (0x1000, 2, 0x2000)]
+    assert [(line.start_pc, reason) for line, reason in result.dropped] == [
+        (0x1000, "invalidate")]
 
 
 # Path match
@@ -646,6 +917,21 @@ def test_unanswered_request():
         (0x100, False), (0x100, False), (0x100, True)]
 
 
+def test_lookup_disabled_misses():
+    cache = LoopCache(threshold=3)
+    cache.write(three_branch_line())
+    cache.lookup_enable = False
+    result = cache.lookup(0x100, 0b101)
+    assert (result.hit, result.next_pc) == (False, 0x100)
+    assert [(packet.miss, packet.valid, packet.next_pc) for packet in result.packets] == [
+        (True, 0, 0x100)]
+    assert not cache.probe(0x100)
+    assert cache.counters == {"hits": 0, "misses": 1, "mismatches": 0, "fills": 1}
+
+    cache.lookup_enable = True
+    assert cache.lookup(0x100, 0b101).hit
+
+
 def test_counters_and_invalidate_all():
     cache = LoopCache(threshold=3)
     cache.write(three_branch_line())
@@ -741,3 +1027,296 @@ def test_retire_groups():
     assert sum(groups, []) == items
     with pytest.raises(ValueError):
         fill([list(range(9))], 0)
+
+
+# Cycle-timed lookup
+
+def loop_cache(top=0x1000):
+    cache = LoopCache(threshold=3)
+    cache.write(Line(top, values(top, SLOTS), [Branch(SLOTS - 1, True, top + 0x40)], top))
+    return cache
+
+
+def first_packet(timeline, after=0):
+    for number, cycle in enumerate(timeline.cycles[after:], after):
+        if cycle.packet is not None:
+            return number, cycle.packet
+    return None, None
+
+
+@pytest.mark.parametrize("phase", [0, 1])
+def test_timed_loop_runs_at_full_rate(phase):
+    timeline = run_lookups(loop_cache(), 60, redirects={4: 0x1000}, phase=phase)
+    start, packet = first_packet(timeline)
+    assert packet.first and packet.pc == 0x1000
+    assert start + 1 - 4 in (5, 6)
+    assert all(cycle.packet.valid == 0xFF for cycle in timeline.cycles[start:])
+
+    # Check request at T, update at T+2, packets at T+3 and T+4
+    requests = [number for number, cycle in enumerate(timeline.cycles) if cycle.req]
+    assert requests == list(range(start - 3, 60, 2))
+    for edge in requests:
+        if edge + 4 >= 60:
+            break
+        assert timeline.cycles[edge + 2].upd == 1
+        assert timeline.cycles[edge + 3].packet.first
+        assert timeline.cycles[edge + 4].packet.last
+
+
+def test_redirect_latency_covers_both_parities():
+    latencies = set()
+    for phase in (0, 1):
+        for edge in (10, 11):
+            timeline = run_lookups(loop_cache(), 30, redirects={edge: 0x1000},
+                                   phase=phase)
+            start, _ = first_packet(timeline)
+            latencies.add(start + 1 - edge)
+    assert latencies == {5, 6}
+
+
+def test_redirect_cancels_lookups_in_flight():
+    cache = loop_cache()
+    cache.write(Line(0x2000, values(0x2000, 4), [], 0x2010))
+    timeline = run_lookups(cache, 40, redirects={4: 0x1000, 15: 0x2000})
+    packets = [(number, cycle.packet.pc) for number, cycle in enumerate(timeline.cycles)
+               if cycle.packet is not None]
+    assert all(pc == 0x1000 for number, pc in packets if number < 15)
+    assert all(pc != 0x1000 for number, pc in packets if number >= 15)
+    start, packet = first_packet(timeline, 15)
+    assert packet.pc == 0x2000 and start + 1 - 15 in (5, 6)
+
+
+def test_timed_unanswered_request_repeats():
+    answer = lambda cycle, pc: 0b001 if cycle >= 20 else None
+    timeline = run_lookups(loop_cache(), 40, redirects={2: 0x1000}, answer=answer)
+    requests = [number for number, cycle in enumerate(timeline.cycles) if cycle.req]
+    assert requests == list(range(requests[0], 40, 2))
+    start, _ = first_packet(timeline)
+    assert all(cycle.upd is None for cycle in timeline.cycles[:start - 1])
+
+    # Answer first the lookup at edge 20, in cycle 21
+    assert (start, timeline.cycles[22].upd) == (23, 1)
+
+
+@pytest.mark.parametrize("phase", [0, 1])
+def test_pause_bound(phase):
+    counts = []
+    for pause in range(12, 30):
+        answer = lambda cycle, pc: None if cycle >= pause else 0b001
+        timeline = run_lookups(loop_cache(), 60, redirects={2: 0x1000},
+                               answer=answer, phase=phase)
+        print(f"pause from cycle {pause}: "
+              f"{packet_count(timeline, pause, pause + 2)} packets in C..C+2")
+        assert packet_count(timeline, pause, pause + 2) <= 3
+        assert packet_count(timeline, pause + 3, 59) == 0
+        counts.append(packet_count(timeline, pause, pause + 2))
+    assert max(counts) == 3
+
+
+@pytest.mark.parametrize("phase", [0, 1])
+def test_resume_after_pause(phase):
+    firsts = set()
+    for resume in range(30, 34):
+        answer = lambda cycle, pc: None if 16 <= cycle < resume else 0b001
+        timeline = run_lookups(loop_cache(), 60, redirects={2: 0x1000},
+                               answer=answer, phase=phase)
+        start, packet = first_packet(timeline, 19)
+        assert packet.first
+        assert start >= resume + 2
+        firsts.add(start - resume)
+    assert 2 in firsts
+
+
+def test_miss_during_pause_raises_miss():
+    cache = LoopCache()
+    cache.write(Line(0x1000, values(0x1000, SLOTS), [], 0x3000))
+    answer = lambda cycle, pc: None if cycle >= 6 else 0
+    timeline = run_lookups(cache, 30, redirects={2: 0x1000}, answer=answer)
+    misses = [(number, cycle.packet.next_pc) for number, cycle in enumerate(timeline.cycles)
+              if cycle.packet is not None and cycle.packet.miss]
+    assert len(misses) == 1 and misses[0][1] == 0x3000
+    assert misses[0][0] >= 6
+    assert timeline.starts[-1][1:] == (0x3000, "miss")
+
+
+def test_takeover_probe_latency():
+    for phase in (0, 1):
+        cache = loop_cache()
+        fetches = {edge: 0x1000 for edge in (9, 10)}
+        timeline = run_lookups(cache, 30, fetches=fetches, phase=phase)
+        start, packet = first_packet(timeline)
+        request = next(number for number, cycle in enumerate(timeline.cycles) if cycle.req)
+        assert start + 1 - (request - 1) == 5
+        assert packet.pc == 0x1000
+
+    # Probe a missing line, which is not counted
+    cache = LoopCache()
+    timeline = run_lookups(cache, 30, fetches={9: 0x1000, 10: 0x1000})
+    assert first_packet(timeline) == (None, None)
+    assert cache.counters["misses"] == 0
+
+
+# Lookup disabled and the reset walk
+
+@pytest.mark.parametrize("phase", [0, 1])
+def test_lookup_disable_while_running(phase):
+    cache = loop_cache()
+    timeline = run_lookups(cache, 60, redirects={2: 0x1000}, enables={20: False},
+                           phase=phase)
+    misses = [number for number, cycle in enumerate(timeline.cycles)
+              if cycle.packet is not None and cycle.packet.miss]
+    assert len(misses) == 1
+    assert timeline.cycles[misses[0]].packet.next_pc == 0x1000
+    assert packet_count(timeline, misses[0] - 2, misses[0] - 1) == 2
+    assert packet_count(timeline, misses[0], 59) == 0
+    assert misses[0] - 3 in (20, 21)
+    assert timeline.starts[-1] == (misses[0] - 3, 0x1000, "miss")
+    assert cache.counters["misses"] == 1
+
+
+def test_redirect_with_lookup_disabled():
+    for phase in (0, 1):
+        cache = loop_cache()
+        cache.lookup_enable = False
+        timeline = run_lookups(cache, 30, redirects={10: 0x1000},
+                               fetches={edge: 0x1000 for edge in range(20, 30)},
+                               phase=phase)
+        cycles = [number for number, cycle in enumerate(timeline.cycles)
+                  if cycle.packet is not None or cycle.req is not None]
+        [number] = cycles
+        packet = timeline.cycles[number].packet
+        assert (packet.miss, packet.valid, packet.next_pc) == (True, 0, 0x1000)
+        assert number - 3 in (11, 12)
+        assert cache.counters["misses"] == 1
+
+
+def test_redirect_during_reset_walk_is_held():
+    for phase in (0, 1):
+        cache = loop_cache()
+        redirects = {3: 0x5000, 15: 0x1000, 30: 0x2000}
+        timeline = run_lookups(cache, 60, redirects=redirects, ready=40, phase=phase)
+        active = [number for number, cycle in enumerate(timeline.cycles)
+                  if cycle.packet is not None or cycle.req is not None or cycle.upd]
+        [number] = active
+        packet = timeline.cycles[number].packet
+        assert (packet.miss, packet.next_pc) == (True, 0x2000)
+        assert number - 3 in (41, 42)
+        assert timeline.starts == [(40, 0x2000, "redirect"), (number - 3, 0x2000, "miss")]
+
+    # Replace the held redirect by one at the first ready edge
+    timeline = run_lookups(loop_cache(), 60, redirects={30: 0x2000, 40: 0x3000},
+                           ready=40)
+    assert [start[1] for start in timeline.starts] == [0x3000, 0x3000]
+
+    # Ignore a redirect while the core domain is in reset
+    timeline = run_lookups(loop_cache(), 60, redirects={3: 0x2000}, ready=40)
+    assert timeline.starts == []
+    assert first_packet(timeline) == (None, None)
+
+
+# Micro-op PCs
+
+def pcs_of(values_list):
+    return [value & PC_MASK for value in values_list]
+
+
+def jump_loop():
+    program = Program()
+    program.add(0x1000, uops=2, size=3)
+    program.add(0x1003, COND, target=0x1100, size=2)
+    program.add(0x1005, RETURN, target=0x9000)
+    program.add(0x1100, size=6)
+    program.add(0x1106, JUMP, target=0x1200, size=5)
+    program.add(0x1200, uops=3, size=2)
+    program.add(0x1202, COND, uops=2, target=0x1000, size=4)
+    program.add(0x1206, JUMP, target=0x1300)
+    program.add(0x1300, JUMP, target=0x1400)
+    program.add(0x1400, SERIAL, size=1)
+    program.add(0x1401, RETURN, target=0x1000)
+    program.add(0x9000)
+    return program
+
+
+def test_recover_pcs_along_the_retire_stream():
+    program = jump_loop()
+    path = {0x1003: [True] * 20, 0x1202: [True, True, True, False] * 4}
+    retired = execute(program, 0x1000, path, limit=120)
+    result = fill(retire_groups(retired, sizes=(3, 8, 5)), 0x1000, write_cycles=1)
+    assert {line.end for line in result.lines} >= {"jump", "serializing"}
+
+    # Follow the lines along the retire stream and recover every PC
+    delivered = []
+    for line in result.lines:
+        cache = LoopCache(threshold=3)
+        cache.write(line)
+        taken = [branch.taken for branch in line.branches]
+        lookup = cache.lookup(line.start_pc, taken)
+        assert lookup.prefix == line.length
+        count = sum(bin(packet.valid).count("1") for packet in lookup.packets)
+        delivered += recover_pcs(program, lookup.packets[0].pc, count, taken)
+
+    start = next(number for number, item in enumerate(retired)
+                 if item.pc == result.lines[0].start_pc)
+    stream = [item.pc for item in retired[start:] if item.kind != JUMP]
+    print(f"recovered {len(delivered)} micro-op PCs from {len(result.lines)} lines")
+    assert delivered == stream[:len(delivered)]
+    assert len(delivered) > 60
+
+
+def random_program(rng, blocks=6):
+    program = Program()
+    starts = [0x10000 + 0x100 * number for number in range(blocks)]
+    for start in starts:
+        pc = start
+        for _ in range(rng.randrange(2, 10)):
+            kind = rng.choice([PLAIN] * 4 + [COND] * 3 + [JUMP])
+            size = rng.choice([1, 2, 4, 6])
+            if kind == JUMP:
+                pc = program.add(pc, JUMP, target=rng.choice(starts), size=size)
+            elif kind == COND:
+                pc = program.add(pc, COND, uops=rng.randrange(1, 3),
+                                 target=rng.choice(starts), size=size)
+            else:
+                pc = program.add(pc, PLAIN, uops=rng.randrange(1, 5), size=size)
+        program.add(pc, rng.choice([JUMP, RETURN, INDIRECT]), target=rng.choice(starts))
+    return program, starts[0]
+
+
+def test_recover_pcs_on_random_programs():
+    checked = 0
+    jumps = 0
+    for seed in range(40):
+        rng = random.Random(seed)
+        program, start = random_program(rng)
+        path = {pc: [rng.random() < 0.6 for _ in range(200)]
+                for pc, instruction in program.code.items() if instruction.kind == COND}
+        retired = execute(program, start, path, limit=300)
+        jumps += sum(1 for item in retired if item.kind == JUMP)
+        sizes = tuple(rng.randrange(1, 9) for _ in range(3))
+        result = fill(retire_groups(retired, sizes=sizes), start, write_cycles=1)
+
+        # Try every prediction, so every delivered prefix of every line
+        for line in result.lines:
+            cache = LoopCache(threshold=3)
+            cache.write(line)
+            for taken in range(8):
+                lookup = cache.lookup(line.start_pc, taken)
+                uops = [value for packet in lookup.packets for value in packet.uops
+                        if value is not None]
+                pcs = recover_pcs(program, lookup.packets[0].pc, len(uops), taken)
+                assert pcs == pcs_of(uops), (seed, hex(line.start_pc), taken)
+                checked += len(uops)
+    print(f"recovered {checked} micro-op PCs, {jumps} jumps retired")
+    assert checked > 10000 and jumps > 100
+
+
+def test_recover_pcs_rejects_bad_input():
+    program = jump_loop()
+    assert recover_pcs(program, 0x1000, 4, 0b1) == [0x1000, 0x1000, 0x1003, 0x1100]
+    assert recover_pcs(program, 0x1000, 4, 0b0) == [0x1000, 0x1000, 0x1003, 0x1005]
+    with pytest.raises(ValueError):
+        recover_pcs(program, 0x1000, 5, 0b1)
+    with pytest.raises(ValueError):
+        recover_pcs(program, 0x1200, 2, 0)
+    with pytest.raises(ValueError):
+        recover_pcs(program, 0x1206, 1, 0)

@@ -42,6 +42,6 @@ SLVT share                  0.06%        --           0.54%
 Timing is the flow's own extracted report, insertion delay and skew the
 clock check over all flops and the 24 macro clock pins at the slow corner,
 and utilization the floorplan check. The sign-off command's figures for
-``full-3`` are in ``signoff_3.rst``.
+``full-3`` are in the record of sign-off run ``signoff-3``.
 
 Later RTL changes need a reason from a report, a review or a failing test.
