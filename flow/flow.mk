@@ -289,7 +289,7 @@ signoff: final
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@status=0; \
 	echo "signoff: signoff/$(DESIGN).toml, log in $(SIGNOFF_OUT).log"; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	tail -n 1 $(SIGNOFF_OUT).log; \
 	for check in clock-check floorplan-check scan-shift reset-xcheck; do \
 	  echo "signoff: make $$check"; \

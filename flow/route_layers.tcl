@@ -10,7 +10,9 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 # and the stock 25% there left the row gaps of the slot array overflowing.
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4 0.20
+# M4 keeps less than M5, because the last gcell edges over capacity after
+# the hold repairs of run full-3 were all on M4, next to the macro pins.
+set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.20
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.10
