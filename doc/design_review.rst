@@ -146,3 +146,71 @@ findings were checked on run ``full-3``:
      - 155 ps of insertion delay and 47 ps of skew over every flop and the
        24 macro clock pins at the slow corner
 
+Second review
+-------------
+
+A second reading of the plan against the requirements worked five more
+cases through it. Each held for the plan as it then stood, and the fix is
+now in the specification, the reference model and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 26 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A direct jump folded in mid-line (0x1000 add, 0x1004 jmp 0x8000,
+       0x8000 load) left decode no way to learn the load's PC, because a
+       slot holds only the micro-op and ``dec_pc`` is the line's start. A
+       fault on the load would report 0x1004, and the core could not drive
+       the right ``ret_pc`` when it retired.
+     - high
+     - A direct jump still takes no slot but ends the line, and exit 3
+       skips it, so a line never holds a jump and every micro-op's PC
+       follows from ``dec_pc`` and the predicted directions (interface,
+       "Micro-op PCs").
+     - ``branches`` (micro-op PCs recovered across mid-line and chained jumps, and a fill that starts at a jump)
+   * - S2
+     - During a 200-cycle back-end stall in a loop at full rate, decode has
+       no backpressure and the plan named only a redirect to stop the
+       stream, so a decode queue of any depth overflows.
+     - high
+     - No change to the design: an unanswered predictor request is
+       repeated and nothing is delivered, so holding ``pred_rsp_valid``
+       low pauses the stream. The interface now states this and bounds
+       the packets that follow at three.
+     - ``predictor`` (``pred_rsp_valid`` low for 200 cycles in a loop at full rate)
+   * - S3
+     - A loop of a resident line A and a missing line B, with a retire
+       latency of 20 cycles: the takeover at A restarts the lookup before
+       B retires, fill stops, B misses again, and the same phase repeats
+       on every pass, so B is never written.
+     - medium
+     - After a takeover the fill unit stays armed for its start PC until
+       that line is finished, a miss of the same PC does not restart it,
+       and the line is written in free cycles while the lookup runs.
+     - ``takeover`` (two-line loop with the second line missing, at three retire lags)
+   * - S4
+     - A finished line of old micro-ops waits in a line buffer when
+       software writes invalidate-all after changing the code. The walk
+       clears the set, the buffered line is written after it, and the
+       next lookup hits the old micro-ops.
+     - high
+     - A line write in progress completes, then both buffers and the
+       partial line are dropped, retire groups are dropped until the walk
+       ends, and the register write is acknowledged only after the walk.
+     - ``mismatch`` (invalidate-all with a line waiting in a buffer, and during a fill at full rate)
+   * - S5
+     - Clearing lookup enable while a loop is delivered stopped the block
+       without ``dec_miss``, so the front end, told to stop its own path,
+       never learned where to fetch. A redirect during the reset walk was
+       ignored the same way.
+     - high
+     - With lookup disabled every lookup misses and raises ``dec_miss``
+       with its PC. A redirect during the walk is held and answered when
+       the walk ends.
+     - ``registers`` (lookup enable cleared while a loop runs, redirect while disabled), ``reset`` (two redirects during the walk)

@@ -116,8 +116,29 @@ Port budgets
      - 3.0 ns
 
 Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output
-with a 10 fF load. Decode has no backpressure: the core must size its
-decode queue for two packets per cycle.
+with a 10 fF load.
+
+What the core provides
+----------------------
+
+Decode has no backpressure on the ``dec_`` ports. The core must size its
+decode queue for two packets per cycle, and it pauses the stream by
+holding ``pred_rsp_valid`` low. At most three packets arrive from the
+cycle in which it goes low, so the queue must raise its pause with three
+free entries left.
+
+The block reads no bit of a micro-op. Decode must find the instruction
+boundaries, the instruction lengths and the taken target of each
+conditional branch in the core's own micro-op encoding, because it
+recovers each micro-op's PC from ``dec_pc`` and the directions that the
+predictor gave. Lines never hold a direct jump, so no other information is
+needed.
+
+After a core reset, a redirect may come at once. The block answers it with
+``dec_miss`` once its 32-cycle walk has ended. Invalidate-all is
+acknowledged on the register port only after its walk, so software that
+has changed code can rely on the acknowledge: no line built before it
+stays valid.
 
 Scan
 ----

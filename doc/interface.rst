@@ -438,10 +438,11 @@ it is building when the lookup starts again is dropped. A miss of the same
 PC while the fill unit is armed changes nothing, so a line that misses on
 every pass of a loop is still filled when the retire stream lags the
 lookup. A redirect or a miss of another PC replaces the start PC. Clearing
-fill enable or a core reset ends the armed state, and setting fill enable
-again does not restore it, so the fill unit then waits for the next miss
-or redirect. After invalidate-all the fill unit is armed again for its
-start PC.
+fill enable drops the line being built and ends the armed state. When fill
+is enabled again while the block is stopped, the fill unit waits for the
+start PC of the line that it was building or waiting for when fill was
+disabled. A core reset leaves it idle until the first miss or redirect.
+After invalidate-all the fill unit is armed again for its start PC.
 
 A retire group is the set of valid lanes in one cycle, contiguous from
 lane 0 and in program order. An instruction may span retire groups.
@@ -563,7 +564,7 @@ the inputs stable while ``reg_req`` is high. A new request may start once
      - invalidate
      - read, write
      - write bit 0 high to start invalidate-all, acknowledged when it has
-       ended; bit 0 reads 1 while it runs
+       ended; bit 0 reads 0
    * - 2
      - status
      - read

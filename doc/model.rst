@@ -319,6 +319,8 @@ below, and a testbench that checks them must take the same ones.
   section gives for every start PC.
 * After invalidate-all the unit is armed again and waits for its start
   PC, whether the block runs or not.
+* ``Halt`` clears fill enable. The model has no event that sets it again,
+  so the interface's rule for re-enabling fill is not modelled.
 * A line write has begun when its line finished in a cycle before the
   invalidate-all command. Groups from the command to the end of the walk
   are all dropped, since whatever fill builds from them before the walk

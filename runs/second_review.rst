@@ -1,0 +1,86 @@
+Second review cases
+===================
+
+Five cases from a second reading of the plan (S1 to S5 in the design
+review) were turned into testbench phases and run on the RTL before and
+after the fixes. The testbench was written from the changed interface
+specification, and the reference model was brought to the same rules
+first (108 tests, all pass).
+
+Before the fixes
+----------------
+
+The new phases ran on the RTL of commit ``d11ce55`` (the frozen RTL with
+the changed specification). Nine of the twelve runs failed, in the
+cycle-based simulator and the four-state simulator alike. First lines of
+each::
+
+  takeover   cycle 907: line 73b14d80020c missed on each of 12 passes with retire 12 cycles behind the lookup, and was never filled (Fill)
+  mismatch   cycle 1676: invalidate write acknowledged 15.0 ns after reg_req (lookups running), before a walk of 32 sets could have ended
+  registers  cycle 2115: a redirect to 3a6b5c000100 with lookup disabled gave 0 dec_miss, last at 0bad00007700; expected one with the redirect PC
+  reset      cycle 1404: redirects sampled 8 and 20 edges after the reset release gave 0 dec_miss, last at 3a6b5c000124
+  branches   cycle 1333: line 2d580e601000, directions 000: packet 0 has 8 lanes, last 0, mismatch 0, next 2d580e608090; allowed: [whole line: 2 slots, count 0, next 2d580e608000]
+
+``workload``, ``fill_race``, ``fill_rate`` and ``random`` failed on the
+same rules (folded jumps in mid-line, no ``dec_miss`` with lookup
+disabled, no fill of the armed line while running). ``predictor``, which
+holds ``pred_rsp_valid`` low for 200 and 150 cycles in a loop at full
+rate, passed: at most three packets followed the pause, as the design
+already behaved (S2). ``long_instr`` and ``redirects`` passed as well.
+
+Fixes
+-----
+
+* S1: the fill unit ends a line at a direct jump and takes exit 3 past the
+  jumps, and a line that would start at a jump is not written.
+* S3: every start PC arms the fill unit until its line is finished, while
+  the lookup runs too, and a miss of the armed PC does not restart it.
+* S4: the control unit holds the storage's line writes, waits for a write
+  in progress, purges the fill unit's buffers, walks the sets and
+  acknowledges after the walk.
+* S5: a lookup with lookup enable clear misses, and a redirect during the
+  reset walk is held.
+
+After the fixes
+---------------
+
+=============  ======  =====================================================
+run            before  after
+=============  ======  =====================================================
+workload       fail    pass (8.0 micro-ops per cycle)
+takeover       fail    pass (second line filled after 3, 4 and 5 passes)
+reset          fail    pass
+mismatch       fail    pass
+fill_race      fail    pass
+fill_rate      fail    pass
+branches       fail    pass
+predictor      pass    pass (3 and 2 packets after the pauses)
+long_instr     pass    pass
+registers      fail    pass
+redirects      pass    pass
+random         fail    pass (all-zeros, all-ones and three random starts)
+=============  ======  =====================================================
+
+The sign-off command's bench check passed 16 of 16 items on the new RTL.
+Its mutant draw killed 26 of 30 over all modules and 16 of 20 in control,
+above the bars of 85% and 70%. Survivors, none of them changed away:
+
+* ``lend_kept`` and the free-buffer select in the fill unit are not
+  reached by any phase, a fill under a continuous probe flood included.
+* The reset clear of the mismatch counts, ``read_fill`` stuck at 1 and
+  ``chain_hit`` appear unobservable at the ports by reasoning (every valid
+  line has been written, which clears its count; a tag read enable; valid
+  lanes come before invalid ones). None of this is proved.
+* ``ring_lost[6]`` in the fill unit and ``fill_busy`` stuck at 0 in
+  storage were not analysed. A phase with the waiting line in set 0 did not
+  kill ``fill_busy``.
+
+What was not checked
+--------------------
+
+The held redirect after the reset walk is accepted anywhere from 36 to 43
+edges after the release, so its exact cycle is not checked. The drain of
+a line write displaced by a redirect while invalidate-all waits is not
+hit by any phase. The fill unit alone lost about 100 ps in one trial
+synthesis script and gained 89 ps in another; the whole block closes
+after layout (run ``full-4``).
