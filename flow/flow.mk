@@ -284,12 +284,14 @@ outline: $(FLOW_RESULTS)/1_synth.odb $(FLOW_WORK)/settings.txt
 # any did.
 SIGNOFF_OUT  ?= $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_JOBS ?= $(THREADS)
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: final
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@status=0; \
 	echo "signoff: signoff/$(DESIGN).toml, log in $(SIGNOFF_OUT).log"; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	tail -n 1 $(SIGNOFF_OUT).log; \
 	for check in clock-check floorplan-check scan-shift reset-xcheck; do \
 	  echo "signoff: make $$check"; \

@@ -1,6 +1,10 @@
 include = "signoff/lowick_lb.limits.toml"
 design = "design.json"
 
+# The constraint audit of the flat block takes about 50 minutes on 8 threads
+# alone, and ran past its 60-minute time-out when other jobs shared the machine.
+patience = 3
+
 [vars]
 build = "build"
 
