@@ -214,3 +214,9 @@ now in the specification, the reference model and the RTL.
        with its PC. A redirect during the walk is held and answered when
        the walk ends.
      - ``registers`` (lookup enable cleared while a loop runs, redirect while disabled), ``reset`` (two redirects during the walk)
+
+The phases for S1, S3, S4 and S5 failed on the RTL before the fixes, and
+the phase for S2 passed, because the design already paused on an
+unanswered request. Every phase passes on the current RTL in both
+simulators. The run record "Second review cases" gives the failing lines
+and the figures.

@@ -517,7 +517,7 @@ line in the next two cycles sees the new count. The invalidation takes
 effect for every lookup that reads the tags four or more cycles after the
 mismatching lookup's tag read, because it has priority over fill and
 invalidate-all on the tag arrays. With threshold *t* (0 to 2), a line that
-mismatches on every lookup is invalidated by its (*t*+1)-th mismatch.
+mismatches on every lookup is invalidated by mismatch number *t* + 1.
 Threshold 3 never invalidates.
 
 Invalidate-all clears the valid bit of every way, one set per free tag
