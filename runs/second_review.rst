@@ -62,18 +62,52 @@ random         fail    pass (all-zeros, all-ones and three random starts)
 =============  ======  =====================================================
 
 The sign-off command's bench check passed 16 of 16 items on the new RTL.
-Its mutant draw killed 26 of 30 over all modules and 16 of 20 in control,
-above the bars of 85% and 70%. Survivors, none of them changed away:
+Its mutant draw first killed 26 of 30 over all modules and 16 of 20 in
+control. Three more phases followed: a sweep of invalidate-all across a
+staggered line write in sets 0 and 5 (``mismatch``), and two more random
+programs after core resets (``random``). The draw then caught 27 of 30
+over all modules and 18 of 20 in control, with 2 more proved equivalent,
+against bars of 85% and 70%. Survivors, none of them changed away:
 
-* ``lend_kept`` and the free-buffer select in the fill unit are not
-  reached by any phase, a fill under a continuous probe flood included.
+* ``lend_kept`` in the fill unit is not reached by 130 random programs
+  that pass on the unchanged RTL, nor by a fill under a continuous probe
+  flood. The lending logic was not analysed by hand.
 * The reset clear of the mismatch counts, ``read_fill`` stuck at 1 and
   ``chain_hit`` appear unobservable at the ports by reasoning (every valid
   line has been written, which clears its count; a tag read enable; valid
   lanes come before invalid ones). None of this is proved.
-* ``ring_lost[6]`` in the fill unit and ``fill_busy`` stuck at 0 in
-  storage were not analysed. A phase with the waiting line in set 0 did not
-  kill ``fill_busy``.
+
+The ``fill_busy`` mutant in storage is caught only by the two of the 48
+sweep steps that land the command in the cycle of the fill's tag probe,
+and the free-buffer select mutant only by random traffic.
+
+Two fill unit faults found by more random programs
+--------------------------------------------------
+
+The random run passed at its own program seed, but 11 of 60 other program
+seeds failed on the RTL with the fixes above, three causes in all::
+
+  seed 40  cycle 27606: line a2c53e1050fc slot 0 (packet 0 lane 0): micro-op 1bb17144a990a01a (micro-op 2 of a2c53e105030), expected b659620e2d011873 (Lookup)
+  seed 10  cycle 29738: line a2c53e105154 slot 2 (packet 0 lane 2): micro-op c13e1a153cca9da7 (micro-op 0 of a2c53e105178), expected 2c43678d4d4a9650 (Lookup)
+  seed 24  cycle 52024: bench: expected the miss at 0bad00007700, saw a2c53e1050f4
+
+* When the fill unit found its start PC and that line ended in the same
+  retire group, the next line in the same buffer kept the old start slot,
+  so its write read the slots from one position too early (seeds 13, 28,
+  38 and 40). The start slot now moves to the next line.
+* A line that lost lanes to a line waiting in its buffer, and was
+  therefore dropped, still guarded its slots, so the next line placed
+  there kept a micro-op of the dropped line (seed 10). The guard now
+  holds only while the line is kept.
+* The testbench counted a ``dec_miss`` of an older lookup, legal before
+  the redirect is sampled, as the redirect's own miss (seeds 7, 18, 23,
+  24, 26 and 44). The testbench now counts misses from the redirect on.
+
+With both fill unit fixes and the testbench fix, all 60 program seeds
+pass. The programs of seeds 10 and 40 now run in ``random`` as regression
+programs. The fix adds logic on the fill unit's slot guard and start slot
+paths, and run ``full-5`` closes at +33.2 ps setup at SS and +10.6 ps hold
+at FF after layout.
 
 What was not checked
 --------------------
