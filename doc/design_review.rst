@@ -125,9 +125,9 @@ without a finding.
 Results
 -------
 
-Every testbench run above passes on the frozen RTL, in Verilator as the
+Every testbench run above passes on the current RTL, in Verilator as the
 sign-off command runs it and in the four-state simulator. The layout
-findings were checked on run ``full-3``:
+findings were checked on run ``full-5``:
 
 .. list-table::
    :header-rows: 1
@@ -135,15 +135,15 @@ findings were checked on run ``full-3``:
    * - id
      - result
    * - R9
-     - utilization 51.9% after placement in the outline derived at RTL
-       freeze
+     - utilization 52.2% after placement in the outline derived at RTL
+       freeze (51.9% in ``full-3``, before the second review's changes)
    * - R10
-     - the global router ends with six gcell edges one track over their
-       adjusted capacity after its repairs (each still has free tracks), so
-       the run does not yet meet "no overflow"; the detailed router then
-       finishes with no violation
+     - the first global route has three gcell edges one track over their
+       adjusted capacity, and its repairs end with one (each still has
+       free tracks), so the run does not yet meet "no overflow"; the
+       detailed router then finishes with no violation
    * - R11
-     - 155 ps of insertion delay and 47 ps of skew over every flop and the
+     - 175 ps of insertion delay and 46 ps of skew over every flop and the
        24 macro clock pins at the slow corner
 
 Second review

@@ -26,6 +26,8 @@ full-3      sixth    GDS            +43.2      0         +8.8       6         0 
 signoff-3   sixth    sign-off       +57.0 so   0         +8.1 so    6         0    6,234       signoff_3.rst
 full-4      seventh  GDS            +32.1      0         +4.1       3         0    6,305       second_review.rst
 signoff-4   seventh  sign-off       +44.6 so   0         +6.1 so    3         0    6,305       signoff_4.rst
+full-5      eighth   GDS            +33.2      0         +10.6      1         0    6,490       second_review.rst
+signoff-5   eighth   sign-off       +45.5 so   0         +9.7 so    1         0    6,491       signoff_5.rst
 ==========  =======  =============  =========  ========  =========  ========  ===  ==========  ===========================
 
 The timing of ``grt-stock`` is that of its clock tree stage. The netlists
@@ -37,13 +39,16 @@ electrical and parasitics checks passed on it, with setup +57.0 ps at SS
 and hold +8.1 ps at FF. Its global router ended with 6 tracks over after
 the repairs, 1 after the first route.
 
-Runs ``full-1`` to ``full-4`` are rebuilds from the RTL with an empty
+Runs ``full-1`` to ``full-5`` are rebuilds from the RTL with an empty
 build folder (``make final``). ``full-3`` is the first on the frozen RTL
 and outline, and ``full-4`` carries the second review's RTL changes in the
 same outline, with 15% in place of 20% of global-route reserve on M4. Its
 first global route ended with no overflow, and the repairs left three
-tracks over on three edges.
+tracks over on three edges. ``full-5`` adds the fill unit's last two
+fixes. Its repairs at global route inserted about 2,100 hold buffers, and
+left one track over on one edge. ``signoff-5`` rebuilt ``full-5`` exactly
+from a clean checkout and passed the sign-off command.
 
 
-``runs/signoff.csv`` holds the main figures of ``signoff-3`` for the
+``runs/signoff.csv`` holds the main figures of ``signoff-5`` for the
 sign-off command's record check. The command wrote it with ``--record``.

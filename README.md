@@ -12,30 +12,31 @@ at 850 MHz, with 24 SRAM macros.
 
 ![Routed layout of lowick_lb](runs/lowick_lb_routed.png)
 
-**The block is not signed off.** The open items are listed under Status,
-and each stands in `signoff/pending`.
+The block passed sign-off in run `signoff-5`: `make signoff` on a clean
+checkout gave SIGNOFF PASS and the project's own checks passed. One item
+of the design review stays open in `signoff/pending` (see Status).
 
 ## Targets and results
 
-Figures are from run `full-4` of the current RTL and its sign-off run
-`signoff-4`, unless another run is named. `runs/runs.rst` lists every
+Figures are from run `full-5` of the current RTL and its sign-off run
+`signoff-5`, unless another run is named. `runs/runs.rst` lists every
 layout run.
 
 | target (slow corner SS 0.63 V 100 C with OCV; hold also at FF) | limit | measured | source |
 |---|---|---|---|
-| setup slack, functional and shift modes | at least 0 | +44.6 ps (SS) | `signoff-4` slack check |
-| hold slack, every mode and corner | at least 0 | +6.1 ps (FF) | `signoff-4` slack check |
-| clock insertion delay, flops and 24 SRAM clock pins | at most 350 ps | 170 ps | `full-4`, clock check |
-| clock skew, same sinks | at most 80 ps | 44 ps | `full-4`, clock check |
-| SLVT share of instances | at most 25% | 0.82% | `full-4`, cell report after routing |
-| off-list cells after every stage | 0 | 0 | `full-4`, cell report at each stage |
-| static IR drop per rail | at most 3% | 1.49% (VDD), 1.16% (VSS) | `signoff-4` ir check |
+| setup slack, functional and shift modes | at least 0 | +45.5 ps (functional, SS); +519.8 ps (shift) | `signoff-5` slack check |
+| hold slack, every mode and corner | at least 0 | +9.7 ps (FF); +34.1 ps (SS) | `signoff-5` slack check |
+| clock insertion delay, flops and 24 SRAM clock pins | at most 350 ps | 175 ps | `full-5`, clock check |
+| clock skew, same sinks | at most 80 ps | 46 ps | `full-5`, clock check |
+| SLVT share of instances | at most 25% | 0.61% | `full-5`, cell report after routing |
+| off-list cells after every stage | 0 | 0 | `full-5`, cell report at each stage |
+| static IR drop per rail | at most 3% | 1.49% (VDD), 1.16% (VSS) | `signoff-5` ir check |
 | fetch address to first packet | at most 6 cycles | 6 (5 after a takeover) | testbench `workload` run |
 | loop throughput | 8 micro-ops per cycle with 16 slots | 8.0 | testbench `workload` run |
-| utilization at placement | 52% | 52.2% | `full-4`, floorplan check |
-| outline | 1.5:1, long east to west | core 195.318 x 130.410 um, die 201.798 x 134.730 um | `full-4` |
-| placed instances (plan) | about 50,000 | 50,873 after routing, plus fill and taps | `full-4` |
-| DRC and LVS | clean | DRC 0 markers beyond a stock block's, LVS clean | `signoff-4` drc and lvs checks |
+| utilization at placement | 52% | 52.2% | `full-5`, floorplan check |
+| outline | 1.5:1, long east to west | core 195.318 x 130.410 um, die 201.798 x 134.730 um | `full-5` |
+| placed instances (plan) | about 50,000 | 53,552 after routing, plus fill and taps | `full-5` |
+| DRC and LVS | clean | DRC 0 markers beyond a stock block's, LVS clean | `signoff-5` drc and lvs checks |
 
 ## Status
 
@@ -45,26 +46,26 @@ cases, and the RTL changed for four of them (`runs/second_review.rst`):
 direct jumps end lines so that decode can recover every micro-op's PC,
 every start PC arms the fill unit until its line is written,
 invalidate-all purges the line buffers and is acknowledged after its
-walk, and a disabled lookup answers with `dec_miss`. The outline was kept,
-and utilization is 52.2%.
+walk, and a disabled lookup answers with `dec_miss`. Further random
+programs then found two fill unit faults that put another line's
+micro-op into a line, both fixed. The outline was kept, and utilization
+is 52.2%.
 
-All twelve testbench runs pass in both simulators, from every start value
-on both netlists. The sign-off run `signoff-4` on `full-4` passed 22
-checks, among them slack, corners, electrical, parasitics, crossings,
-equiv, rtl, power, ir, routing, drc, lvs, bench, coverage and goals. Its
-constraint audit (clocks, sdc, constrained, exceptions) ran past the
-sign-off command's time-out while other jobs shared the machine, and its
-bench-based checks read a testbench from before the last phases were
-added. A separate run of bench, coverage, mutants and gatesim on the
-final testbench passed bench, coverage and mutants (26 of 30 and 16 of 20
-caught) and failed gatesim only on a pending row that nothing failed
-under any more, now removed.
+All twelve testbench runs pass in both simulators, and the random run
+passes for 60 program seeds. The sign-off run `signoff-5` (`make
+signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit fd82320,
+`runs/signoff_5.rst`) ended SIGNOFF PASS with 28 checks passed, and the
+clock, floorplan, scan shift and reset checks passed after it. Mutants:
+26 of 30 caught over all modules and 17 of 20 in control. One testbench
+phase was added after that run, and the bench, coverage, mutants and
+gatesim checks passed again on it (27 of 30 mutants caught over all
+modules).
 
 Still open, in `signoff/pending`:
 
-* The global router ends with three gcell edges one track over their
-  adjusted capacity after the hold repairs (each with free tracks), and
-  the detailed router finishes with no violation.
+* The global router ends with one gcell edge one track over its adjusted
+  capacity after the repairs (it has free tracks), and the detailed
+  router finishes with no violation.
 
 ## Building
 
