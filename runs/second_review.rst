@@ -67,7 +67,8 @@ control. Three more phases followed: a sweep of invalidate-all across a
 staggered line write in sets 0 and 5 (``mismatch``), and two more random
 programs after core resets (``random``). The draw then caught 27 of 30
 over all modules and 18 of 20 in control, with 2 more proved equivalent,
-against bars of 85% and 70%. Survivors, none of them changed away:
+against bars of 85% and 70%, on the RTL of ``full-4``. On the final RTL
+(``signoff-5`` and the check after it) it caught 27 of 30 and 17 of 20. Survivors, none of them changed away:
 
 * ``lend_kept`` in the fill unit is not reached by 130 random programs
   that pass on the unchanged RTL, nor by a fill under a continuous probe
@@ -77,9 +78,16 @@ against bars of 85% and 70%. Survivors, none of them changed away:
   line has been written, which clears its count; a tag read enable; valid
   lanes come before invalid ones). None of this is proved.
 
+* The free-buffer select mutant in the fill unit was caught by random
+  traffic on the RTL of ``full-4`` and survives on the final RTL. It
+  changes which buffer the next line takes when one is still waiting, and
+  so which line is dropped. A check at the ports would need a bound on
+  when a waiting line is written, which the interface does not give, and
+  the unchanged fill unit also drops a line that finishes while only one
+  buffer waits, which the "Line write" rule does not allow for.
+
 The ``fill_busy`` mutant in storage is caught only by the two of the 48
-sweep steps that land the command in the cycle of the fill's tag probe,
-and the free-buffer select mutant only by random traffic.
+sweep steps that land the command in the cycle of the fill's tag probe.
 
 Two fill unit faults found by more random programs
 --------------------------------------------------
