@@ -100,6 +100,8 @@ export SETUP_SLACK_MARGIN = 0
 
 # Global route
 export FASTROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_repair.tcl
 
 # Detailed route and fill
 # Fill cells go in after routing, so decaps, whose metal can meet the

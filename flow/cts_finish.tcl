@@ -67,12 +67,15 @@ if {[llength $register_leaves] == 0} {
   error "reg_clk got no clock tree"
 }
 
-# Repair timing with the propagated clocks
+# Repair setup with the propagated clocks
 # The SDC is read again with the tree in place, so port budgets count from
-# the registers' mean clock arrival.
+# the registers' mean clock arrival. Hold waits for global routing, whose
+# wire estimate moved the hold slack of about 1,200 endpoints by 10 ps or
+# more either way from this one (run trial-1), so that a repair here to
+# the margin was largely repaired again there.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_PATH)
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose

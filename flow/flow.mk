@@ -16,16 +16,19 @@ FLOW_STAMPS  = $(FLOW_WORK)/stamps
 FLOW_PICTURE = $(FLOW_WORK)/$(DESIGN)_place.png
 
 FLOW_FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/geometry.tcl flow/scan_replace.tcl flow/pins.tcl \
-                         flow/macros.tcl flow/pdn.tcl flow/supply_check.tcl
+                         flow/macros.tcl flow/pdn.tcl flow/supply_check.tcl flow/route_layers.tcl
 FLOW_PLACE_SCRIPTS     = flow/place.tcl flow/scan_stitch.tcl flow/supply_check.tcl
 FLOW_CTS_SCRIPTS       = flow/cts_prepare.tcl flow/cts_finish.tcl
-FLOW_ROUTE_SCRIPTS     = flow/route_layers.tcl
+FLOW_ROUTE_SCRIPTS     = flow/route_layers.tcl flow/grt_repair.tcl
 
 # Keep repairs off SLVT and delay cells
 # The floorplan and placement repairs take SLVT cells with no limit on their
 # share, which rose past the cap of 25%, and they used hold buffers as
 # drivers. Neither is offered to them.
 FLOW_DONT_USE_EXTRA ?= *_ASAP7_75t_SL HB*_ASAP7_75t_*
+
+# Offer the RVT hold cells to the hold repairs alone
+FLOW_HOLD_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Run one stage of the stock flow
 # The stock flow gets absolute paths, the place-and-route executable from
@@ -40,6 +43,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
   SDC_FILE=$(abspath $(FLOW_SDC)) \
   FLOW_SDC_PATH=$(abspath $(FLOW_SDC)) \
+  FLOW_HOLD_CELLS="$(FLOW_HOLD_CELLS)" \
   DONT_USE_CELLS="$$(tr '\n' ' ' < $(FLOW_DONT_USE)) $(FLOW_DONT_USE_EXTRA)"
 
 # Write a stage's DEF beside its database
@@ -59,7 +63,7 @@ $(FLOW_STAMPS)/$(1).sha256: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: inputs of $(1) changed"; fi
 endef
 
-FLOW_STAMP_TEXT = $(CORE_WIDTH_UM) $(CORE_HEIGHT_UM) $(FLOW_HOME) $(FLOW_DONT_USE_EXTRA)
+FLOW_STAMP_TEXT = $(CORE_WIDTH_UM) $(CORE_HEIGHT_UM) $(FLOW_HOME) $(FLOW_DONT_USE_EXTRA) $(FLOW_HOLD_CELLS)
 $(eval $(call flow_stamp,synth,$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_DONT_USE) $(FLOW_CONFIG),$(FLOW_STAMP_TEXT)))
 $(eval $(call flow_stamp,floorplan,$(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc $(FLOW_CONFIG) $(FLOW_FLOORPLAN_SCRIPTS),$(FLOW_STAMP_TEXT)))
 $(eval $(call flow_stamp,place_global,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_CONFIG) $(FLOW_PLACE_SCRIPTS),$(FLOW_STAMP_TEXT)))
@@ -298,3 +302,4 @@ signoff: final
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+

@@ -166,16 +166,78 @@ dict for {clock flops} $domains {
 }
 puts "scan: [dict size $first_stages] synchronizer first stages"
 
-# Split the core flops into stripes
-# Stripes hold equal counts, west to east, and take scan ports in the
-# same order.
+# Order flops by nearest neighbour
+# Each step takes the nearest flop left, starting from the given point.
+# Within a gate group this gave 8% less scan wire than a U over the group
+# (runs full-7 and trial-15), and a first global route with fewer edges
+# over capacity.
+proc nearest_order {flops start} {
+  lassign $start here_x here_y
+  set left $flops
+  set order {}
+  while {[llength $left] > 0} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach flop $left {
+      set distance [expr {abs([lindex $flop 1] - $here_x) + abs([lindex $flop 2] - $here_y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $left $best] inst here_x here_y
+    lappend order $inst
+    set left [lreplace $left $best $best]
+  }
+  return $order
+}
+set core_box [$block getCoreArea]
+
+# Group the core flops by clock gate
+# A link between two gates' subtrees sees their skew, and such links took
+# most of the scan links' hold cells when the chains ran by place alone
+# (run full-6). A flop whose clock pin no gate drives joins the free group.
+set gates [dict create]
+foreach flop [dict get $domains core_clk] {
+  set driver [[[lindex $flop 0] findITerm CLK] getNet]
+  set gate free
+  if {$driver ne "NULL"} {
+    foreach candidate [$driver getITerms] {
+      if {[$candidate isOutputSignal] && [string match ICG* [[[$candidate getInst] getMaster] getName]]} {
+        set gate [[$candidate getInst] getName]
+      }
+    }
+  }
+  dict lappend gates $gate $flop
+}
+puts "scan: core flops behind [dict size $gates] clock gate groups"
+
+# Split the core flops into chains
+# Groups follow each other west to east by their mean place, each in a U
+# of its own, and the chains cut that sequence into equal counts, taking
+# scan ports in the same order.
 set band [expr {4.32 * $dbu}]
+set keyed {}
+dict for {gate flops} $gates {
+  set sum 0
+  foreach flop $flops {
+    incr sum [lindex $flop 1]
+  }
+  lappend keyed [list [expr {double($sum) / [llength $flops]}] $gate]
+}
+set sequence {}
+set here [list [$core_box xMin] [$core_box yMin]]
+foreach entry [lsort -real -index 0 $keyed] {
+  set order [nearest_order [dict get $gates [lindex $entry 1]] $here]
+  lappend sequence {*}$order
+  set here [centre [lindex $order end]]
+}
 set chains [dict create]
-set core_flops [lsort -integer -index 1 [dict get $domains core_clk]]
-set per_chain [expr {([llength $core_flops] + $core_chains - 1) / $core_chains}]
+set per_chain [expr {([llength $sequence] + $core_chains - 1) / $core_chains}]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set stripe [lrange $core_flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-  dict set chains $chain [u_order $stripe $band]
+  dict set chains $chain [lrange $sequence [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
 }
 if {[dict exists $domains reg_clk]} {
   dict set chains $register_chain [u_order [dict get $domains reg_clk] $band]
