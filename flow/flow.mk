@@ -71,7 +71,8 @@ $(eval $(call flow_stamp,place,$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_CONFIG),$
 $(eval $(call flow_stamp,cts,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_WORK)/cells/3_place.txt $(FLOW_SDC) $(FLOW_CONFIG) $(FLOW_CTS_SCRIPTS),$(FLOW_STAMP_TEXT)))
 $(eval $(call flow_stamp,grt,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_WORK)/cells/4_cts.txt $(FLOW_CONFIG) $(FLOW_ROUTE_SCRIPTS),$(FLOW_STAMP_TEXT)))
 $(eval $(call flow_stamp,route,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_WORK)/cells/5_1_grt.txt $(FLOW_CONFIG),$(FLOW_STAMP_TEXT)))
-$(eval $(call flow_stamp,final,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_WORK)/cells/5_route.txt $(FLOW_CONFIG),$(FLOW_STAMP_TEXT)))
+$(eval $(call flow_stamp,eco,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_WORK)/cells/5_route.txt $(FLOW_CONFIG) flow/eco.tcl,$(FLOW_STAMP_TEXT)))
+$(eval $(call flow_stamp,final,$(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_WORK)/cells/5_4_eco.txt $(FLOW_CONFIG),$(FLOW_STAMP_TEXT)))
 
 .PHONY: FORCE
 FORCE:
@@ -128,12 +129,27 @@ $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc: $(FLOW_STAMPS)/route.sh
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call flow_write_def,5_route)
 
+# Post-route ECO
+# The stage times the routed database with extracted wires at both corners,
+# and only a violation starts its repairs. The stock flow has no step for
+# it, so the stock flow's make runs the script with the flow's settings.
+$(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco.sdc: $(FLOW_STAMPS)/eco.sha256
+	@rm -f $(FLOW_RESULTS)/5_4_eco.odb
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco > /dev/null || \
+	  { echo "flow: the ECO stage failed, see $(FLOW_LOGS)/5_4_eco.log"; exit 1; }
+	@grep -h '^eco: ' $(FLOW_LOGS)/5_4_eco.log
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_4_eco.sdc
+	$(call flow_write_def,5_4_eco)
+
 # Final database, report and GDS
+# The final stage starts from the ECO's database. Its metal fill step only
+# copies the routed database while USE_FILL is off, so the copy is made here.
 # The GDS is streamed from the DEF written here, which sign-off reads too.
 FLOW_FINAL_DEF = $(FLOW_WORK)/results/final.def
 FLOW_FINAL_GDS = $(FLOW_WORK)/results/final.gds
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final.sha256
-	$(FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/6_1_fill.odb
+	$(FLOW_MAKE) do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(call flow_write_def,6_final)
 	$(FLOW_MAKE) do-gds
 
@@ -195,6 +211,14 @@ $(FLOW_WORK)/$(DESIGN)_congestion.png: $(FLOW_RESULTS)/5_1_grt.odb flow/congesti
 	  --macro-lefs $(FLOW_PLATFORM_LEF)/fakeram_32x46.lef $(FLOW_PLATFORM_LEF)/fakeram7_128x64.lef \
 	  --congestion $(FLOW_REPORTS)/congestion.rpt --out $@
 
+# Break the hold cells down by path class and stage
+FLOW_HOLD_STAGES = 4_cts 5_1_grt 5_4_eco
+hold-report: $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/settings.txt flow/hold_cells.tcl scripts/hold_breakdown.py
+	$(PYTHON) scripts/hold_breakdown.py --exe $(PNR_EXE) --settings $(FLOW_WORK)/settings.txt \
+	  --results $(FLOW_RESULTS) --work $(FLOW_WORK)/hold --stages $(FLOW_HOLD_STAGES) \
+	  --lef $(wildcard $(FLOW_PLATFORM_LEF)/asap7sc7p5t_28_*_1x_*.lef) --threads $(THREADS) \
+	  --out $(FLOW_WORK)/hold/breakdown.txt
+
 # Draw the routed design
 $(FLOW_WORK)/$(DESIGN)_final.png: $(FLOW_FINAL_DEF) flow/picture.tcl $(FLOW_WORK)/settings.txt
 	FLOW_SETTINGS=$(abspath $(FLOW_WORK)/settings.txt) \
@@ -224,7 +248,7 @@ $(FLOW_PICTURE): $(FLOW_RESULTS)/3_place.odb flow/picture.tcl $(FLOW_WORK)/setti
 	  > $(FLOW_WORK)/logs/picture.log 2>&1
 	@echo "flow: drew $@"
 
-.PHONY: floorplan place-global place cts grt route final picture floorplan-check floorplan-check-cases outline \
+.PHONY: floorplan place-global place cts grt route eco final picture hold-report floorplan-check floorplan-check-cases outline \
   clock-check clock-check-cases
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/cells/3_place.txt
@@ -232,6 +256,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb $(FLOW_WORK)/cells/4_cts.txt $(FLOW_WORK)/timing/
 grt: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_WORK)/cells/5_1_grt.txt $(FLOW_WORK)/timing/5_1_grt.txt \
   $(FLOW_WORK)/$(DESIGN)_congestion.png
 route: $(FLOW_RESULTS)/5_route.odb $(FLOW_WORK)/cells/5_route.txt $(FLOW_WORK)/timing/5_route.txt
+eco: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_WORK)/cells/5_4_eco.txt
 final: $(FLOW_FINAL_DEF) $(FLOW_FINAL_GDS) $(FLOW_WORK)/timing/4_cts.txt $(FLOW_WORK)/clock/4_cts.txt \
   $(FLOW_WORK)/timing/6_final.txt $(FLOW_WORK)/clock/6_final.txt \
   $(FLOW_WORK)/$(DESIGN)_final.png
