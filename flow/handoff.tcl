@@ -1,4 +1,4 @@
-# Hand-off views of one corner
+# Hand-off timing view of one corner
 
 set clock_tree_built 1
 
@@ -8,9 +8,9 @@ foreach library $::env(HANDOFF_LIBS) {
 }
 read_db $::env(HANDOFF_ODB)
 
-# Time the block with its own constraints and parasitics
-# The driving cells of the block's SDC name the slow library, so the view
-# is written from a copy without them.
+# Time the block with its own constraints and the hand-off parasitics
+# The driving cells of the block's SDC would count into every arc of the
+# view, so the view is written from a copy without them.
 read_sdc $::env(HANDOFF_SDC)
 read_spef $::env(HANDOFF_SPEF)
 report_checks -path_delay max -group_path_count 1 -format end
@@ -19,10 +19,3 @@ report_checks -path_delay min -group_path_count 1 -format end
 # Write the timing view
 write_timing_model -library_name lowick_lb_$::env(HANDOFF_CORNER) $::env(HANDOFF_LIB)
 puts "handoff: wrote $::env(HANDOFF_LIB)"
-
-# Write the abstract and the netlist with the slow view
-if {$::env(HANDOFF_CORNER) == "slow"} {
-    write_abstract_lef $::env(HANDOFF_LEF)
-    write_verilog $::env(HANDOFF_NETLIST)
-    puts "handoff: wrote $::env(HANDOFF_LEF) and $::env(HANDOFF_NETLIST)"
-}
