@@ -328,3 +328,13 @@ signoff: final
 	done; \
 	exit $$status
 
+# Draw the floorplan with the units and pins
+# The picture is committed, so it is written into runs/ from the routed DEF
+# unless FLOORPLAN_PICTURE_DEF names another, such as the placed one.
+FLOORPLAN_PICTURE     = runs/$(DESIGN)_floorplan.png
+FLOORPLAN_PICTURE_DEF ?= $(FLOW_FINAL_DEF)
+FLOORPLAN_CAPTION     ?= routed
+.PHONY: floorplan-picture
+floorplan-picture: $(FLOORPLAN_PICTURE_DEF) flow/floorplan_picture.py $(FLOW_WORK)/settings.txt
+	$(PYTHON) flow/floorplan_picture.py --def $(FLOORPLAN_PICTURE_DEF) --settings $(FLOW_WORK)/settings.txt \
+	  --caption "$(FLOORPLAN_CAPTION)" --out $(FLOORPLAN_PICTURE)
