@@ -81,3 +81,49 @@ no effect with the project's own macro placement. The router finished
 every layout with no violation, and the residual tracks all lie on gcell
 edges that still have free tracks (GRT-9010), but the rule of no overflow
 before detailed routing is not met.
+
+After the hold repair fixes
+---------------------------
+
+The closure of the hold repair cost (record "Hold repair cost") cut the
+hold cells from 7,341 to 2,593, most of them at the mouths of the slot
+array's row gaps, and route again was run on the new flow. The first
+route of the same netlist then overflowed more than before, because the
+chains by clock gate first laid more scan wire (a U over each group,
+70.0 mm of half-perimeter in placement against 57.5 mm). Ordering each
+group nearest flop first brought it to 64.2 mm and the first route back
+to three edges.
+
+=========  ===================================================  =============  ============  ===============
+run        flow                                                 first route    after repair  setup WNS SS
+=========  ===================================================  =============  ============  ===============
+full-6     commit ``f0fe98e`` (as ``full-5``)                   3 on 3 edges   1 on 1 edge   +33.2 ps
+full-7     hold at global route only, U chains by gate          5 on 5         9 on 9        +33.0 ps
+trial-10   full-7, cells capped at 40% in the row gaps          7 on 6         5 on 5        not routed
+           (soft partial blockages)
+trial-11   full-7, 100 congestion iterations in place of 30     5 on 5         3 on 3        not routed
+trial-12   full-7, reserve on M6 5% in place of 10%             5 on 5         9 on 9        not routed
+trial-13   full-7, slew repair after the hold repair            5 on 5         9 on 9        +35.5 ps
+trial-14   trial-13, full route again after the repairs         5 on 5         6 on 6        +25.5 ps
+trial-15   trial-13, nearest flop first within each group       3 on 3         2 on 2        +37.0 ps
+full-8     trial-15, hold repaired again after the slew         3 on 3         3 on 3        +38.4 ps
+           repair (commit ``c515763``)
+=========  ===================================================  =============  ============  ===============
+
+Setup is the flow's extracted figure after routing. Trials 10 to 12 ran
+global route only. Trial-10 moved about half the cells out of the row
+gaps and overflowed more, so the cells in the gaps are not the cause.
+Trial-14 cut three edges but cost 10 ps of setup, and was not kept.
+
+The edges over capacity in ``full-8`` after the repairs are two in the
+row gap between slot banks 2 and 0 of the first slot column (x = 95.8 um,
+y = 95.8 to 96.9 um), one track each over 18 and 23, and one at the west
+edge beside the retire ports (x = 5.1 um, y = 84.4 um), 28 used of 28,
+mostly retire address nets. The first route's three are in the same row
+gap and one at the metadata bank 3's lower edge. The detailed router
+finished ``full-8`` with no violation.
+
+Trial-12 also showed that a change of ``flow/route_layers.tcl`` alone
+reran only global route, which reads the layer reserves stored by the
+floorplan stage, so the change had no effect. The floorplan stage now
+counts that file among its inputs.

@@ -28,6 +28,9 @@ full-4      seventh  GDS            +32.1      0         +4.1       3         0 
 signoff-4   seventh  sign-off       +44.6 so   0         +6.1 so    3         0    6,305       signoff_4.rst
 full-5      eighth   GDS            +33.2      0         +10.6      1         0    6,490       second_review.rst
 signoff-5   eighth   sign-off       +45.5 so   0         +9.7 so    1         0    6,491       signoff_5.rst
+full-6      eighth   GDS            +33.2      0         +10.6      1         0    6,490       hold_repair.rst
+full-7      eighth   GDS            +33.0      0         +8.2       9         0    6,062       hold_repair.rst
+full-8      eighth   GDS            +38.4      0         +9.6       3         0    5,994       hold_repair.rst
 ==========  =======  =============  =========  ========  =========  ========  ===  ==========  ===========================
 
 The timing of ``grt-stock`` is that of its clock tree stage. The netlists
@@ -49,6 +52,17 @@ fixes. Its repairs at global route inserted about 2,100 hold buffers, and
 left one track over on one edge. ``signoff-5`` rebuilt ``full-5`` exactly
 from a clean checkout and passed the sign-off command.
 
+
+``full-6`` is ``make final`` of commit ``f0fe98e`` and rebuilt ``full-5``
+exactly. ``full-7`` repaired hold once, at global route, with the
+library's hold cells, and stitched the scan chains by clock gate. Its
+routed layout had three slew violators, which the first version of the
+ECO stage repaired (figures here are before it). ``full-8`` is ``make
+final`` of commit ``c515763``: hold cells, chains nearest flop first
+within each gate group, and the ECO stage, which changed one cell. It has
+2,593 hold cells against 7,341 in ``full-6`` (record "Hold repair cost").
+The trials between them are listed in that record and in "Global route
+congestion in the slot array".
 
 ``runs/signoff.csv`` holds the main figures of ``signoff-5`` for the
 sign-off command's record check. The command wrote it with ``--record``.

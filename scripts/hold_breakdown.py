@@ -158,6 +158,35 @@ def main():
     for kind in CLASSES:
         for pin, value in sorted(worst[kind].items(), key=lambda item: item[1])[:3]:
             lines.append(f"  {kind:24} {value:8.1f}  {pin}")
+    # Sum the inserted cells' power beside the block's
+    # The reports use the timer's default switching activity.
+    final_stage = args.stages[-1]
+    lines.append("")
+    lines.append("power at the final stage, default activity, W: corner, block total, hold cells total, hold cells leakage")
+    for corner in ("slow", "fast"):
+        block_total = None
+        with open(os.path.join(args.work, f"{final_stage}_power_{corner}.rpt")) as handle:
+            for line in handle:
+                found = re.match(r"^Total\s+\S+\s+\S+\s+\S+\s+(\S+)", line)
+                if found:
+                    block_total = float(found.group(1))
+        if block_total is None:
+            sys.exit(f"hold_breakdown: no total in the {corner} power report")
+        hold_total = 0.0
+        hold_leakage = 0.0
+        rows = 0
+        with open(os.path.join(args.work, f"{final_stage}_power_{corner}_hold.rpt")) as handle:
+            for line in handle:
+                found = re.match(r"^\s*(\S+)\s+(\S+)\s+(\S+)\s+([0-9.eE+-]+)\s+(hold\S*)$", line)
+                if found:
+                    hold_total += float(found.group(4))
+                    hold_leakage += float(found.group(3))
+                    rows += 1
+        if rows != sum(totals.values()):
+            sys.exit(f"hold_breakdown: {rows} hold cells in the {corner} power report, not {sum(totals.values())}")
+        lines.append(f"  {corner:5} {block_total:.4e} {hold_total:.4e} ({100 * hold_total / block_total:.2f}%)"
+                     f" {hold_leakage:.4e}")
+
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
