@@ -42,6 +42,13 @@ if {$design_kind ne "verilog"} {
   if {$extraction_rules ne ""} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $extraction_rules
+
+    # Read the extracted wires back
+    # The timer does not use the extraction until its SPEF is read, and
+    # without this the tree was timed with pin loads alone, about 90 ps
+    # early at SS (run full-8).
+    write_spef $spef_file
+    read_spef $spef_file
   } else {
     estimate_parasitics -placement
   }
@@ -150,6 +157,7 @@ def run_session(args, settings, work):
         handle.write(f"set rc_script {{{rc_script}}}\n")
         handle.write(f"set clock_layer {args.clock_layer}\n")
         handle.write(f"set extraction_rules {{{rules}}}\n")
+        handle.write(f"set spef_file {{{os.path.abspath(os.path.join(work, 'wires.spef'))}}}\n")
         handle.write(f"set clock_name {args.clock}\n")
         handle.write(SESSION)
     log = os.path.join(work, "clock_check.log")
