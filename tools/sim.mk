@@ -64,3 +64,25 @@ bench-poppy-random:
 	    $(BENCH_TB) $(BENCH_MODELS) $(BENCH_RTL) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 || true; \
 	  $(BENCH_VERDICT); \
 	done; exit $$failed; }
+
+# Every run in the two-state simulator with the fill unit's internal checks
+# These checks reach inside the block, which the sign-off bench must not do, so they
+# compile only with the macro and build a bench of their own. A run without their
+# summary line fails, so that a bench built without them cannot pass.
+.PHONY: bench-probes
+
+$(BENCH_OUT)/probes/bench: $(BENCH_TB) $(wildcard tb/*.svh) $(BENCH_MODELS) $(BENCH_RTL)
+	mkdir -p $(BENCH_OUT)/probes
+	verilator --binary --timing +define+LB_FILL_PROBES -Wno-fatal -Wno-lint -Wno-style $(BENCH_INC) \
+	  --top-module $(BENCH_TOP) --Mdir $(BENCH_OUT)/probes/obj -o ../bench -j $(BENCH_THREADS) \
+	  $(BENCH_TB) $(BENCH_MODELS) $(BENCH_RTL) > $(BENCH_OUT)/probes/build.log 2>&1
+
+bench-probes: $(BENCH_OUT)/probes/bench
+	@$(BENCH_RUNS) | { failed=0; \
+	while read -r name args; do \
+	  log=$(BENCH_OUT)/probes/$$name.log; \
+	  $(BENCH_OUT)/probes/bench $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  if tail -n 12 $$log | grep -q '^BENCH PASS$$' && ! grep -q -e '%Error' -e '^ERROR' $$log \
+	    && grep -q '^line write: [0-9]* tag writes timed' $$log; then \
+	    echo "PASS  $$name"; else echo "FAIL  $$name (see $$log)"; failed=1; fi; \
+	done; exit $$failed; }

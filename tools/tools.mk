@@ -112,3 +112,6 @@ $(PLACED_NETLIST): $(PLACED_ODB) scripts/write_netlist.tcl
 equiv-placed: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(PLACED_NETLIST) \
 	    EQ_DIR=$(shell readlink -f $(SYNTH_DIR))/eq_placed
+
+# Proofs of hand-made mutants
+include tools/eqcheck/mutants/mutants.mk
