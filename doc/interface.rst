@@ -224,7 +224,9 @@ The micro-op kinds on ``ret_kind`` are:
      - takes a slot and ends the line
 
 Codes 6 and 7 are treated as plain. A direct jump is the whole of its
-instruction, with ``ret_eoi`` set.
+instruction, with ``ret_eoi`` set. An instruction holds at most one
+conditional branch micro-op. The core guarantees both rules, and what the
+block does with a retire stream that breaks either is not specified.
 
 Reset and start-up
 ------------------
@@ -391,7 +393,8 @@ ignored.
 A redirect sampled during the reset walk is held, and a later one during
 the walk replaces it. The held redirect is then taken as if it were
 sampled at the first edge at which the block is ready, unless a redirect
-is sampled at that edge, which replaces it. Every line is invalid after the
+is sampled at that edge, which replaces it. The first lookup edge after a
+core reset is the edge after that first ready edge. Every line is invalid after the
 walk, so its lookup misses and raises ``dec_miss`` with the redirect PC,
 and the fill unit starts at that PC. A front end that waits for a packet
 or ``dec_miss`` after its first redirect therefore gets an answer even when
@@ -463,30 +466,62 @@ ends:
 
 A line ends only at an instruction boundary. Direct jumps that follow a
 line end belong to no line, and exit 3 is the PC of the first micro-op
-after them. The line is finished, with exit 3 known, when that micro-op
-retires. An instruction with more micro-ops than ``SLOTS`` drops the line
-that it starts, and the next line starts at the instruction after it. A
-line with no slots is never written. In particular, a line whose start PC
+after them. An instruction with more micro-ops than ``SLOTS`` drops the
+line that it starts, and the next line starts at the instruction after it.
+A line with no slots is never written. In particular, a line whose start PC
 is a direct jump (after a miss or redirect to that address) holds no slot,
 and the next line starts at the first micro-op after the jump that is not
 a direct jump.
 
-A retire group can end more than one line. The first line that ends in a
-group is finished as usual. If the rest of the group, past the direct
-jumps that follow that line end, holds another line end (a direct jump, a
-return, an indirect branch, a serializing micro-op, or three conditional
-branches), the rest of the group is dropped, and the fill unit waits for
+The retire group that finishes a line is the one that holds the first
+micro-op after the line that is not a direct jump, and exit 3 is known
+from then on. A line that ends before an instruction that does not fit is
+the exception. It is finished by the group that holds the first micro-op
+of that instruction past the slots, which is a later group than the one
+that holds the instruction's first micro-op when the instruction spans
+groups. For example, a 10-slot line followed by an 8-micro-op instruction
+retired as 4 and 4 micro-ops, 30 idle cycles apart, is finished by the
+second of those groups.
+
+A retire group can finish more than one line. After each line that it
+finishes, the fill unit looks at the rest of the finishing group. For a
+line that ends before an instruction that does not fit, the rest begins
+at that instruction's first micro-op, even in an earlier group, and runs
+to the end of the finishing group. For any other line it begins past the
+direct jumps that follow the line end. If the rest holds another line end
+(a direct jump, a return, an indirect branch, a serializing micro-op, or
+three conditional branches), it is dropped, and the fill unit waits for
 an instruction whose PC is the exit 3 of the finished line, as after a
-miss. Otherwise the rest of the group starts the next line.
+miss. Otherwise the rest starts the next line.
+
+An instruction with more micro-ops than ``SLOTS`` is handled in the group
+that holds its first micro-op past the slots. If it ends in that group,
+the rest of the group past it and the direct jumps after it is checked in
+the same way, and the fill unit then waits for the instruction after it.
+When that group also finishes the line before the oversize instruction,
+only this rest past the oversize instruction is checked.
 
 Line write
 ~~~~~~~~~~
 
-A finished line waits in one of two line buffers until it is written. A
-line that finishes while both buffers hold finished lines that are not yet
-written is dropped. Finished lines are written whether the block is
-stopped or running, and a redirect does not drop them. Invalidate-all
-drops them (see below).
+A finished line waits in one of two line buffers from the edge after the
+one that samples its finishing group until its tag write. A finished line
+is written unless one of these holds:
+
+* (a) another finished line waits in some cycle from the edge that
+  samples the group holding the line's first micro-op up to and including
+  the edge that samples its finishing group,
+* (b) the line holds the fifth or a later conditional branch of one retire
+  group, counting every conditional branch of the group,
+* (c) the group holding the line's first micro-op finishes two other
+  lines.
+
+A line under (b) is always dropped. A line under (a) or (c) may be
+dropped, and which ones are is not specified, because the fill unit keeps
+each micro-op at a slot position that both buffers share and whether a
+line can be stored depends on where the lines before it lie. Finished
+lines are written whether the block is stopped or running, and a redirect
+does not drop them. Invalidate-all drops them (see below).
 
 The write first probes the tags for the line's start PC. It reuses the way
 that holds that start PC, else the lowest-numbered invalid way of the set,
@@ -495,6 +530,15 @@ whole new line, never a mix. A line is visible to every lookup or probe
 that reads the tags after the line's tag write. Writing a line clears its
 mismatch count. The order between a write and a lookup of the same set and
 way is free, apart from that.
+
+The tag write of a finished line that is not dropped comes at most 11
+edges after the edge that samples its finishing group (see Line end
+rules). This holds with the lookup stopped or running, with takeover
+probes offered, and with the other buffer's line written first. Each threshold
+invalidation in that time adds 2 edges, and each redirect or takeover hit
+adds 8, because it can cancel a write that began while the lookup was
+stopped. Invalidate-all drops a line whose write has not begun, and a
+core reset drops every finished line.
 
 Pseudo-LRU
 ~~~~~~~~~~
@@ -526,7 +570,11 @@ ended, and no line that the fill unit built from micro-ops retired before
 the acknowledge is valid after it:
 
 * A line write that has begun when the command is accepted is completed
-  first, and the walk starts after it.
+  first, and the walk starts after it. A write that a redirect or
+  takeover hit cancels (see Line write) is no longer under way, so its
+  line is dropped with the line buffers. While the lookup is stopped, only
+  a redirect sampled at the edge after the acceptance can cancel a write
+  whose probe was in the acceptance cycle.
 * The fill unit then drops both line buffers and the line that it is
   building, and drops retire groups until the walk ends. No line is
   written during the walk.

@@ -84,6 +84,9 @@ Metadata bank *k* (0 to 3) holds exit *k* of each line at address
    * - 63
      - zero
 
+A line with fewer than three branches leaves bit 58 clear in the banks of
+the absent ones, and their other bits hold don't-care data.
+
 Slot bank *i* holds slot *i* of each line at address ``{way, set}``.
 Slots past the line's length hold don't-care data.
 
@@ -128,7 +131,12 @@ Fill interface
 --------------
 
 ``lb_fill`` hands finished lines to ``lb_storage`` and knows nothing of
-the SRAM schedule.
+the SRAM schedule. It writes each retired micro-op into a 16-entry slot
+log, and each conditional branch into a four-entry branch ring, at
+positions given by running counts that both buffers share. A group's fifth
+branch therefore finds no ring entry. The unit learns the size of an
+instruction only as its micro-ops arrive, so it ends a line before an
+instruction that does not fit in the group where the overflow shows.
 
 .. list-table::
    :header-rows: 1
@@ -187,10 +195,12 @@ the SRAM schedule.
      - in
      - ``lb_storage`` has written the oldest line and its buffer is free
 
-The start PC, the metadata and the slots up to the line's length stay
-stable from ``line_valid`` until ``line_done``. Slots past the length may
-change meanwhile, because the compaction shares them with the next line,
-and their SRAM words are don't care.
+The start PC, the exit 3 word, the words of the branches that the line
+holds and the slots up to the line's length stay stable from
+``line_valid`` until ``line_done``. Slots past the length and the words of
+absent branches may change meanwhile, because the compaction and the
+branch ring share them with the next line, and their SRAM words are don't
+care.
 ``line_done`` is high for one cycle, the cycle in which the pins of the
 line's last SRAM write are driven, so the fill unit may reuse the buffer
 from the next edge and present its next finished line in the following

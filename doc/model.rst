@@ -30,7 +30,7 @@ from the top of the repository:
    python3 -m pip install pytest
    python3 -m pytest -v model
 
-The 108 tests take about two seconds. Each fill rule, each line end, the
+The 115 tests take about two seconds. Each fill rule, each line end, the
 direction compare at each branch, the packets, the replacement order, the
 mismatch threshold, the armed fill after a takeover, invalidate-all, the
 lookup timing and the recovery of micro-op PCs have a test of their own.
@@ -131,7 +131,10 @@ You give the fill unit a list whose items are retire groups (lists of up to
 8 ``RetiredUop``) and events. Each group is one cycle, and an empty group
 is a cycle with no retirement. An instruction's micro-ops carry its PC, and
 the last one has ``eoi`` set. The model starts with the first micro-op
-taken as the start of an instruction, as after a core reset.
+taken as the start of an instruction, as after a core reset. ``fill``
+raises ``ValueError`` for an instruction with two or more conditional
+branches, because the retire port rules them out and the interface leaves
+the block's behaviour for them open.
 
 .. list-table::
    :header-rows: 1
@@ -170,14 +173,27 @@ jump that is not a jump. The end of a line is kept in ``Line.end`` as
 ``jump``, ``return``, ``indirect``, ``serializing``, ``branches`` or
 ``full``.
 
-A line is finished in the cycle of the group that holds the first
-micro-op after it that is not a jump, and then takes one of the two line
-buffers. The buffer
+A line is finished in the cycle of its finishing group, as the
+interface's "Line end rules" define it. That is the group that holds the
+first micro-op after the line that is not a jump, or, for a line that ends
+before an instruction that does not fit, the group that holds that
+instruction's first micro-op past the slots. The rest of the finishing
+group is then checked for another line end as the interface gives. A line
+that holds the fifth or a later conditional branch of one retire group is
+dropped when it finishes, as the fill unit always does. Any other line
+then takes one of the two line buffers. The buffer
 stays busy until the line has been written, ``write_cycles`` after the
 later of its finish and the end of the previous write. The default of 2
 cycles is the write while the lookup is stopped: a tag probe, then the
 tag, metadata and slot writes together at the next edge. A buffer freed in
 a cycle can take a line that finishes in the same cycle.
+
+The interface lets the fill unit drop a line while another finished line
+waits, and a line that begins in a group finishing two other lines, and
+leaves open which of those lines are dropped. The model takes one allowed
+choice: it drops a line that finishes while both buffers hold lines not
+yet written, and keeps every other line. The fill unit drops other lines
+as well, depending on slot positions that the model does not keep.
 
 With that write, 16-slot lines retired at 8 micro-ops per cycle, one every
 two cycles, are all written (``test_full_rate_lines_keep_up``). A write
@@ -195,6 +211,8 @@ Dropped lines are listed with one of these reasons:
      - cause
    * - ``buffers full``
      - the line finished while both buffers held lines not yet written
+   * - ``branch ring``
+     - the line holds the fifth or a later conditional branch of a group
    * - ``oversize``
      - the line started at an instruction of more than ``SLOTS`` micro-ops
    * - ``no slots``
@@ -297,11 +315,6 @@ below, and a testbench that checks them must take the same ones.
 * A return, indirect branch or serializing micro-op ends the line after
   the instruction that holds it. Micro-ops after it in the same
   instruction stay in the line.
-* An instruction that would bring the line past three conditional branches
-  does not fit, and one with more than three is treated as oversize.
-* A line that ends before an instruction that does not fit ends in the
-  group that holds the first micro-op of that instruction. The rest of
-  the group starts at that micro-op.
 * A full line followed by a direct jump ends at the jump, because the jump
   takes no slot and so fits.
 * The rest of a group, past the jumps that follow the line end, holds

@@ -14,6 +14,7 @@ UOP_MASK = (1 << UOP_BITS) - 1
 TAG_BITS = 43
 LOOKUP_PERIOD = 2
 LINE_BUFFERS = 2
+RING = 4
 WALK_CYCLES = SETS
 
 # One tag probe, then the tag, metadata and slot writes on consecutive edges.
@@ -146,6 +147,7 @@ class Line:
     exit: int | None = None
     end: str = field(default="", compare=False)
     cycle: int = field(default=-1, compare=False)
+    ring_lost: bool = field(default=False, compare=False)
 
     @property
     def length(self):
@@ -303,6 +305,9 @@ class FillUnit:
         self.purge_until = None
         self.line = None
         self.ended = None
+        self.overflow = None
+        self.oversize = None
+        self.ring_lost = set()
         self.cycle = 0
         self.writes = []
         self.lines = []
@@ -325,6 +330,10 @@ class FillUnit:
                 self.purge_until = None
                 self.armed = self.start_pc is not None
                 self.mode = "wait" if self.armed else "idle"
+
+            # Mark the fifth and later branches of the group
+            branches = [lane for lane, uop in enumerate(item) if uop.kind == COND]
+            self.ring_lost = set(branches[RING:])
 
             # One retire group per cycle
             for lane, uop in enumerate(item):
@@ -403,19 +412,45 @@ class FillUnit:
                 current.uops.append(uop)
                 instructions[number, lane] = (current, first)
                 boundary = uop.eoi
+                if current.conds > 1:
+                    raise ValueError(f"instruction at {current.pc:#x} holds more than one conditional branch")
         return instructions
 
     def _take(self, uop, instruction, first, group, lane):
         if first and self._begin(uop, instruction, group, lane):
             return True
 
-        if self.mode != "build" or self.line is None:
+        if self.mode != "build":
+            return False
+
+        # Finish the line before a spanning instruction at its first micro-op that does not fit
+        if self.overflow is not None and self.overflow[1] is instruction:
+            line, _, room, uops_left = self.overflow
+            if uops_left > 0:
+                self.overflow = (line, instruction, room, uops_left - 1)
+            else:
+                self.overflow = None
+                if instruction.slots > self.slot_count and lane + self.slot_count - room < len(group):
+                    # An oversize instruction past the slots in this group leaves only the rest after it
+                    self._finish(line, instruction.pc)
+                    self.line = None
+                    if self.mode != "build":
+                        return True
+                elif self._end_full(line, instruction.uops[:room + 1] + group[lane + 1:]):
+                    return True
+
+        if self.oversize is not None and self.oversize[0] is instruction:
+            return self._skip_oversize(uop, group, lane)
+
+        if self.line is None:
             return False
 
         # Put the micro-op in a slot
         if uop.kind == COND:
             self.line.branches.append(
                 Branch(len(self.line.slots), uop.taken, uop.alt_pc & PC_MASK))
+            if lane in self.ring_lost:
+                self.line.ring_lost = True
         self.line.slots.append(uop.value & UOP_MASK)
 
         # End after a third branch or a line-ending kind
@@ -464,20 +499,26 @@ class FillUnit:
         if self.line is not None and not self._fits(instruction):
             line = self.line
             self.line = None
-            if line.slots:
-                line.end = "full"
-                if self._end(line, group, lane):
-                    return True
-            else:
+            room = self.slot_count - len(line.slots)
+            if not line.slots:
                 self.dropped.append((line, "no slots"))
                 self._line_over()
                 if self.mode != "build":
                     return True
+            elif room > 0:
+                line.end = "full"
+                self.overflow = (line, instruction, room, room)
+            else:
+                line.end = "full"
+                if self._end(line, group, lane):
+                    return True
 
         if self.line is None:
-            if instruction.slots > self.slot_count or instruction.conds > BRANCHES:
+            if instruction.slots > self.slot_count:
                 self.dropped.append((Line(uop.pc), "oversize"))
-                self._line_over()
+                self.oversize = [instruction, 0, None]
+                if self.overflow is None:
+                    self._line_over()
                 return self.mode != "build"
             self.line = Line(uop.pc)
         return False
@@ -504,10 +545,49 @@ class FillUnit:
             return True
         return False
 
+    def _skip_oversize(self, uop, group, lane):
+        # Note the group of the first micro-op past the slots
+        self.oversize[1] += 1
+        if self.oversize[1] == self.slot_count + 1:
+            self.oversize[2] = self.cycle
+        if not uop.eoi:
+            return False
+
+        # Drop the rest of that group if it holds a line end
+        shown = self.oversize[2] == self.cycle
+        self.oversize = None
+        rest = skip_jumps(group[lane + 1:])
+        if shown and rest and holds_line_end(rest):
+            self.start_pc = rest[0].pc
+            self.mode = "wait"
+            self.resyncs.append((self.cycle, rest[0].pc))
+            return True
+        return False
+
+    def _end_full(self, line, rest):
+        self._finish(line, rest[0].pc)
+        if self.mode != "build":
+            self.line = None
+            return True
+
+        # Drop the rest of the group from the spanning instruction on
+        if holds_line_end(rest):
+            self.line = None
+            self.start_pc = rest[0].pc
+            self.mode = "wait"
+            self.resyncs.append((self.cycle, rest[0].pc))
+            return True
+        return False
+
     def _finish(self, line, exit_pc):
         line.exit = exit_pc & PC_MASK
         line.cycle = self.cycle
         self._line_over()
+
+        # Drop a line that holds the fifth or a later branch of a group
+        if line.ring_lost:
+            self.dropped.append((line, "branch ring"))
+            return
 
         # Free the buffers whose write has ended
         self.writes = [write for write in self.writes if write[1] > self.cycle]
@@ -526,10 +606,13 @@ class FillUnit:
                 self.mode = "idle"
 
     def _drop_partial(self, reason):
-        for line in (self.ended, self.line):
+        pending = self.overflow[0] if self.overflow is not None else None
+        for line in (self.ended, pending, self.line):
             if line is not None:
                 self.dropped.append((line, reason))
         self.ended = None
+        self.overflow = None
+        self.oversize = None
         self.line = None
 
 

@@ -278,13 +278,14 @@ def test_instruction_that_does_not_fit():
     assert pc == 0x11C
     program.add(0x11C, uops=3)
     program.add(0x120, RETURN, target=0x100)
-    groups = retire_groups(execute(program, 0x100, limit=12))
+    groups = retire_groups(execute(program, 0x100, limit=12), sizes=(8, 8, 1, 8))
 
     lines = fill(groups, 0x100).lines
     assert [summary(line) for line in lines[:2]] == [
         (0x100, 14, 0x11C, "full"),
         (0x11C, 4, 0x100, "return"),
     ]
+    assert [line.cycle for line in lines[:2]] == [2, 3]
 
 
 def test_line_ends_only_at_instruction_boundary():
@@ -304,7 +305,7 @@ def test_oversize_instruction_is_dropped():
     program.add(0x10C)
     program.add(0x110, RETURN, target=0x900)
     program.add(0x900)
-    groups = retire_groups(execute(program, 0x100))
+    groups = retire_groups(execute(program, 0x100), sizes=(8, 8, 3, 8))
 
     result = fill(groups, 0x100)
     assert [summary(line) for line in result.lines] == [
@@ -339,13 +340,19 @@ def test_oversize_at_start_and_empty_line():
     program.add(0x10C, RETURN, target=0x900)
     program.add(0x900)
 
-    groups = retire_groups(execute(program, 0x108))
+    groups = retire_groups(execute(program, 0x108), sizes=(8, 8, 1, 8))
     result = fill(groups, 0x108)
     assert [summary(line) for line in result.lines] == [(0x10C, 1, 0x900, "return")]
     assert [(line.start_pc, reason) for line, reason in result.dropped] == [
         (0x108, "oversize")]
 
-    groups = retire_groups(execute(program, 0x104))
+    # The group of the micro-op past the slots holds a line end, so its rest is dropped
+    groups = retire_groups(execute(program, 0x108))
+    result = fill(groups, 0x108)
+    assert result.lines == []
+    assert result.resyncs == [(2, 0x10C)]
+
+    groups = retire_groups(execute(program, 0x104), sizes=(1, 8, 8, 1, 8))
     result = fill(groups, 0x104)
     assert [summary(line) for line in result.lines] == [(0x10C, 1, 0x900, "return")]
     assert [(line.start_pc, reason) for line, reason in result.dropped] == [
@@ -415,14 +422,24 @@ def test_large_instruction_after_line_end_in_group():
     big = [uop(0x208, eoi=number == 14, number=number) for number in range(15)]
     stream = [[uop(0x100, RETURN), uop(0x200), uop(0x204)] + big[:5],
               big[5:13],
-              big[13:] + [uop(0x20C, RETURN), uop(0x300)]]
+              big[13:] + [uop(0x20C), uop(0x210, RETURN), uop(0x300)]]
     result = fill(stream, 0x100, write_cycles=1)
     assert [summary(line) for line in result.lines] == [
         (0x100, 1, 0x200, "return"),
         (0x200, 2, 0x208, "full"),
-        (0x208, 16, 0x300, "return"),
     ]
-    assert result.resyncs == []
+    assert result.resyncs == [(2, 0x208)]
+
+    # Finished one group before the return, the rest starts the next line
+    stream = [stream[0], big[5:13], big[13:], [uop(0x20C), uop(0x210, RETURN), uop(0x300)]]
+    result = fill(stream, 0x100, write_cycles=1)
+    assert [summary(line) for line in result.lines] == [
+        (0x100, 1, 0x200, "return"),
+        (0x200, 2, 0x208, "full"),
+        (0x208, 16, 0x210, "full"),
+    ]
+    assert [line.cycle for line in result.lines] == [0, 2, 3]
+    assert result.resyncs == [(3, 0x210)]
 
 
 def test_jump_in_rest_drops_rest():
@@ -984,15 +1001,19 @@ def test_two_line_loop_through_fill():
     path = {pc: [True] * 4}
     retired = execute(program, 0x2000, path)
 
-    result = fill(retire_groups(retired, sizes=(5,)), 0x2000, write_cycles=1)
+    result = fill(retire_groups(retired, sizes=(8, 8, 1, 1)), 0x2000, write_cycles=1)
     starts = [(line.start_pc, line.length, line.exit) for line in result.lines]
     assert starts == [(0x2000, 13, 0x3000), (0x3000, 5, 0x2000)] * 4
     assert result.dropped == []
     assert result.partial.start_pc == 0x2000
 
+    # The return shares the finishing group of the line before 0x3000
+    result = fill(retire_groups(retired, sizes=(5,)), 0x2000, write_cycles=1)
+    assert result.resyncs == [(3, 0x3000), (10, 0x3000)]
+
     # The return shares a group with the end before 0x3000
     result = fill(retire_groups(retired, sizes=(8, 5, 0)), 0x2000, write_cycles=1)
-    assert result.resyncs == [(3, 0x3000), (15, 0x3000)]
+    assert result.resyncs == [(3, 0x3000), (12, 0x3000)]
 
     cache = LoopCache()
     for line in result.lines:
@@ -1320,3 +1341,92 @@ def test_recover_pcs_rejects_bad_input():
         recover_pcs(program, 0x1200, 2, 0)
     with pytest.raises(ValueError):
         recover_pcs(program, 0x1206, 1, 0)
+
+
+# Retire stream rules of the fill unit
+
+def test_two_branches_in_one_instruction_are_rejected():
+    stream = [[uop(0x100, COND, eoi=False, alt_pc=0x900),
+               uop(0x100, COND, alt_pc=0x904, number=1)]]
+    with pytest.raises(ValueError, match="more than one conditional branch"):
+        fill(stream, 0x100)
+
+
+def test_fifth_branch_of_group_drops_its_line():
+    conds = [uop(0x100 + 4 * k, COND, alt_pc=0x900 + 4 * k) for k in range(5)]
+    stream = [conds + [uop(0x114), uop(0x118), uop(0x11C)],
+              [uop(0x120, SERIAL), uop(0x200)], [uop(0x204, SERIAL), uop(0x300)]]
+    result = fill(stream, 0x100, write_cycles=1)
+    assert [summary(line) for line in result.lines] == [
+        (0x100, 3, 0x10C, "branches"),
+        (0x200, 2, 0x300, "serializing"),
+    ]
+    assert [(line.start_pc, reason) for line, reason in result.dropped] == [
+        (0x10C, "branch ring")]
+
+
+def test_fourth_branch_of_group_is_kept():
+    conds = [uop(0x100 + 4 * k, COND, alt_pc=0x900 + 4 * k) for k in range(4)]
+    stream = [conds + [uop(0x110), uop(0x114), uop(0x118), uop(0x11C)],
+              [uop(0x120, SERIAL), uop(0x200)]]
+    result = fill(stream, 0x100, write_cycles=1)
+    assert [summary(line) for line in result.lines] == [
+        (0x100, 3, 0x10C, "branches"),
+        (0x10C, 6, 0x200, "serializing"),
+    ]
+
+
+def test_branch_outside_lines_counts_for_the_ring():
+    conds = [uop(0x100 + 4 * k, COND, alt_pc=0x900 + 4 * k) for k in range(5)]
+    stream = [conds + [uop(0x114), uop(0x118, SERIAL), uop(0x200)]]
+    result = fill(stream, 0x110, write_cycles=1)
+    assert result.lines == []
+    assert [(line.start_pc, reason) for line, reason in result.dropped] == [
+        (0x110, "branch ring")]
+
+
+def test_spanning_instruction_finishes_line_where_overflow_shows():
+    wide = [uop(0x128, eoi=number == 7, number=number) for number in range(8)]
+    head = [uop(0x100 + 4 * k) for k in range(8)]
+    stream = [head, [uop(0x120), uop(0x124)] + wide[:4]] + [[]] * 30 + [
+        wide[4:] + [uop(0x12C)], [uop(0x130, SERIAL), uop(0x200)]]
+    result = fill(stream, 0x100, write_cycles=1)
+    assert [summary(line) for line in result.lines] == [
+        (0x100, 10, 0x128, "full"),
+        (0x128, 10, 0x200, "serializing"),
+    ]
+    assert [line.cycle for line in result.lines] == [32, 33]
+    assert result.resyncs == []
+
+    # A line end in the finishing group drops the rest, with the spanning instruction
+    stream[-2:] = [wide[4:] + [uop(0x12C), uop(0x130, SERIAL)], [uop(0x200)]]
+    result = fill(stream, 0x100, write_cycles=1)
+    assert [summary(line) for line in result.lines] == [(0x100, 10, 0x128, "full")]
+    assert result.resyncs == [(32, 0x128)]
+
+
+def test_spanning_instruction_overflow_in_first_group():
+    wide = [uop(0x128, eoi=number == 7, number=number) for number in range(8)]
+    head = [uop(0x100 + 4 * k) for k in range(8)]
+    stream = [head, [uop(0x120)], [uop(0x124)] + wide[:7],
+              wide[7:] + [uop(0x12C), uop(0x130, SERIAL)], [uop(0x200)]]
+    result = fill(stream, 0x100, write_cycles=1)
+    assert [summary(line) for line in result.lines] == [
+        (0x100, 10, 0x128, "full"),
+        (0x128, 10, 0x200, "serializing"),
+    ]
+    assert [line.cycle for line in result.lines] == [2, 4]
+
+
+def test_oversize_past_the_slots_in_the_finishing_group():
+    big = [uop(0x108, eoi=number == 16, number=number) for number in range(17)]
+    stream = [[uop(0x100), uop(0x104)] + big[:6], big[6:14],
+              big[14:] + [uop(0x10C, RETURN), uop(0x200)],
+              [uop(0x10C, RETURN), uop(0x200)]]
+    result = fill(stream, 0x100)
+    assert [summary(line) for line in result.lines] == [
+        (0x100, 2, 0x108, "full"),
+        (0x10C, 1, 0x200, "return"),
+    ]
+    assert [line.cycle for line in result.lines] == [2, 3]
+    assert result.resyncs == [(2, 0x10C)]

@@ -45,6 +45,7 @@ step function signoff_step "$out/function.out" \
     signoff run signoff/lowick_lb.toml --only lock,design,bench,coverage,mutants --out "$out/function"
 
 # Synthesis and the flow through global placement
+step bench-probes make bench-probes
 step synth make synth
 step place-global make place-global
 step floorplan-check make floorplan-check
