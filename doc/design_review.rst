@@ -127,7 +127,7 @@ Results
 
 Every testbench run above passes on the current RTL, in Verilator as the
 sign-off command runs it and in the four-state simulator. The layout
-findings were checked on run ``full-5``:
+findings were checked on run ``full-8``, the closing layout:
 
 .. list-table::
    :header-rows: 1
@@ -139,12 +139,15 @@ findings were checked on run ``full-5``:
        freeze (51.9% in ``full-3``, before the second review's changes)
    * - R10
      - the first global route has three gcell edges one track over their
-       adjusted capacity, and its repairs end with one (each still has
-       free tracks), so the run does not yet meet "no overflow"; the
-       detailed router then finishes with no violation
+       adjusted capacity, and its repairs end with three (each still has
+       free tracks), so the run does not meet "no overflow"; the detailed
+       router then finishes with no violation. Ten attempts are listed in
+       the record "Global route congestion in the slot array".
    * - R11
-     - 175 ps of insertion delay and 46 ps of skew over every flop and the
-       24 macro clock pins at the slow corner
+     - 248.8 ps of insertion delay and 45.0 ps of skew over every flop and
+       the 24 macro clock pins at the slow corner, with the extracted wires
+       read back. Earlier runs were timed without them (175 ps and 46 ps
+       for ``full-5``), which the clock check no longer does.
 
 Second review
 -------------

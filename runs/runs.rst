@@ -31,6 +31,7 @@ signoff-5   eighth   sign-off       +45.5 so   0         +9.7 so    1         0 
 full-6      eighth   GDS            +33.2      0         +10.6      1         0    6,490       hold_repair.rst
 full-7      eighth   GDS            +33.0      0         +8.2       9         0    6,062       hold_repair.rst
 full-8      eighth   GDS            +38.4      0         +9.6       3         0    5,994       hold_repair.rst
+signoff-6   eighth   sign-off       +49.9 so   0         +11.0 so   3         0    5,996       signoff_6.rst
 ==========  =======  =============  =========  ========  =========  ========  ===  ==========  ===========================
 
 The timing of ``grt-stock`` is that of its clock tree stage. The netlists
@@ -64,5 +65,8 @@ within each gate group, and the ECO stage, which changed one cell. It has
 The trials between them are listed in that record and in "Global route
 congestion in the slot array".
 
-``runs/signoff.csv`` holds the main figures of ``signoff-5`` for the
+``signoff-6`` rebuilt ``full-8`` exactly from a clean checkout of commit
+``7c65ac7`` and passed the sign-off command.
+
+``runs/signoff.csv`` holds the main figures of ``signoff-6`` for the
 sign-off command's record check. The command wrote it with ``--record``.
