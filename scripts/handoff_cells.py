@@ -11,6 +11,7 @@ STAGES = {
     "4_cts": "clock tree, with timing repair",
     "5_1_grt": "global route, with timing repair",
     "5_route": "detailed route and fill cells",
+    "5_4_eco": "post-route ECO",
     "6_final": "final database",
 }
 
@@ -67,7 +68,9 @@ def read_report(path):
 
 
 def stage_key(report):
-    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", report["stage"])]
+    if report["stage"] in STAGES:
+        return [list(STAGES).index(report["stage"])]
+    return [len(STAGES)] + [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", report["stage"])]
 
 
 def table(reports):
