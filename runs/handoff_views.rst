@@ -11,6 +11,10 @@ layout that ``make final`` built from commit ``f0fe98e``, and from the
 sign-off command's parasitics and slack checks on it (``signoff run
 signoff/lowick_lb.toml -D build=build/r6 --only parasitics,slack``).
 
+The hand-off of release 1.0 was built the same way from run ``full-8``,
+and its check passed with every worst slack within 1.2 ps of
+``signoff-6`` (record "Release 1.0").
+
 The views
 ---------
 
