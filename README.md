@@ -77,7 +77,7 @@ Still open:
   `runs/global_route_congestion.rst`.
 * Mutants `read_fill` and `chain_hit` survive; both are believed
   unobservable, and their equivalence proofs ended without an answer
-  within the budget (`tools/eqcheck/mutants/README.rst`).
+  within the budget (mutant proofs in `tools/`).
 * The bench's Line write check is weak in practice: the ports do not show
   when a line waits, so most lines after the first two of a case are
   excused. The fill unit fuzz that compared the unit with the model runs
