@@ -6,18 +6,20 @@ BENCH_PERIOD_NS ?= 1.176
 BENCH_THREADS ?= 4
 BENCH_SEED ?= 1
 
-# Sources as design.json lists them
-BENCH_JSON := python3 -c 'import json, sys; d = json.load(open("design.json")); print(" ".join(eval(sys.argv[1])))'
+# Sources as the design file lists them
+DESIGN_JSON ?= design.json
+BENCH_JSON := python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(eval(sys.argv[1])))'
 BENCH_RTL := $(shell $(BENCH_JSON) 'd["files"]')
 BENCH_TB := $(shell $(BENCH_JSON) 'd["bench"]["files"]')
 BENCH_INC := $(shell $(BENCH_JSON) '["-I" + i for i in d["bench"]["inc"]]')
 BENCH_TOP := $(shell $(BENCH_JSON) '[d["bench"]["top"]]')
 
 # Sign-off brings its own cell models, so the clock gate model is listed here only
-BENCH_MODELS := sim/fakeram_32x46.v sim/fakeram7_128x64.v tb/lb_tb_cells.sv
+BENCH_SRC ?= .
+BENCH_MODELS := $(BENCH_SRC)/sim/fakeram_32x46.v $(BENCH_SRC)/sim/fakeram7_128x64.v $(BENCH_SRC)/tb/lb_tb_cells.sv
 
 # One run per line: the name, then its plusargs
-BENCH_RUNS := python3 -c 'import json; [print(",".join(a[1:] for a in p.split()), p) for p in json.load(open("design.json"))["bench"]["plusargs"]]'
+BENCH_RUNS := python3 -c 'import json; [print(",".join(a[1:] for a in p.split()), p) for p in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]'
 
 # A run passes when it ends with BENCH PASS and reports no error
 BENCH_VERDICT = if tail -n 12 $$log | grep -q '^BENCH PASS$$' && ! grep -q -e '%Error' -e '^ERROR' $$log; then \
@@ -27,7 +29,7 @@ BENCH_VERDICT = if tail -n 12 $$log | grep -q '^BENCH PASS$$' && ! grep -q -e '%
 
 bench: bench-verilator bench-poppy
 
-$(BENCH_OUT)/verilator/bench: $(BENCH_TB) $(wildcard tb/*.svh) $(BENCH_MODELS) $(BENCH_RTL)
+$(BENCH_OUT)/verilator/bench: $(BENCH_TB) $(wildcard $(BENCH_SRC)/tb/*.svh) $(BENCH_MODELS) $(BENCH_RTL)
 	mkdir -p $(BENCH_OUT)/verilator
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style $(BENCH_INC) \
 	  --top-module $(BENCH_TOP) --Mdir $(BENCH_OUT)/verilator/obj -o ../bench -j $(BENCH_THREADS) \
@@ -71,7 +73,7 @@ bench-poppy-random:
 # summary line fails, so that a bench built without them cannot pass.
 .PHONY: bench-probes
 
-$(BENCH_OUT)/probes/bench: $(BENCH_TB) $(wildcard tb/*.svh) $(BENCH_MODELS) $(BENCH_RTL)
+$(BENCH_OUT)/probes/bench: $(BENCH_TB) $(wildcard $(BENCH_SRC)/tb/*.svh) $(BENCH_MODELS) $(BENCH_RTL)
 	mkdir -p $(BENCH_OUT)/probes
 	verilator --binary --timing +define+LB_FILL_PROBES -Wno-fatal -Wno-lint -Wno-style $(BENCH_INC) \
 	  --top-module $(BENCH_TOP) --Mdir $(BENCH_OUT)/probes/obj -o ../bench -j $(BENCH_THREADS) \
