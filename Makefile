@@ -23,6 +23,9 @@ include tools/netsim.mk
 include flow/flow.mk
 include flow/handoff.mk
 
+# Release 1.1 ECO
+include eco/eco.mk
+
 # Continuous integration
 ci:
 	scripts/ci.sh
