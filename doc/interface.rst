@@ -523,6 +523,23 @@ line can be stored depends on where the lines before it lie. Finished
 lines are written whether the block is stopped or running, and a redirect
 does not drop them. Invalidate-all drops them (see below).
 
+From release 1.1, register 8 (``drops``) counts every finished line that
+the fill unit drops under (a), (b) or (c). A line that is never finished
+is not counted. That covers a partial line dropped at a redirect, the
+retire groups dropped while fill is disabled or during invalidate-all, and
+the line that an instruction of more than ``SLOTS`` micro-ops starts. A
+finished line that waits and is then dropped by invalidate-all, or lost at
+a core reset, is neither written nor counted. Apart from these lines,
+``fills`` plus ``drops`` equals the number of finished lines that hold at
+least one slot. Check that sum rather than either counter alone, because
+which lines under (a) and (c) are dropped is not specified. The drop of a
+line whose finishing group is sampled at edge *E* is added to ``drops``
+at edge *E+2*, so a read accepted after edge *E+2* returns it. When a
+write clears ``drops`` at the edge at which a drop is added, the clear
+wins and that drop is lost. A core reset clears ``drops``, and a drop not
+yet added when the reset takes effect is lost. A reset of the register
+domain alone leaves ``drops`` counting.
+
 The write first probes the tags for the line's start PC. It reuses the way
 that holds that start PC, else the lowest-numbered invalid way of the set,
 else the pseudo-LRU way. A lookup sees either the whole old line or the
@@ -633,6 +650,11 @@ the inputs stable while ``reg_req`` is high. A new request may start once
      - fills
      - read, write
      - lines written by the fill unit
+   * - 8
+     - drops
+     - read, write
+     - finished lines that the fill unit dropped, see Line write (from
+       release 1.1)
 
 Counters are 32 bits and wrap. A write to a counter clears it, whatever
 the data. Other addresses read 0 and ignore writes, and are acknowledged.

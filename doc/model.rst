@@ -30,10 +30,11 @@ from the top of the repository:
    python3 -m pip install pytest
    python3 -m pytest -v model
 
-The 115 tests take about two seconds. Each fill rule, each line end, the
+The 136 tests take about two seconds. Each fill rule, each line end, the
 direction compare at each branch, the packets, the replacement order, the
 mismatch threshold, the armed fill after a takeover, invalidate-all, the
-lookup timing and the recovery of micro-op PCs have a test of their own.
+lookup timing, the dropped-line counter and the recovery of micro-op PCs
+have a test of their own.
 
 A typical use
 -------------
@@ -91,25 +92,29 @@ Functions and classes
    * - ``RetiredUop``
      - one retired micro-op (PC, kind, end of instruction, outcome,
        alternate PC, value)
-   * - ``Redirect``, ``Miss``, ``Takeover``, ``Halt``, ``InvalidateAll``
+   * - ``Redirect``, ``Miss``, ``Takeover``, ``Halt``, ``InvalidateAll``,
+       ``ClearDrops``, ``CoreReset``, ``RegisterReset``
      - events between retire groups, see below
    * - ``FillUnit``, ``fill``
      - the fill unit, run over a stream of groups and events
    * - ``FillResult``
      - lines kept in write order, dropped lines with their reason, the
        cycles where a group was cut, the line that still waits for its
-       exit 3, the partial line and one ``Purge`` per invalidate-all
+       exit 3, the partial line, one ``Purge`` per invalidate-all, one
+       ``Reset`` per core reset and the log of register 8 (``drop_log``,
+       read with ``drops`` and ``drops_read``)
    * - ``replay``
-     - writes a result's lines into a ``LoopCache`` and clears it where
-       each invalidate-all walk fell
+     - writes a result's lines into a ``LoopCache``, clears it where each
+       invalidate-all walk fell, resets it at each core reset and adds the
+       result's drops to its counters
    * - ``match_prefix``, ``update_count``
      - direction compare, delivered prefix, next PC and ``pred_upd_count``
    * - ``make_packets``, ``Packet``
      - packets of a delivered prefix as seen on the ``dec_`` ports
    * - ``LoopCache``
-     - sets and ways, pseudo-LRU trees, mismatch counts and the four
-       statistics counters, with ``write``, ``lookup``, ``probe`` and
-       ``invalidate_all``
+     - sets and ways, pseudo-LRU trees, mismatch counts and the five
+       statistics counters, with ``write``, ``lookup``, ``probe``,
+       ``invalidate_all`` and ``reset``
    * - ``LookupResult``
      - hit, way, prefix, mismatching branch, next PC, update count,
        packets and whether the line was invalidated
@@ -163,7 +168,23 @@ the block's behaviour for them open.
        buffered, waiting and partial lines are dropped, and the groups of
        the next cycles are dropped until the walk of ``walk`` cycles (32
        by default) has ended. A stopped unit then waits for its start PC
-       again.
+       again. While the unit is stopped, a ``Redirect`` one cycle after
+       the command cancels the write whose probe is in the command's
+       cycle, and that line is dropped with the buffers.
+   * - ``ClearDrops()``
+     - a write to register 8 clears it at the edge that samples the next
+       group.
+   * - ``CoreReset(hold, walk)``
+     - a core reset takes effect at the edge of the next group. Lines not
+       yet written and drops not yet counted are lost, register 8 is
+       cleared and the unit is idle. Groups are dropped for ``hold``
+       cycles in reset (4 by default) and ``walk`` cycles of the reset
+       walk (32). A ``Redirect`` in reset is ignored, the last one in the
+       walk is taken at the first ready edge, and other events before then
+       raise ``ValueError``.
+   * - ``RegisterReset()``
+     - a reset of the register domain alone, which changes nothing in the
+       fill unit or its counter.
 
 A direct jump ends the line and takes no slot. Jumps that follow a line
 end belong to no line, and exit 3 is the PC of the first micro-op after
@@ -221,8 +242,12 @@ Dropped lines are listed with one of these reasons:
      - the line was partial, or waited for its exit 3, at the event
        (``redirect`` also for a ``Miss`` of another PC)
    * - ``invalidate``
-     - the line was buffered and its write had not begun, waited for its
-       exit 3, or was partial when invalidate-all was accepted
+     - the line was buffered and its write had not begun or was cancelled
+       by a redirect, waited for its exit 3, or was partial when
+       invalidate-all was accepted
+   * - ``reset``
+     - the line was buffered, waited for its exit 3 or was partial at a
+       core reset
 
 Each invalidate-all adds a ``Purge`` to the result with the cycle of the
 command, the cycle in which the walk starts (after the write in
@@ -230,6 +255,26 @@ progress), the cycle of the acknowledge at the end of the walk, and the
 number of lines written before it. ``replay(cache, result)`` writes the
 lines in order and calls ``invalidate_all`` at each purge, so the cache
 then holds only lines built after the last acknowledge.
+
+Dropped-line counter
+~~~~~~~~~~~~~~~~~~~~
+
+Register 8 counts the dropped lines of reason ``buffers full`` and
+``branch ring``, which ``FillResult.counted()`` lists. No other reason is
+counted, because those lines either never finished or were lost to
+invalidate-all or a core reset. ``FillResult.finished()`` lists every
+finished line, so without invalidate-all or a core reset the written
+lines and ``drops`` add up to its length. The split between the two
+follows the model's single choice of dropped lines under (a) and (c) given
+above, so a testbench must check only the sum against the RTL.
+
+The model numbers the edge that samples a group by the group's cycle. A
+line whose finishing group is sampled at edge *E* adds one to the counter
+at edge *E+2*. Each count, ``ClearDrops`` and ``CoreReset`` goes into
+``drop_log`` with its edge. ``drops_read(edge)`` gives what a read accepted at that edge
+returns, which is every count at an earlier edge, with a clear or reset
+winning over a count at the same edge, and ``drops`` gives the final
+value. The counter wraps at 32 bits.
 
 Lookup and replacement
 ----------------------
@@ -278,7 +323,9 @@ from a redirect or a miss. You drive it with these arguments:
      - map from edge to the lookup enable written then, applied at the
        first lookup edge from then on
    * - ``phase``
-     - parity of the lookup edges (0 or 1)
+     - parity of the lookup edges (0 or 1) without a reset. With ``ready``
+       set it is 1, because the first lookup edge after a core reset is
+       the edge after the first ready edge, and 0 raises ``ValueError``.
    * - ``ready``
      - first edge at which the block is ready. The 32 edges before it are
        the reset walk, in which a redirect is held, and earlier edges are
@@ -286,8 +333,9 @@ from a redirect or a miss. You drive it with these arguments:
 
 The tests use it for the full-rate loop, the latency from a redirect or a
 fetch address to the first packet, the repeated request while the
-predictor does not answer, the pause bound, lookup disabled and the
-redirect held through the reset walk. For the pause bound, with
+predictor does not answer, the pause bound, lookup disabled, the
+redirect held through the reset walk and the exact first lookup edge
+after it. For the pause bound, with
 ``pred_rsp_valid`` low from cycle *C* on, every *C* from 12 to 29 at both
 parities gives at most three packets in cycles *C* to *C+2* and none after,
 and three is reached (``test_pause_bound``).
@@ -347,6 +395,11 @@ below, and a testbench that checks them must take the same ones.
 * Exit words of absent branches (banks 0 to 2) are written as zero.
 * Invalidate-all clears valid bits only. A mismatch count is cleared when
   its way is written again.
+* A redirect in the cycle of the invalidate-all command, or two cycles
+  after it, does not cancel the write in progress, which completes.
+* After a core reset the first micro-op of the next group is taken as the
+  start of an instruction, and boundaries are then tracked through the
+  groups that the reset and its walk drop.
 
 What the model leaves out
 -------------------------
@@ -362,5 +415,8 @@ not modelled. Invalidate-all clears all sets at once in the cache, and its
 walk length is a parameter of the fill events, not derived from free tag
 cycles. The time that a register write takes to cross into the core
 domain, the register port itself, the reset synchronizers and the fill
-enable bit's timing are not modelled. Slot contents past a line's length
+enable bit's timing are not modelled. A write that a redirect or
+takeover hit cancels in any other case than the ``InvalidateAll`` row
+gives is not modelled, so a line whose write was cancelled shortly before
+invalidate-all is kept in the model. Slot contents past a line's length
 are don't care in the SRAM, and the model does not produce them.

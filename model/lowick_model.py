@@ -16,6 +16,13 @@ LOOKUP_PERIOD = 2
 LINE_BUFFERS = 2
 RING = 4
 WALK_CYCLES = SETS
+RESET_HOLD = 4
+COUNTER_MASK = (1 << 32) - 1
+
+# A drop is registered in the fill unit one edge after the finishing group
+# and added to the counter at the next edge.
+DROP_COUNT_EDGES = 2
+COUNTED_DROPS = ("buffers full", "branch ring")
 
 # One tag probe, then the tag, metadata and slot writes on consecutive edges.
 # The next line is presented only after line_done, so writes do not overlap.
@@ -148,6 +155,8 @@ class Line:
     end: str = field(default="", compare=False)
     cycle: int = field(default=-1, compare=False)
     ring_lost: bool = field(default=False, compare=False)
+    opened: int = field(default=-1, compare=False)
+    written: int | None = field(default=None, compare=False)
 
     @property
     def length(self):
@@ -233,6 +242,22 @@ class InvalidateAll:
     walk: int = SETS
 
 
+@dataclass(frozen=True)
+class ClearDrops:
+    pass
+
+
+@dataclass(frozen=True)
+class CoreReset:
+    hold: int = RESET_HOLD
+    walk: int = WALK_CYCLES
+
+
+@dataclass(frozen=True)
+class RegisterReset:
+    pass
+
+
 def skip_jumps(uops):
     position = 0
     while position < len(uops) and uops[position].kind == JUMP:
@@ -281,6 +306,13 @@ class Purge:
 
 
 @dataclass
+class Reset:
+    cycle: int
+    ready: int
+    written: int
+
+
+@dataclass
 class FillResult:
     lines: list
     dropped: list
@@ -288,6 +320,30 @@ class FillResult:
     pending: Line | None
     partial: Line | None
     purges: list = field(default_factory=list)
+    resets: list = field(default_factory=list)
+    drop_log: list = field(default_factory=list)
+
+    def finished(self):
+        lost = [line for line, _ in self.dropped if line.exit is not None]
+        return sorted(self.lines + lost, key=lambda line: line.cycle)
+
+    def counted(self):
+        return [line for line, reason in self.dropped if reason in COUNTED_DROPS]
+
+    def drops_read(self, edge):
+        # Fold the log up to the edge, a clear or reset winning over a count
+        value = 0
+        for when in sorted({when for when, _ in self.drop_log if when < edge}):
+            kinds = [kind for other, kind in self.drop_log if other == when]
+            if "clear" in kinds or "reset" in kinds:
+                value = 0
+            else:
+                value = (value + kinds.count("count")) & COUNTER_MASK
+        return value
+
+    @property
+    def drops(self):
+        return self.drops_read(float("inf"))
 
 
 class FillUnit:
@@ -303,6 +359,10 @@ class FillUnit:
         self.armed = start_pc is not None
         self.stopped = True
         self.purge_until = None
+        self.cancellable = None
+        self.ready_at = None
+        self.walk_from = None
+        self.held = None
         self.line = None
         self.ended = None
         self.overflow = None
@@ -314,12 +374,20 @@ class FillUnit:
         self.dropped = []
         self.resyncs = []
         self.purges = []
+        self.resets = []
+        self.drop_log = []
 
     def run(self, stream):
         instructions = self._assemble(stream)
         for number, item in enumerate(stream):
             if not isinstance(item, list):
                 self._event(item)
+                continue
+
+            # Drop groups until the core domain is ready
+            self._wake()
+            if self.ready_at is not None:
+                self.cycle += 1
                 continue
 
             # Drop groups until the invalidate walk ends
@@ -343,10 +411,21 @@ class FillUnit:
             self.cycle += 1
 
         return FillResult(self.lines, self.dropped, self.resyncs,
-                          self.ended, self.line, self.purges)
+                          self.ended, self.line, self.purges, self.resets,
+                          self.drop_log)
 
     def _event(self, item):
-        if isinstance(item, Redirect):
+        self._wake()
+        if isinstance(item, CoreReset):
+            self._core_reset(item.hold, item.walk)
+        elif isinstance(item, RegisterReset):
+            pass
+        elif self.ready_at is not None:
+            self._event_not_ready(item)
+        elif isinstance(item, Redirect):
+            write = self.cancellable
+            if write is not None and write[0] == self.cycle:
+                self._cancel_write(*write[1:])
             self._latch(item.pc)
         elif isinstance(item, Miss):
             if self.armed and item.pc & PC_MASK == self.start_pc:
@@ -365,8 +444,62 @@ class FillUnit:
             self.stopped = False
         elif isinstance(item, InvalidateAll):
             self._invalidate(item.walk)
+        elif isinstance(item, ClearDrops):
+            self.drop_log.append((self.cycle, "clear"))
         else:
             raise TypeError(f"unknown stream item {item!r}")
+
+    def _event_not_ready(self, item):
+        # Ignore a redirect in reset and hold the last one of the walk
+        if isinstance(item, Redirect):
+            if self.cycle >= self.walk_from:
+                self.held = item.pc
+            return
+        if isinstance(item, (Miss, Takeover, Halt, InvalidateAll, ClearDrops)):
+            raise ValueError(f"{item!r} at cycle {self.cycle} while the core domain is not ready")
+        raise TypeError(f"unknown stream item {item!r}")
+
+    def _wake(self):
+        if self.ready_at is None or self.cycle < self.ready_at:
+            return
+        self.ready_at = None
+        if self.held is not None:
+            self._latch(self.held)
+            self.held = None
+
+    def _core_reset(self, hold, walk):
+        # Lose every line not yet written and every drop not yet counted
+        for start, end, line in self.writes:
+            if end > self.cycle:
+                self.lines.remove(line)
+                line.written = None
+                self.dropped.append((line, "reset"))
+        self.writes = []
+        self._drop_partial("reset")
+        self.drop_log[:] = [entry for entry in self.drop_log if entry[0] <= self.cycle]
+        self.drop_log.append((self.cycle, "reset"))
+
+        self.start_pc = None
+        self.mode = "idle"
+        self.armed = False
+        self.stopped = True
+        self.purge_until = None
+        self.cancellable = None
+        self.walk_from = self.cycle + hold
+        self.ready_at = self.walk_from + walk
+        self.held = None
+        self.resets.append(Reset(self.cycle, self.ready_at, len(self.lines)))
+
+    def _cancel_write(self, line, purge):
+        # Drop the cancelled line with the buffers and start the walk at once
+        self.lines.remove(line)
+        line.written = None
+        self.dropped.append((line, "invalidate"))
+        walk = purge.ack - purge.walk_start
+        purge.written -= 1
+        purge.walk_start = min(purge.walk_start, self.cycle)
+        purge.ack = purge.walk_start + walk
+        self.purge_until = purge.ack
 
     def _latch(self, pc):
         self._drop_partial("redirect")
@@ -381,6 +514,7 @@ class FillUnit:
         waiting = [write for write in self.writes if write[0] >= self.cycle]
         for _, _, line in waiting:
             self.lines.remove(line)
+            line.written = None
             self.dropped.append((line, "invalidate"))
         walk_start = max([self.cycle] + [end for _, end, _ in begun])
         self.writes = []
@@ -389,14 +523,23 @@ class FillUnit:
         self.armed = False
         self.mode = "purge"
         self.purge_until = walk_start + walk
-        self.purges.append(Purge(self.cycle, walk_start, self.purge_until,
-                                 len(self.lines)))
+        purge = Purge(self.cycle, walk_start, self.purge_until, len(self.lines))
+        self.purges.append(purge)
+
+        # Let a redirect at the next edge cancel a write probing in this cycle
+        self.cancellable = None
+        probing = [write for write in begun
+                   if write[0] == self.cycle - 1 and write[1] > self.cycle]
+        if self.stopped and probing:
+            self.cancellable = (self.cycle + 1, probing[0][2], purge)
 
     def _assemble(self, stream):
         instructions = {}
         current = None
         boundary = self.boundary
         for number, item in enumerate(stream):
+            if isinstance(item, CoreReset):
+                boundary = True
             if not isinstance(item, list):
                 continue
             if len(item) > LANES:
@@ -486,7 +629,7 @@ class FillUnit:
 
         # End at a direct jump, which takes no slot
         if instruction.jump:
-            line = self.line if self.line is not None else Line(uop.pc)
+            line = self.line if self.line is not None else Line(uop.pc, opened=self.cycle)
             self.line = None
             if not line.slots:
                 self.dropped.append((line, "no slots"))
@@ -515,12 +658,12 @@ class FillUnit:
 
         if self.line is None:
             if instruction.slots > self.slot_count:
-                self.dropped.append((Line(uop.pc), "oversize"))
+                self.dropped.append((Line(uop.pc, opened=self.cycle), "oversize"))
                 self.oversize = [instruction, 0, None]
                 if self.overflow is None:
                     self._line_over()
                 return self.mode != "build"
-            self.line = Line(uop.pc)
+            self.line = Line(uop.pc, opened=self.cycle)
         return False
 
     def _fits(self, instruction):
@@ -586,17 +729,22 @@ class FillUnit:
 
         # Drop a line that holds the fifth or a later branch of a group
         if line.ring_lost:
-            self.dropped.append((line, "branch ring"))
+            self._drop_finished(line, "branch ring")
             return
 
         # Free the buffers whose write has ended
         self.writes = [write for write in self.writes if write[1] > self.cycle]
         if len(self.writes) >= self.buffers:
-            self.dropped.append((line, "buffers full"))
+            self._drop_finished(line, "buffers full")
             return
         start = max([self.cycle] + [end for _, end, _ in self.writes])
-        self.writes.append((start, start + self.write_cycles, line))
+        line.written = start + self.write_cycles
+        self.writes.append((start, line.written, line))
         self.lines.append(line)
+
+    def _drop_finished(self, line, reason):
+        self.dropped.append((line, reason))
+        self.drop_log.append((self.cycle + DROP_COUNT_EDGES, "count"))
 
     def _line_over(self):
         # Stop after the armed line once the lookup runs
@@ -621,13 +769,15 @@ def fill(stream, start_pc, **options):
 
 
 def replay(cache, result):
-    marks = [purge.written for purge in result.purges]
+    marks = sorted([(purge.written, purge.cycle, cache.invalidate_all) for purge in result.purges]
+                   + [(reset.written, reset.cycle, cache.reset) for reset in result.resets],
+                   key=lambda mark: mark[:2])
     for number, line in enumerate(result.lines + [None]):
-        while marks and marks[0] == number:
-            cache.invalidate_all()
-            marks.pop(0)
+        while marks and marks[0][0] == number:
+            marks.pop(0)[2]()
         if line is not None:
             cache.write(line)
+    cache.counters["drops"] = (cache.counters["drops"] + result.drops) & COUNTER_MASK
 
 
 # Path match and packets
@@ -730,7 +880,8 @@ class LoopCache:
         self.threshold = threshold
         self.sets = [[Way() for _ in range(WAYS)] for _ in range(SETS)]
         self.trees = [0] * SETS
-        self.counters = {"hits": 0, "misses": 0, "mismatches": 0, "fills": 0}
+        self.counters = {"hits": 0, "misses": 0, "mismatches": 0, "fills": 0,
+                         "drops": 0}
         self.lookup_enable = True
 
     def find(self, pc):
@@ -781,6 +932,15 @@ class LoopCache:
         for entries in self.sets:
             for entry in entries:
                 entry.valid = False
+
+    def reset(self):
+        self.invalidate_all()
+        for entries in self.sets:
+            for entry in entries:
+                entry.count = 0
+        self.counters = dict.fromkeys(self.counters, 0)
+        self.threshold = 2
+        self.lookup_enable = True
 
     def lookup(self, pc, taken):
         pc &= PC_MASK
@@ -860,7 +1020,14 @@ def recorded_taken(cache, pc):
 
 
 def run_lookups(cache, cycles, redirects=None, fetches=None, answer=None,
-                enables=None, phase=0, ready=0):
+                enables=None, phase=None, ready=0):
+    # Take the first lookup edge after a core reset as the edge after the first ready edge
+    if ready:
+        if phase not in (None, 1):
+            raise ValueError("after a core reset the lookup edges are fixed, phase must be 1")
+        phase = 1
+    elif phase is None:
+        phase = 0
     redirects = redirects or {}
     fetches = fetches or {}
     enables = enables or {}

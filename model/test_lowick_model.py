@@ -6,8 +6,8 @@ import pytest
 
 from lowick_model import (
     COND, INDIRECT, JUMP, LANES, PC_MASK, PLAIN, RETURN, SERIAL, SLOTS,
-    Branch, Halt, InvalidateAll, Line, LoopCache, Miss, Program, Purge,
-    Redirect, RetiredUop, Takeover,
+    Branch, ClearDrops, CoreReset, Halt, InvalidateAll, Line, LoopCache, Miss,
+    Program, Purge, RegisterReset, Redirect, Reset, RetiredUop, Takeover,
     execute, fill, follow, line_meta_bus, line_uop_bus, match_prefix,
     pack_meta_word, pack_tag_word, packet_count, pc_from, recover_pcs, replay,
     retire_groups, run_lookups, set_index, tag_of, unpack_meta_word,
@@ -926,7 +926,8 @@ def test_unanswered_request():
     assert (result.hit, result.answered, result.packets, result.upd_count) == (
         True, False, [], None)
     assert cache.probe(0x100)
-    assert cache.counters == {"hits": 0, "misses": 0, "mismatches": 0, "fills": 1}
+    assert cache.counters == {"hits": 0, "misses": 0, "mismatches": 0, "fills": 1,
+                              "drops": 0}
 
     answers = iter([None, None, 0b001])
     results = follow(cache, 0x100, lambda pc: next(answers), 3)
@@ -943,7 +944,8 @@ def test_lookup_disabled_misses():
     assert [(packet.miss, packet.valid, packet.next_pc) for packet in result.packets] == [
         (True, 0, 0x100)]
     assert not cache.probe(0x100)
-    assert cache.counters == {"hits": 0, "misses": 1, "mismatches": 0, "fills": 1}
+    assert cache.counters == {"hits": 0, "misses": 1, "mismatches": 0, "fills": 1,
+                              "drops": 0}
 
     cache.lookup_enable = True
     assert cache.lookup(0x100, 0b101).hit
@@ -957,7 +959,8 @@ def test_counters_and_invalidate_all():
     cache.lookup(0x200, 0)
     assert cache.probe(0x100)
     assert not cache.probe(0x200)
-    assert cache.counters == {"hits": 2, "misses": 1, "mismatches": 1, "fills": 1}
+    assert cache.counters == {"hits": 2, "misses": 1, "mismatches": 1, "fills": 1,
+                              "drops": 0}
 
     cache.invalidate_all()
     assert not cache.lookup(0x100, 0b101).hit
@@ -1212,17 +1215,16 @@ def test_redirect_with_lookup_disabled():
 
 
 def test_redirect_during_reset_walk_is_held():
-    for phase in (0, 1):
-        cache = loop_cache()
-        redirects = {3: 0x5000, 15: 0x1000, 30: 0x2000}
-        timeline = run_lookups(cache, 60, redirects=redirects, ready=40, phase=phase)
-        active = [number for number, cycle in enumerate(timeline.cycles)
-                  if cycle.packet is not None or cycle.req is not None or cycle.upd]
-        [number] = active
-        packet = timeline.cycles[number].packet
-        assert (packet.miss, packet.next_pc) == (True, 0x2000)
-        assert number - 3 in (41, 42)
-        assert timeline.starts == [(40, 0x2000, "redirect"), (number - 3, 0x2000, "miss")]
+    cache = loop_cache()
+    redirects = {3: 0x5000, 15: 0x1000, 30: 0x2000}
+    timeline = run_lookups(cache, 60, redirects=redirects, ready=40)
+    active = [number for number, cycle in enumerate(timeline.cycles)
+              if cycle.packet is not None or cycle.req is not None or cycle.upd]
+    [number] = active
+    packet = timeline.cycles[number].packet
+    assert (packet.miss, packet.next_pc) == (True, 0x2000)
+    assert number == 41 + 3
+    assert timeline.starts == [(40, 0x2000, "redirect"), (41, 0x2000, "miss")]
 
     # Replace the held redirect by one at the first ready edge
     timeline = run_lookups(loop_cache(), 60, redirects={30: 0x2000, 40: 0x3000},
@@ -1233,6 +1235,21 @@ def test_redirect_during_reset_walk_is_held():
     timeline = run_lookups(loop_cache(), 60, redirects={3: 0x2000}, ready=40)
     assert timeline.starts == []
     assert first_packet(timeline) == (None, None)
+
+
+@pytest.mark.parametrize("redirect, lookup", [(40, 41), (41, 43), (42, 43), (43, 45)])
+def test_first_lookup_edge_after_reset(redirect, lookup):
+    timeline = run_lookups(loop_cache(), 60, redirects={redirect: 0x2000}, ready=40)
+    print(f"redirect at edge {redirect}, tags read at edge {timeline.starts[-1][0]}")
+    assert timeline.starts == [(redirect, 0x2000, "redirect"), (lookup, 0x2000, "miss")]
+    number, packet = first_packet(timeline)
+    assert (number, packet.miss) == (lookup + 3, True)
+
+
+def test_phase_is_fixed_after_reset():
+    with pytest.raises(ValueError, match="phase must be 1"):
+        run_lookups(loop_cache(), 60, redirects={40: 0x1000}, ready=40, phase=0)
+    run_lookups(loop_cache(), 60, redirects={40: 0x1000}, ready=40, phase=1)
 
 
 # Micro-op PCs
@@ -1430,3 +1447,289 @@ def test_oversize_past_the_slots_in_the_finishing_group():
     ]
     assert [line.cycle for line in result.lines] == [2, 3]
     assert result.resyncs == [(2, 0x10C)]
+
+
+# Dropped-line counter
+
+def waits_in(line, first, last):
+    if line.written is None:
+        return False
+    low, high = line.cycle + 1, line.written - 1
+    return low <= high and low <= last and first <= high
+
+
+def allowed_drops(line, result):
+    finished = result.finished()
+    others = [other for other in finished if other is not line]
+    rules = set()
+    if any(waits_in(other, line.opened, line.cycle) for other in result.lines):
+        rules.add("a")
+    if line.ring_lost:
+        rules.add("b")
+    if sum(1 for other in others if other.cycle == line.opened) >= 2:
+        rules.add("c")
+    return rules
+
+
+def numbers(lines):
+    return [(line.start_pc - 0x1000) // 4 for line in lines]
+
+
+def test_drop_under_rule_a_counts_two_edges_later():
+    result = fill(return_chain(14), 0x1000)
+    assert numbers(result.counted()) == [3, 5, 7, 9, 11]
+    assert [line.cycle for line in result.counted()] == [4, 6, 8, 10, 12]
+    assert result.drop_log == [(edge, "count") for edge in (6, 8, 10, 12, 14)]
+    assert result.drops == 5
+    assert len(result.lines) + result.drops == 13
+
+    # Read the old value at the counting edge and the new one an edge later
+    assert [result.drops_read(edge) for edge in (5, 6, 7, 8, 9)] == [0, 0, 1, 1, 2]
+
+    # Check (a) for every drop and for the lines that the model keeps
+    for line in result.counted():
+        assert "a" in allowed_drops(line, result)
+    kept_under_a = [line for line in result.lines if "a" in allowed_drops(line, result)]
+    assert numbers(kept_under_a) == [1, 2, 4, 6, 8, 10, 12]
+
+
+def test_drop_under_rule_b():
+    conds = [uop(0x100 + 4 * k, COND, alt_pc=0x900 + 4 * k) for k in range(5)]
+    stream = [conds + [uop(0x114), uop(0x118), uop(0x11C)],
+              [uop(0x120, SERIAL), uop(0x200)], [uop(0x204, SERIAL), uop(0x300)]]
+    result = fill(stream, 0x100, write_cycles=1)
+    [line] = result.counted()
+    assert (line.start_pc, line.cycle) == (0x10C, 1)
+    assert allowed_drops(line, result) == {"b"}
+    assert result.drop_log == [(3, "count")]
+    assert (len(result.lines), result.drops) == (2, 1)
+
+
+def rule_c_stream(gap):
+    wide = [uop(0x11C, eoi=number == 9, number=number) for number in range(10)]
+    tail = [uop(0x120, eoi=number == 6, number=number) for number in range(7)]
+    head = [uop(0x100 + 4 * k) for k in range(7)]
+    return ([head + wide[:1], wide[1:9], wide[9:] + tail] + [[]] * gap
+            + [[uop(0x124, RETURN), uop(0x200)], [uop(0x204, RETURN), uop(0x300)]])
+
+
+def test_drop_under_rule_c():
+    # Finish the 7-slot and 10-slot lines in group 2, which starts the line at 0x120
+    result = fill(rule_c_stream(0), 0x100)
+    assert [(line.start_pc, line.end, line.cycle) for line in result.lines] == [
+        (0x100, "full", 2), (0x11C, "full", 2), (0x200, "return", 4)]
+    [line] = result.counted()
+    assert (line.start_pc, line.opened, line.cycle) == (0x120, 2, 3)
+    assert allowed_drops(line, result) == {"a", "c"}
+    assert result.drop_log == [(5, "count")]
+    assert result.drops == 1
+
+    # Finish it a cycle later, when a buffer is free, so the model keeps it
+    result = fill(rule_c_stream(1), 0x100)
+    assert [line.start_pc for line in result.lines] == [0x100, 0x11C, 0x120]
+    assert "c" in allowed_drops(result.lines[2], result)
+    [line] = result.counted()
+    assert (line.start_pc, allowed_drops(line, result), result.drops) == (0x200, {"a"}, 1)
+
+
+def test_unfinished_lines_are_not_counted():
+    big = [uop(0x3000, eoi=number == SLOTS, number=number) for number in range(SLOTS + 1)]
+    stream = [[uop(0x100), uop(0x104)], Redirect(0x200),
+              [uop(0x200), uop(0x204)], Halt(), Redirect(0x300),
+              [uop(0x300)], InvalidateAll(walk=2), [], [], Redirect(0x2000),
+              [uop(0x2000, JUMP)] + big[:7], big[7:15],
+              big[15:] + [uop(0x3004)], [uop(0x3008, RETURN), uop(0x3100)]]
+    result = fill(stream, 0x100)
+    reasons = [reason for _, reason in result.dropped]
+    assert reasons == ["redirect", "halt", "invalidate", "no slots", "oversize"]
+    assert [line.start_pc for line in result.lines] == [0x3004]
+    assert (result.counted(), result.drop_log, result.drops) == ([], [], 0)
+
+
+@pytest.mark.parametrize("clear, expected", [(5, 5), (6, 4), (7, 4), (14, 0), (15, 0)])
+def test_clear_at_the_counting_edge_wins(clear, expected):
+    stream = return_chain(14)
+    stream.insert(clear, ClearDrops())
+    result = fill(stream, 0x1000)
+    print(f"clear at edge {clear}: drops {result.drops}")
+    assert numbers(result.counted()) == [3, 5, 7, 9, 11]
+    assert result.drops == expected
+    assert result.drops_read(clear + 1) == 0
+
+
+def test_counter_wraps(monkeypatch):
+    import lowick_model
+    assert lowick_model.COUNTER_MASK == (1 << 32) - 1
+    monkeypatch.setattr(lowick_model, "COUNTER_MASK", 3)
+    result = fill(return_chain(14), 0x1000)
+    assert [result.drops_read(edge) for edge in (7, 9, 11, 13, 15)] == [1, 2, 3, 0, 1]
+
+
+def test_core_reset_clears_and_loses_drops():
+    stream = return_chain(14)
+    stream.insert(11, CoreReset())
+    ready = 11 + 4 + 32
+    stream[12:] = [[] for _ in range(ready - 11)] + [Redirect(0x1000)] + return_chain(8)
+    result = fill(stream, 0x1000)
+
+    # Count the drops before the reset, then clear them and lose the drop of line 9
+    assert result.resets == [Reset(cycle=11, ready=ready, written=5)]
+    assert [(line.start_pc, reason) for line, reason in result.dropped[:5]] == [
+        (0x100C, "buffers full"), (0x1014, "buffers full"), (0x101C, "buffers full"),
+        (0x1024, "buffers full"), (0x1020, "reset")]
+    assert [result.drops_read(edge) for edge in (11, 12, 13)] == [3, 0, 0]
+
+    # Drop lines 3 and 5 of the chain again after the reset
+    after = [line for line in result.counted() if line.cycle > ready]
+    assert numbers(after) == [3, 5]
+    assert result.drops == 2
+
+    # Check the sum again after the reset
+    written = [line for line in result.lines if line.cycle > ready]
+    assert len(written) + result.drops == 7
+
+    cache = LoopCache()
+    replay(cache, result)
+    assert (cache.counters["fills"], cache.counters["drops"]) == (5, 2)
+    valid = [entry.line for entries in cache.sets for entry in entries if entry.valid]
+    assert all(line.cycle > ready for line in valid)
+
+
+def test_redirect_held_through_core_reset():
+    stream = [[uop(0x100), uop(0x104, RETURN)], CoreReset(hold=4, walk=4),
+              [], Redirect(0x5000), [], [], [], [], Redirect(0x200), [], [],
+              [uop(0x100), uop(0x104, RETURN)], [uop(0x200), uop(0x204, RETURN)],
+              [uop(0x300)]]
+    result = fill(stream, 0x100)
+    assert result.resets == [Reset(cycle=1, ready=9, written=0)]
+    assert [(line.start_pc, line.exit) for line in result.lines] == [(0x200, 0x300)]
+    assert [(line.start_pc, reason) for line, reason in result.dropped] == [(0x100, "reset")]
+
+    with pytest.raises(ValueError, match="not ready"):
+        fill([CoreReset(), [], ClearDrops()], 0x100)
+
+
+def test_register_reset_leaves_drops_counting():
+    plain = fill(return_chain(14), 0x1000)
+    for position in (3, 6, 7, 12):
+        stream = return_chain(14)
+        stream.insert(position, RegisterReset())
+        result = fill(stream, 0x1000)
+        assert result.drop_log == plain.drop_log
+        assert [result.drops_read(edge) for edge in range(20)] == [
+            plain.drops_read(edge) for edge in range(20)]
+        assert result.lines == plain.lines
+
+
+def random_stream(rng, retired, events):
+    sizes = tuple(rng.randrange(1, 9) for _ in range(3))
+    groups = retire_groups(retired, sizes=sizes)
+    stream = []
+    for group in groups:
+        if events and rng.random() < 0.04:
+            stream.append(Redirect(rng.choice(group).pc) if group else Takeover())
+        if events and rng.random() < 0.03:
+            stream.append(Takeover())
+        stream.append(group)
+    return stream
+
+
+def test_fills_plus_drops_equal_finished_lines():
+    totals = {"finished": 0, "buffers full": 0, "branch ring": 0, "c": 0}
+    for seed in range(60):
+        rng = random.Random(1000 + seed)
+        program, start = random_program(rng, blocks=8)
+        path = {pc: [rng.random() < 0.6 for _ in range(300)]
+                for pc, instruction in program.code.items() if instruction.kind == COND}
+        retired = execute(program, start, path, limit=400)
+        stream = random_stream(rng, retired, events=seed % 2 == 1)
+
+        result = fill(stream, start)
+        reference = fill(stream, start, buffers=1000)
+        finished = [(line.start_pc, line.cycle, line.exit) for line in reference.finished()]
+        assert all(line.slots for line in reference.finished())
+
+        # Match the written and counted lines with the finished ones
+        assert len(result.lines) + result.drops == len(finished), seed
+        assert sorted((line.start_pc, line.cycle, line.exit)
+                      for line in result.lines + result.counted()) == sorted(finished)
+
+        # Check that every counted drop meets (a), (b) or (c)
+        for line in result.counted():
+            rules = allowed_drops(line, result)
+            assert rules, (seed, hex(line.start_pc), line.cycle)
+            totals["c"] += "c" in rules
+        for line in result.lines:
+            assert not line.ring_lost
+
+        # Count at most two drops at one edge
+        edges = [edge for edge, _ in result.drop_log]
+        assert max([edges.count(edge) for edge in edges] + [0]) <= 2
+
+        totals["finished"] += len(finished)
+        for line, reason in result.dropped:
+            if reason in totals:
+                totals[reason] += 1
+    print(f"finished lines {totals['finished']}, drops: {totals['buffers full']} "
+          f"buffers full, {totals['branch ring']} branch ring, {totals['c']} under (c)")
+    assert totals["buffers full"] > 50 and totals["branch ring"] > 0
+
+
+def test_identity_with_invalidate_all():
+    lost = 0
+    for seed in range(30):
+        rng = random.Random(2000 + seed)
+        program, start = random_program(rng, blocks=8)
+        path = {pc: [rng.random() < 0.6 for _ in range(300)]
+                for pc, instruction in program.code.items() if instruction.kind == COND}
+        stream = random_stream(rng, execute(program, start, path, limit=400), events=True)
+        for position in sorted(rng.sample(range(len(stream)), 2), reverse=True):
+            stream[position:position] = [InvalidateAll(walk=rng.randrange(2, 8))]
+
+        # Leave the lines purged while they wait out of both counters
+        result = fill(stream, start)
+        purged = [line for line, reason in result.dropped
+                  if reason == "invalidate" and line.exit is not None]
+        assert len(result.lines) + result.drops + len(purged) == len(result.finished())
+        lost += len(purged)
+    print(f"finished lines purged by invalidate-all: {lost}")
+    assert lost > 0
+
+
+# Write cancelled under invalidate-all
+
+def cancel_stream(redirect_cycle, takeover=False):
+    stream = [[uop(0x1000, RETURN)], [uop(0x1004, RETURN)], InvalidateAll(walk=4)]
+    stream += [[] for _ in range(6)] + [[uop(0x1000, RETURN)], [uop(0x1004)]]
+    if redirect_cycle is not None:
+        groups = [number for number, item in enumerate(stream) if isinstance(item, list)]
+        stream.insert(groups[redirect_cycle], Redirect(0x1000))
+    if takeover:
+        stream.insert(1, Takeover())
+    return stream
+
+
+def test_redirect_cancels_write_under_invalidate_all():
+    # Complete the write probing in the acceptance cycle without a redirect
+    result = fill(cancel_stream(None), 0x1000)
+    assert [(line.start_pc, line.written) for line in result.lines] == [(0x1000, 3), (0x1000, 11)]
+    assert result.purges == [Purge(cycle=2, walk_start=3, ack=7, written=1)]
+
+    # Cancel it by a redirect at the next edge, dropping the line with the buffers
+    result = fill(cancel_stream(3), 0x1000)
+    assert [(line.start_pc, line.cycle) for line in result.lines] == [(0x1000, 9)]
+    assert [(line.start_pc, line.exit, reason) for line, reason in result.dropped] == [
+        (0x1004, None, "invalidate"), (0x1000, 0x1004, "invalidate")]
+    assert result.purges == [Purge(cycle=2, walk_start=3, ack=7, written=0)]
+    assert result.drops == 0
+
+    cache = LoopCache()
+    replay(cache, result)
+    assert cache.counters["fills"] == 1
+    assert [entry.line.cycle for entries in cache.sets for entry in entries if entry.valid] == [9]
+
+    # Complete it for a redirect at the acceptance edge, two edges later or while running
+    for stream in (cancel_stream(2), cancel_stream(4), cancel_stream(3, takeover=True)):
+        result = fill(stream, 0x1000)
+        assert result.lines[0].cycle == 1
+        assert result.purges[0].written == 1
