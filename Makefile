@@ -18,6 +18,7 @@ help:
 include tools/tools.mk
 include tools/sim.mk
 include tools/netsim.mk
+include tools/fuzz.mk
 
 # Layout flow
 include flow/flow.mk
