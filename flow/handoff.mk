@@ -3,6 +3,10 @@
 # Every view but the GDS and the cell table is written from this one
 # routed database
 HANDOFF_ODB ?= $(FLOW_RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(FLOW_FINAL_GDS)
+HANDOFF_CONFIG ?= signoff/$(DESIGN).toml
+HANDOFF_CELL_REPORTS ?= $(FLOW_WORK)/cells/*.txt
+HANDOFF_CELL_FINAL ?= $(FLOW_WORK)/cells/6_final.txt
 
 HANDOFF_DIR       ?= $(BUILD)/handoff
 HANDOFF_WORK       = $(HANDOFF_DIR)/work
@@ -28,7 +32,7 @@ handoff: $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_NETLIST) $(HANDOFF_LEF) $(HANDOF
   $(HANDOFF_LIBERTY) $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(DESIGN)_cells.txt
 	@ls -l $(HANDOFF_DIR)
 
-$(HANDOFF_DIR)/$(DESIGN).gds: $(FLOW_FINAL_GDS)
+$(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_GDS)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
@@ -85,9 +89,9 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_ODB) $(HANDOFF_SPEF) flow/handoff.tcl 
 	  { tail -n 20 $(HANDOFF_WORK)/view_$*.log; exit 1; }
 
 # Gather the cell reports of every stage
-$(HANDOFF_DIR)/$(DESIGN)_cells.txt: $(FLOW_WORK)/cells/6_final.txt scripts/handoff_cells.py
+$(HANDOFF_DIR)/$(DESIGN)_cells.txt: $(HANDOFF_CELL_FINAL) scripts/handoff_cells.py
 	@mkdir -p $(HANDOFF_DIR)
-	$(PYTHON) scripts/handoff_cells.py $(FLOW_WORK)/cells/*.txt --out $@.new
+	$(PYTHON) scripts/handoff_cells.py $(HANDOFF_CELL_REPORTS) --out $@.new
 	@mv $@.new $@
 
 # Check the views against the source constraints and sign-off
@@ -104,7 +108,7 @@ HANDOFF_FRESH        = HANDOFF_NETLIST=$(abspath $(HANDOFF_NETLIST)) HANDOFF_TOP
 HANDOFF_ROUTED       = HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF))
 HANDOFF_CHECK        = $(PYTHON) scripts/handoff_check.py --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
                        --signoff $(HANDOFF_SIGNOFF_OUT)/report.json --liberty $(HANDOFF_LIBERTY) \
-                       --lef $(HANDOFF_LEF) --config signoff/$(DESIGN).toml --cell $(DESIGN)
+                       --lef $(HANDOFF_LEF) --config $(HANDOFF_CONFIG) --cell $(DESIGN)
 
 # Time one mode and corner: design, SDC, corner and report
 define handoff_time
@@ -128,15 +132,19 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_timing_rule,$(mode),$(corner)))))
 
 # Run sign-off's parasitics and slack checks on this build
-$(HANDOFF_SIGNOFF_OUT)/report.json: $(FLOW_FINAL_DEF)
+$(HANDOFF_SIGNOFF_OUT)/report.json: $(HANDOFF_ODB)
 	@mkdir -p $(dir $(HANDOFF_SIGNOFF_OUT))
-	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) --only parasitics,slack -j $(THREADS) \
+	$(SIGNOFF) run $(HANDOFF_CONFIG) -D build=$(BUILD) --only parasitics,slack -j $(THREADS) \
 	  --out $(HANDOFF_SIGNOFF_OUT) > $(HANDOFF_SIGNOFF_OUT).log 2>&1; tail -n 1 $(HANDOFF_SIGNOFF_OUT).log
 	@test -f $@
 
 handoff-check: $(HANDOFF_TIMING) $(HANDOFF_LIBERTY) $(HANDOFF_LEF) $(HANDOFF_SIGNOFF_OUT)/report.json \
   scripts/handoff_check.py
 	$(HANDOFF_CHECK) --dir $(HANDOFF_CHECK_DIR) --out $(HANDOFF_CHECK_DIR)/summary.txt
+	@echo "handoff-check: the hand-off GDS against the one that sign-off reads"
+	@sha256sum $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_GDS) | tee $(HANDOFF_CHECK_DIR)/gds.sha256
+	@test "$$(cut -d' ' -f1 $(HANDOFF_CHECK_DIR)/gds.sha256 | sort -u | wc -l)" = 1 || \
+	  { echo "handoff-check: FAIL the hand-off GDS differs from $(HANDOFF_GDS)"; exit 1; }
 
 # Show the check failing on changed port delays and a poor view
 # The case lowers the FF hold budget of scan_in[8] by 10 ps, which moves

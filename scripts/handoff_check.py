@@ -241,6 +241,15 @@ def check_liberty(path, cell_name, lef_ports, die_area, unread, lines):
     return failures
 
 
+def read_configs(path):
+    """The configuration and every file it includes, relative to the project root"""
+    config = tomllib.load(open(path, "rb"))
+    included = config.get("include", [])
+    if isinstance(included, str):
+        included = [included]
+    return [config] + [part for name in included for part in read_configs(name)]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views against the source and sign-off.")
     parser.add_argument("--dir", required=True, help="folder of the timing reports")
@@ -262,9 +271,8 @@ def main():
         print("handoff_check: comparing timing with the source constraints and sign-off", flush=True)
         failures += compare_timing(args, lines)
         print("handoff_check: reading the timing views", flush=True)
-        config = tomllib.load(open(args.config, "rb"))
-        unread = {name for entry in config.get("allow", []) if entry.get("what") == "unread_input"
-                  for name in entry.get("names", [])}
+        unread = {name for config in read_configs(args.config) for entry in config.get("allow", [])
+                  if entry.get("what") == "unread_input" for name in entry.get("names", [])}
         lef_ports, die_area = read_lef_ports(args.lef)
         for path in args.liberty:
             failures += check_liberty(path, args.cell, lef_ports, die_area, unread, lines)
