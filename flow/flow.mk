@@ -322,11 +322,21 @@ signoff: final
 	echo "signoff: signoff/$(DESIGN).toml, log in $(SIGNOFF_OUT).log"; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	tail -n 1 $(SIGNOFF_OUT).log; \
-	for check in clock-check floorplan-check scan-shift reset-xcheck; do \
+	for check in release-check clock-check floorplan-check scan-shift reset-xcheck fill-fuzz-long; do \
 	  echo "signoff: make $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# Compare the final DEF with release 1.0's
+# Release 1.0 must rebuild exactly, at the thread count that made it, while
+# later releases are ECOs on its database.
+RELEASE_DEF_SHA = runs/release_1_0_def.sha256
+.PHONY: release-check
+release-check: $(FLOW_FINAL_DEF)
+	@expected=$$(cut -d ' ' -f 1 $(RELEASE_DEF_SHA)); actual=$$(sha256sum < $< | cut -d ' ' -f 1); \
+	if [ "$$expected" = "$$actual" ]; then echo "release-check: PASS $< equals release 1.0's final DEF"; \
+	else echo "release-check: FAIL $< is $$actual, release 1.0's final DEF is $$expected (THREADS=$(THREADS))"; exit 1; fi
 
 # Draw the floorplan with the units and pins
 # The picture is committed, so it is written into runs/ from the routed DEF
