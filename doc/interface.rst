@@ -525,20 +525,37 @@ does not drop them. Invalidate-all drops them (see below).
 
 From release 1.1, register 8 (``drops``) counts every finished line that
 the fill unit drops under (a), (b) or (c). A line that is never finished
-is not counted. That covers a partial line dropped at a redirect, the
-retire groups dropped while fill is disabled or during invalidate-all, and
-the line that an instruction of more than ``SLOTS`` micro-ops starts. A
-finished line that waits and is then dropped by invalidate-all, or lost at
-a core reset, is neither written nor counted. Apart from these lines,
+is not counted. That covers a line with no slots, the line that an
+instruction of more than ``SLOTS`` micro-ops starts, a partial line, and
+the retire groups dropped while fill is disabled, during invalidate-all or
+while the core domain is not ready. A line that has ended but whose
+finishing group has not yet been sampled is not finished either. It can be
+lost, and is then neither written nor counted, at a redirect, at a miss
+that the fill unit takes, when fill enable is cleared, at invalidate-all,
+when the lookup starts while the fill unit is not armed, and at a core
+reset. A finished line that waits and is then dropped by invalidate-all,
+or lost at a core reset, is not counted either. Apart from these lines,
 ``fills`` plus ``drops`` equals the number of finished lines that hold at
 least one slot. Check that sum rather than either counter alone, because
-which lines under (a) and (c) are dropped is not specified. The drop of a
-line whose finishing group is sampled at edge *E* is added to ``drops``
-at edge *E+2*, so a read accepted after edge *E+2* returns it. When a
-write clears ``drops`` at the edge at which a drop is added, the clear
-wins and that drop is lost. A core reset clears ``drops``, and a drop not
-yet added when the reset takes effect is lost. A reset of the register
-domain alone leaves ``drops`` counting.
+which lines under (a) and (c) are dropped is not specified.
+
+The drop of a line whose finishing group is sampled at edge *E* is added
+to ``drops`` at edge *E+3*. A read accepted at edge *E+3* returns the old
+count, and one accepted at edge *E+4* or later returns the new count. At
+most two drops are added at one edge (for example a line that ended with
+one group and a line that starts in the next group and is finished by
+it), so ``drops`` can step by two. When a write that clears ``drops`` is accepted
+at edge *E+3*, the clear wins and that drop is lost. A core reset clears
+``drops``, and the drop is lost when the core domain is in reset at edge
+*E+1*, *E+2* or *E+3*. A reset of the register domain alone leaves
+``drops`` counting.
+
+You can place the acceptance edge of a register access only to within
+about one ``core_clk`` cycle, because the request crosses into
+``core_clk`` through two synchronizer flops. A read accepted within a
+cycle of the edge that adds a drop can therefore return either the old or
+the new count, and a clear sent while lines are being dropped can land on
+either side of a drop.
 
 The write first probes the tags for the line's start PC. It reuses the way
 that holds that start PC, else the lowest-numbered invalid way of the set,

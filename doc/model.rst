@@ -270,11 +270,20 @@ above, so a testbench must check only the sum against the RTL.
 
 The model numbers the edge that samples a group by the group's cycle. A
 line whose finishing group is sampled at edge *E* adds one to the counter
-at edge *E+2*. Each count, ``ClearDrops`` and ``CoreReset`` goes into
-``drop_log`` with its edge. ``drops_read(edge)`` gives what a read accepted at that edge
-returns, which is every count at an earlier edge, with a clear or reset
-winning over a count at the same edge, and ``drops`` gives the final
-value. The counter wraps at 32 bits.
+at edge *E+3*, so a ``CoreReset`` that takes effect at edge *E+1*, *E+2*
+or *E+3* loses it. Each count, ``ClearDrops`` and ``CoreReset`` goes into
+``drop_log`` with its edge. ``drops_read(edge)`` gives what a read
+accepted at that edge returns, which is every count at an earlier edge,
+with a clear or reset winning over a count at the same edge, and
+``drops`` gives the final value. The counter wraps at 32 bits. The random
+streams of ``test_fills_plus_drops_equal_finished_lines`` never put more
+than two counts at one edge, and ``test_two_drops_at_one_edge`` shows two.
+
+The model takes the edge at which a read or clear is accepted as exact.
+Through the register port you see that edge only to within about one
+cycle, so your testbench must accept either the old or the new count for
+a read accepted within a cycle of a counting edge, and a clear sent then
+may land on either side of that count.
 
 Lookup and replacement
 ----------------------

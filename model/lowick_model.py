@@ -19,9 +19,9 @@ WALK_CYCLES = SETS
 RESET_HOLD = 4
 COUNTER_MASK = (1 << 32) - 1
 
-# A drop is registered in the fill unit one edge after the finishing group
-# and added to the counter at the next edge.
-DROP_COUNT_EDGES = 2
+# The fill unit notes a finishing line one edge after its group, registers
+# the lines dropped at the next edge, and the counter adds them at the third.
+DROP_COUNT_EDGES = 3
 COUNTED_DROPS = ("buffers full", "branch ring")
 
 # One tag probe, then the tag, metadata and slot writes on consecutive edges.

@@ -1475,16 +1475,16 @@ def numbers(lines):
     return [(line.start_pc - 0x1000) // 4 for line in lines]
 
 
-def test_drop_under_rule_a_counts_two_edges_later():
+def test_drop_under_rule_a_counts_three_edges_later():
     result = fill(return_chain(14), 0x1000)
     assert numbers(result.counted()) == [3, 5, 7, 9, 11]
     assert [line.cycle for line in result.counted()] == [4, 6, 8, 10, 12]
-    assert result.drop_log == [(edge, "count") for edge in (6, 8, 10, 12, 14)]
+    assert result.drop_log == [(edge, "count") for edge in (7, 9, 11, 13, 15)]
     assert result.drops == 5
     assert len(result.lines) + result.drops == 13
 
     # Read the old value at the counting edge and the new one an edge later
-    assert [result.drops_read(edge) for edge in (5, 6, 7, 8, 9)] == [0, 0, 1, 1, 2]
+    assert [result.drops_read(edge) for edge in (6, 7, 8, 9, 10)] == [0, 0, 1, 1, 2]
 
     # Check (a) for every drop and for the lines that the model keeps
     for line in result.counted():
@@ -1501,7 +1501,7 @@ def test_drop_under_rule_b():
     [line] = result.counted()
     assert (line.start_pc, line.cycle) == (0x10C, 1)
     assert allowed_drops(line, result) == {"b"}
-    assert result.drop_log == [(3, "count")]
+    assert result.drop_log == [(4, "count")]
     assert (len(result.lines), result.drops) == (2, 1)
 
 
@@ -1521,7 +1521,7 @@ def test_drop_under_rule_c():
     [line] = result.counted()
     assert (line.start_pc, line.opened, line.cycle) == (0x120, 2, 3)
     assert allowed_drops(line, result) == {"a", "c"}
-    assert result.drop_log == [(5, "count")]
+    assert result.drop_log == [(6, "count")]
     assert result.drops == 1
 
     # Finish it a cycle later, when a buffer is free, so the model keeps it
@@ -1530,6 +1530,23 @@ def test_drop_under_rule_c():
     assert "c" in allowed_drops(result.lines[2], result)
     [line] = result.counted()
     assert (line.start_pc, allowed_drops(line, result), result.drops) == (0x200, {"a"}, 1)
+
+
+def test_two_drops_at_one_edge():
+    # Finish the waiting line at 0x300 and the line at 0x400 in group 3, both buffers busy
+    stream = [[uop(0x100, RETURN), uop(0x200)], [uop(0x204, RETURN), uop(0x300)],
+              [uop(0x304, RETURN)], [uop(0x400), uop(0x404, RETURN), uop(0x500)],
+              [uop(0x504, RETURN)], [uop(0x600)]]
+    result = fill(stream, 0x100, write_cycles=4)
+    assert [(line.start_pc, line.opened, line.cycle) for line in result.counted()] == [
+        (0x300, 1, 3), (0x400, 3, 3)]
+    for line in result.counted():
+        assert "a" in allowed_drops(line, result)
+
+    # Add both at edge 6, so a read accepted at edge 7 sees the step of two
+    assert result.drop_log == [(6, "count"), (6, "count")]
+    assert [result.drops_read(edge) for edge in (6, 7)] == [0, 2]
+    assert len(result.lines) + result.drops == len(result.finished())
 
 
 def test_unfinished_lines_are_not_counted():
@@ -1546,9 +1563,9 @@ def test_unfinished_lines_are_not_counted():
     assert (result.counted(), result.drop_log, result.drops) == ([], [], 0)
 
 
-@pytest.mark.parametrize("clear, expected", [(5, 5), (6, 4), (7, 4), (14, 0), (15, 0)])
+@pytest.mark.parametrize("clear, expected", [(6, 5), (7, 4), (8, 4), (15, 0), (16, 0)])
 def test_clear_at_the_counting_edge_wins(clear, expected):
-    stream = return_chain(14)
+    stream = return_chain(14) + [[] for _ in range(4)]
     stream.insert(clear, ClearDrops())
     result = fill(stream, 0x1000)
     print(f"clear at edge {clear}: drops {result.drops}")
@@ -1562,7 +1579,7 @@ def test_counter_wraps(monkeypatch):
     assert lowick_model.COUNTER_MASK == (1 << 32) - 1
     monkeypatch.setattr(lowick_model, "COUNTER_MASK", 3)
     result = fill(return_chain(14), 0x1000)
-    assert [result.drops_read(edge) for edge in (7, 9, 11, 13, 15)] == [1, 2, 3, 0, 1]
+    assert [result.drops_read(edge) for edge in (8, 10, 12, 14, 16)] == [1, 2, 3, 0, 1]
 
 
 def test_core_reset_clears_and_loses_drops():
@@ -1572,12 +1589,13 @@ def test_core_reset_clears_and_loses_drops():
     stream[12:] = [[] for _ in range(ready - 11)] + [Redirect(0x1000)] + return_chain(8)
     result = fill(stream, 0x1000)
 
-    # Count the drops before the reset, then clear them and lose the drop of line 9
+    # Count the drops before the reset, then clear them and lose those of lines 7 and 9
     assert result.resets == [Reset(cycle=11, ready=ready, written=5)]
     assert [(line.start_pc, reason) for line, reason in result.dropped[:5]] == [
         (0x100C, "buffers full"), (0x1014, "buffers full"), (0x101C, "buffers full"),
         (0x1024, "buffers full"), (0x1020, "reset")]
-    assert [result.drops_read(edge) for edge in (11, 12, 13)] == [3, 0, 0]
+    assert result.drop_log[:4] == [(7, "count"), (9, "count"), (11, "count"), (11, "reset")]
+    assert [result.drops_read(edge) for edge in (11, 12, 13, 14)] == [2, 0, 0, 0]
 
     # Drop lines 3 and 5 of the chain again after the reset
     after = [line for line in result.counted() if line.cycle > ready]
@@ -1593,6 +1611,24 @@ def test_core_reset_clears_and_loses_drops():
     assert (cache.counters["fills"], cache.counters["drops"]) == (5, 2)
     valid = [entry.line for entries in cache.sets for entry in entries if entry.valid]
     assert all(line.cycle > ready for line in valid)
+
+
+@pytest.mark.parametrize("reset, kept", [(2, 0), (3, 0), (4, 0), (5, 1)])
+def test_core_reset_within_three_edges_loses_the_drop(reset, kept):
+    conds = [uop(0x100 + 4 * k, COND, alt_pc=0x900 + 4 * k) for k in range(5)]
+    stream = [conds + [uop(0x114), uop(0x118), uop(0x11C)],
+              [uop(0x120, SERIAL), uop(0x200)], [uop(0x204, SERIAL), uop(0x300)]]
+    stream += [[] for _ in range(4)]
+    stream.insert(reset, CoreReset())
+    result = fill(stream, 0x100, write_cycles=1)
+
+    # Drop the line at edge 1 and read the counter at every edge up to the reset
+    [line] = result.counted()
+    assert line.cycle == 1
+    reads = [result.drops_read(edge) for edge in range(reset + 1)]
+    print(f"core reset at edge {reset}: reads {reads}")
+    assert max(reads) == kept
+    assert result.drops == 0
 
 
 def test_redirect_held_through_core_reset():
