@@ -7,13 +7,16 @@ MUTANT_SEARCH ?=
 MUTANT_OUT     = $(shell mkdir -p $(BUILD)/mutants && readlink -f $(BUILD))/mutants
 MUTANT_SYNTH   = $(SYNTH_EXE) $(abspath $(MUTANT_SRC)/synth_mutant.tcl)
 
-# Harnesses: the whole block with legal retire groups, or the fill unit alone
+# Harnesses: the whole block with legal retire groups, the fill unit alone, or
+# the lookup unit alone
 # The SRAM wrappers of the block are replaced by copies that hold the address
 # while the macro is idle, and the macros are compared at their pins.
-MUTANT_TOP_top   := lb_proof_top
-MUTANT_TOP_fill  := lb_fill_proof
-MUTANT_RTL_top    = $(MUTANT_SRC)/proof_top.sv $(MUTANT_SRC)/sram_idle.sv $(filter-out rtl/lb_sram_%,$(SYNTH_RTL))
-MUTANT_RTL_fill   = $(MUTANT_SRC)/fill_proof.sv rtl/lb_clock_gate.sv rtl/lb_fill.sv
+MUTANT_TOP_top    := lb_proof_top
+MUTANT_TOP_fill   := lb_fill_proof
+MUTANT_TOP_lookup := lb_lookup_proof
+MUTANT_RTL_top     = $(MUTANT_SRC)/proof_top.sv $(MUTANT_SRC)/sram_idle.sv $(filter-out rtl/lb_sram_%,$(SYNTH_RTL))
+MUTANT_RTL_fill    = $(MUTANT_SRC)/fill_proof.sv rtl/lb_clock_gate.sv rtl/lb_fill.sv
+MUTANT_RTL_lookup  = $(MUTANT_SRC)/lookup_proof.sv rtl/lb_lookup.sv
 mutant_field = $(shell awk -v name=$(1) '$$1 == name {print $$$(2)}' $(MUTANT_SRC)/expected.tsv)
 
 .PHONY: equiv-mutants

@@ -19,6 +19,11 @@ set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
 # Build and write the netlist
-read_rtl -top $top -parameter SLOTS=$::env(SLOTS) -ignore_assertions $sources
+# The lookup harness has no SLOTS parameter, which the reader refuses.
+set parameters {}
+if {$top ne "lb_lookup_proof"} {
+    set parameters [list -parameter SLOTS=$::env(SLOTS)]
+}
+read_rtl -top $top {*}$parameters -ignore_assertions $sources
 synthesize
 write_netlist $netlist
