@@ -20,6 +20,9 @@ include tools/sim.mk
 include tools/netsim.mk
 include tools/fuzz.mk
 
+# Unit proofs of the surviving mutants
+include tests/mutant_proofs/proofs.mk
+
 # Layout flow
 include flow/flow.mk
 include flow/handoff.mk
