@@ -82,6 +82,7 @@ scan-shift-cases: scan-shift-inputs
 NETSIM_RESET        = $(NETSIM_DIR)/reset
 NETSIM_RESET_SEEDS ?= 1 2 3
 NETSIM_SYNTH       ?= $(BUILD)/synth/$(DESIGN).v
+NETSIM_DESIGN      ?= design.json
 NETSIM_RESET_RUN    = $(NETSIM_SIM) --top reset_xcheck_tb tests/reset_xcheck_tb.sv
 
 # Run the RTL and the synthesized netlist from unknown flops and SRAMs
@@ -89,8 +90,8 @@ reset-xcheck: $(NETSIM_CELLS)
 	@test -n "$(SIM_EXE)" || { echo "reset-xcheck: FAIL the simulator is not on PATH"; exit 1; }
 	@test -f $(NETSIM_SYNTH) || { echo "reset-xcheck: FAIL no synthesized netlist $(NETSIM_SYNTH), run make synth"; exit 1; }
 	@rm -rf $(NETSIM_RESET)/rtl $(NETSIM_RESET)/netlist
-	@$(PYTHON) scripts/reset_xcheck.py sources --out $(NETSIM_RESET)/rtl
-	@$(PYTHON) scripts/reset_xcheck.py sources --netlist $(NETSIM_SYNTH) --out $(NETSIM_RESET)/netlist
+	@$(PYTHON) scripts/reset_xcheck.py --design $(NETSIM_DESIGN) sources --out $(NETSIM_RESET)/rtl
+	@$(PYTHON) scripts/reset_xcheck.py --design $(NETSIM_DESIGN) sources --netlist $(NETSIM_SYNTH) --out $(NETSIM_RESET)/netlist
 	@failed=0; for view in rtl netlist; do for seed in $(NETSIM_RESET_SEEDS); do \
 	  log=$(NETSIM_RESET)/$$view/seed$$seed.log; start=$$(date +%s); status=0; \
 	  $(NETSIM_RESET_RUN) --seed $$seed -f $(NETSIM_RESET)/$$view/sources.f > $$log 2>&1 || status=$$?; \
