@@ -1,7 +1,7 @@
 diff -ruN a/tb/lb_tb_drops.svh b/tb/lb_tb_drops.svh
 --- a/tb/lb_tb_drops.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/lb_tb_drops.svh	2026-12-20 15:10:12.398362367 +0000
-@@ -0,0 +1,332 @@
++++ b/tb/lb_tb_drops.svh	2026-12-20 16:24:12.242239447 +0000
+@@ -0,0 +1,521 @@
 +// Dropped-line counter
 +
 +localparam bit [47:0] BASE_PAIR = 48'h6e47_d3a0_5900;
@@ -334,9 +334,198 @@ diff -ruN a/tb/lb_tb_drops.svh b/tb/lb_tb_drops.svh
 +  reg_expect(A_DROPS, 32'h1, "drops after a core reset and one line with a fifth branch");
 +  check_counters();
 +endtask
++
++// Armed lines that end with their retire group while the lookup runs
++localparam bit [47:0] BASE_ARMED_END = 48'h6e47_d3a0_5c00;
++localparam bit [47:0] BASE_ARMED_LONG = 48'h6e47_d3a0_5c80;
++localparam bit [47:0] ARMED_END_LOOP = 48'h6e47_d3a0_5d00;
++localparam bit [47:0] ARMED_END_JUMP = 48'h6e47_d3a0_5d40;
++localparam int ARMED_END_SWEEP = 3;
++
++// Build nine eight-slot lines, nine 16-slot lines and two eight-slot loops
++// The first loop returns to its own start. The second ends with a serializing micro-op and a
++// direct jump back to its start, so the jump retires alone after the line.
++task automatic prog_armed_end();
++  place_at(BASE_ARMED_END);
++  for (int k = 0; k < 9; k++) begin
++    plain(4);
++    plain(3);
++    serial(1, 0);
++  end
++  place_at(BASE_ARMED_LONG);
++  for (int k = 0; k < 9; k++) begin
++    plain(8);
++    plain(7);
++    serial(1, 0);
++  end
++  place_at(ARMED_END_LOOP);
++  plain(4);
++  plain(3);
++  ret(1, ARMED_END_LOOP);
++  place_at(ARMED_END_JUMP);
++  plain(4);
++  plain(3);
++  serial(1, 0);
++  jump(ARMED_END_JUMP);
++endtask
++
++// Retire one pass of a loop line, then its finishing group
++// With jumps the direct jump retires alone between the two, and two idle cycles follow it.
++task automatic retire_loop_passes(bit [47:0] line, bit jumps);
++  if (jumps) begin
++    retire_start(line, 8, 0, 0);
++    retire_stop_at(line, 1);
++    wait_retire_done(20);
++    wait_cycles(2);
++    retire_start(line, 8, 0, 0);
++    retire_stop_at(line, 1);
++  end else begin
++    retire_start(line, 8, 0, 0);
++    retire_stop_at(line, 2);
++  end
++  wait_retire_done(20);
++endtask
++
++// Drop an armed line that ends with its group while the lookup runs
++// Eight-slot or 16-slot lines finish at eight micro-ops a cycle while the block is stopped,
++// and probes of missing addresses slow the writes, so two of them can still wait when a
++// redirect into the resident loop line arms the fill unit and starts the lookup. The loop
++// line then retires in one group, which it fills to the last lane, and may be dropped under
++// rule (a). A drop must be counted at its finishing group. The last line before the redirect
++// ends without a finishing group and is lost, so it is not counted.
++task automatic armed_end_trial(bit [47:0] base, bit [47:0] line, bit jumps, int lines, int offset);
++  int fills_before;
++  int drops_before;
++  int fills;
++  int drops;
++  int finished;
++  bit found;
++  max_cycles = max_cycles + 400;
++  invalidate_all("before an armed line that ends with its group");
++
++  // Write the loop line and see it hit
++  enter_miss(line);
++  retire_loop_passes(line, jumps);
++  wait_cycles(write_bound + 4);
++  look_up_line(line, 60, found);
++  if (!found) begin
++    fail($sformatf("bench: loop line %h was not written before the armed trial", line));
++    return;
++  end
++
++  // Finish the lines from the base while stopped, with missing probes on the tag port
++  read_line_counters(fills_before, drops_before);
++  enter_miss(base);
++  rules_start(base);
++  noise_pcs.delete();
++  for (int i = 0; i < 4; i++)
++    noise_pcs.push_back(NOWHERE + 48'h700 + 48'(4 * i));
++  fetch_flood = 1;
++  retire_start(base, 8, 0, 0);
++  retire_stop_at(at(base, 3 * lines), 1);
++  wait_retire_done(50);
++
++  // Arm the fill unit for the loop line and retire it while the lookup runs
++  redirect(line);
++  fetch_flood = 0;
++  @(tick);
++  rules_stop();
++  finished = rule_line_pc.size() + 1;
++  wait_cycles(offset);
++  retire_loop_passes(line, jumps);
++  wait_cycles(write_bound + CANCEL_EDGES + 4);
++  enter_miss(NOWHERE + 48'h6c0 + 48'(4 * offset));
++  wait_cycles(write_bound);
++
++  // Compare fills and drops with the finished lines
++  read_line_counters(fills, drops);
++  fills = fills - fills_before;
++  drops = drops - drops_before;
++  if (fills + drops != finished)
++    fail($sformatf("armed line %h ended with its group %0d edges after the redirect that followed %0d lines from %h%s: fills rose by %0d and drops by %0d, but %0d lines were finished (Fill, Line write)",
++                   line, offset + 1, lines, base, jumps ? ", direct jumps retired alone after it" : "", fills, drops, finished));
++  else
++    note($sformatf("armed line %h, %0d edges after the redirect that followed %0d lines from %h%s: %0d lines finished, %0d written, %0d dropped",
++                   line, offset + 1, lines, base, jumps ? ", jumps after it" : "", finished, fills, drops));
++  check_counters();
++endtask
++
++// Sweep the armed line over the lines before the redirect and the first edges of the lookup
++task automatic armed_end_cases();
++  note("takeover: an armed line that ends with its group while the lookup runs and other lines wait");
++  for (int variant = 0; variant < 4; variant++)
++    for (int lines = 4; lines < 9; lines++)
++      for (int offset = 0; offset < ARMED_END_SWEEP; offset++)
++        armed_end_trial(variant[1] ? BASE_ARMED_LONG : BASE_ARMED_END, variant[0] ? ARMED_END_JUMP : ARMED_END_LOOP,
++                        variant[0], lines, offset);
++endtask
++
++// Carry a line whose first branch retires in lane 6
++// Line A takes 12 slots and the six-micro-op instruction after it does not fit. At eight
++// micro-ops a cycle that instruction starts in lanes 4 to 7 of the second group, so the third
++// group holds its last two micro-ops and the first branch of the carried line B in lane 6.
++localparam bit [47:0] BASE_LANE_SIX = 48'h6e47_d3a0_5e00;
++localparam bit [47:0] LANE_SIX_TARGET = NOWHERE + 48'h640;
++
++task automatic prog_lane_six();
++  place_at(BASE_LANE_SIX);
++  plain(4);
++  plain(4);
++  plain(4);
++  plain(6);
++  for (int k = 0; k < 4; k++)
++    plain(1);
++  cond(1, LANE_SIX_TARGET, B_NT);
++  plain(1);
++  serial(1, 0);
++  plain(4);
++  plain(3);
++  serial(1, 0);
++  plain(4);
++  plain(4);
++endtask
++
++// Check the branch of the carried line by its outcome and its exit
++// With the predictor's directions the whole line must be delivered. With branch 0 predicted
++// taken the line must mismatch at it, so that exactly slots 0 to 10 are delivered and
++// dec_next_pc is the branch's recorded exit.
++task automatic lane_six_case();
++  bit [47:0] line;
++  bit [47:0] none [$];
++  bit found;
++  int prior;
++  line = at(BASE_LANE_SIX, 3);
++  line_write_case("a carried line whose first branch retires in lane 6",
++                  at(BASE_LANE_SIX, 0), at(BASE_LANE_SIX, 0), 8, '0, at(BASE_LANE_SIX, 15), 1, none, none);
++  if (rule_line_pc.size() < 2 || rule_line_pc[1] != line)
++    fail($sformatf("bench: the lane 6 case did not finish the carried line %h second", line));
++
++  // Whole line along the recorded directions
++  look_up_line(line, 34, found);
++  if (!found) begin
++    fail($sformatf("bench: carried line %h was not written, so its branch from lane 6 went unchecked", line));
++    return;
++  end
++
++  // Mismatch at the branch
++  predictor_table[line] = 3'b001;
++  prior = delivered_mismatch.exists(line) ? delivered_mismatch[line] : 0;
++  redirect(line);
++  wait_cycles(12);
++  predictor_table.delete(line);
++  if (!delivered_mismatch.exists(line) || delivered_mismatch[line] == prior)
++    fail($sformatf("line %h with its branch in slot 10 predicted taken was not delivered as a mismatch (Direction compare)", line));
++  else if (last_line_pc != line || last_line_len != 11 || last_line_next != LANE_SIX_TARGET)
++    fail($sformatf("line %h mismatching at branch 0: %0d slots and next %h, expected 11 slots and exit %h (Direction compare, Line end rules)",
++                   line, last_line_len, last_line_next, LANE_SIX_TARGET));
++  else
++    note($sformatf("line %h: branch from lane 6 kept with its outcome, slot and exit", line));
++  enter_miss(NOWHERE + 48'h6f0);
++  check_counters();
++endtask
 diff -ruN a/tb/lb_tb_fill_rules.svh b/tb/lb_tb_fill_rules.svh
---- a/tb/lb_tb_fill_rules.svh	2026-12-20 14:25:27.307981283 +0000
-+++ b/tb/lb_tb_fill_rules.svh	2026-12-20 14:50:17.709862015 +0000
+--- a/tb/lb_tb_fill_rules.svh	2026-12-20 15:39:10.700549485 +0000
++++ b/tb/lb_tb_fill_rules.svh	2026-12-20 15:39:10.707340308 +0000
 @@ -286,11 +286,15 @@
        continue;
  
@@ -404,8 +593,8 @@ diff -ruN a/tb/lb_tb_fill_rules.svh b/tb/lb_tb_fill_rules.svh
  endtask
  
 diff -ruN a/tb/lb_tb_state.svh b/tb/lb_tb_state.svh
---- a/tb/lb_tb_state.svh	2026-12-20 14:25:27.308102931 +0000
-+++ b/tb/lb_tb_state.svh	2026-12-20 14:32:23.576269757 +0000
+--- a/tb/lb_tb_state.svh	2026-12-20 15:39:10.700742807 +0000
++++ b/tb/lb_tb_state.svh	2026-12-20 15:39:10.707760456 +0000
 @@ -263,6 +263,7 @@
  localparam bit [3:0] A_MISSES = 4'd5;
  localparam bit [3:0] A_MISMATCHES = 4'd6;
@@ -415,8 +604,8 @@ diff -ruN a/tb/lb_tb_state.svh b/tb/lb_tb_state.svh
  // Region bases, spread over the tag bits
  localparam bit [47:0] BASE_LOOP = 48'h3a6b_5c00_0100;
 diff -ruN a/tb/lb_tb_tests.svh b/tb/lb_tb_tests.svh
---- a/tb/lb_tb_tests.svh	2026-12-20 14:25:27.308159196 +0000
-+++ b/tb/lb_tb_tests.svh	2026-12-20 14:50:17.710715035 +0000
+--- a/tb/lb_tb_tests.svh	2026-12-20 15:39:10.700821926 +0000
++++ b/tb/lb_tb_tests.svh	2026-12-20 15:45:35.255473777 +0000
 @@ -149,14 +149,21 @@
    check_counter(A_MISMATCHES, "mismatches");
  endtask
@@ -512,7 +701,25 @@ diff -ruN a/tb/lb_tb_tests.svh b/tb/lb_tb_tests.svh
  
    // Leave the loop
    forbid_miss = 0;
-@@ -1302,6 +1327,7 @@
+@@ -1213,6 +1238,7 @@
+   prog_takeover();
+   for (int k = 0; k < 3; k++)
+     prog_armed(BASE_ARMED + 48'(k * 'h1040));
++  prog_armed_end();
+   start_up();
+   for (int i = 0; i < 5; i++)
+     starts[i] = at(BASE_TAKEOVER, 3 + 2 * i);
+@@ -1290,6 +1316,9 @@
+   for (int k = 0; k < 3; k++)
+     armed_fill(BASE_ARMED + 48'(k * 'h1040), 12 + 8 * k);
+   check_counters();
++
++  // Case: armed line dropped at its group end while the lookup runs
++  armed_end_cases();
+ endtask
+ 
+ // Reset from random contents and reset each domain alone
+@@ -1302,6 +1331,7 @@
    int misses;
    max_cycles = 9000;
    prog_loop();
@@ -520,7 +727,7 @@ diff -ruN a/tb/lb_tb_tests.svh b/tb/lb_tb_tests.svh
    start_up();
  
    // Look up every set with all-ones and zero tags
-@@ -1358,6 +1384,7 @@
+@@ -1358,6 +1388,7 @@
    reg_expect(A_CONTROL, CONTROL_RESET, "control after a core reset");
    reg_expect(A_HITS, 32'h0, "hits after a core reset");
    reg_expect(A_FILLS, 32'h0, "fills after a core reset");
@@ -528,7 +735,7 @@ diff -ruN a/tb/lb_tb_tests.svh b/tb/lb_tb_tests.svh
    check_counters();
  
    // Read right after a core reset
-@@ -1481,6 +1508,9 @@
+@@ -1481,6 +1512,9 @@
  
    // Case: exact cycle of a held redirect's miss
    held_redirect_cycle();
@@ -538,27 +745,31 @@ diff -ruN a/tb/lb_tb_tests.svh b/tb/lb_tb_tests.svh
  endtask
  
  // Invalidate mismatching lines by threshold and by invalidate-all
-@@ -1698,6 +1728,9 @@
+@@ -1698,6 +1732,10 @@
    prog_group();
    prog_purge();
    prog_rules();
 +  prog_pair(BASE_PAIR, 2);
 +  prog_pair(BASE_PAIR_SLOW, 2);
 +  prog_pair(BASE_PAIR_LATE, 3);
++  prog_lane_six();
    start_up();
  
    note("fill rate: three passes of a seven-line loop at eight micro-ops a cycle");
-@@ -1750,6 +1783,9 @@
+@@ -1750,6 +1788,12 @@
  
    // Case: Line write
    line_write_cases();
 +
 +  // Case: dropped lines under each Line write rule, and a clear against a drop
 +  drop_cases();
++
++  // Case: a carried line's branch in lane 6
++  lane_six_case();
  endtask
  
  // Check predictor updates for every branch count and mismatch
-@@ -1973,7 +2009,8 @@
+@@ -1973,7 +2017,8 @@
    reg_expect(A_MISSES, 32'h1, "misses after the first lookup");
    reg_expect(A_MISMATCHES, 32'h0, "mismatches");
    reg_expect(A_FILLS, 32'h0, "fills");
@@ -568,7 +779,7 @@ diff -ruN a/tb/lb_tb_tests.svh b/tb/lb_tb_tests.svh
      reg_expect(4'(a), 32'h0, "unused address");
    reg_expect(4'd3, 32'h0, "unused address");
  
-@@ -2078,6 +2115,7 @@
+@@ -2078,6 +2123,7 @@
    reg_expect(A_HITS, 32'h0, "hits after a clear");
    reg_expect(A_MISSES, 32'h0, "misses after a clear");
    reg_expect(A_FILLS, 32'h0, "fills after a clear");
@@ -576,7 +787,7 @@ diff -ruN a/tb/lb_tb_tests.svh b/tb/lb_tb_tests.svh
    forbid_miss = 1;
    redirect(at(BASE_LOOP, 4));
    wait_cycles(30);
-@@ -2281,6 +2319,8 @@
+@@ -2281,6 +2327,8 @@
    int extra_seeds [2];
    bit [47:0] pc;
    bit [31:0] value;
@@ -585,7 +796,7 @@ diff -ruN a/tb/lb_tb_tests.svh b/tb/lb_tb_tests.svh
    if (!$value$plusargs("random_cycles=%d", random_cycles))
      random_cycles = 52000;
    if (!$value$plusargs("regression_cycles=%d", regression_cycles))
-@@ -2317,12 +2357,17 @@
+@@ -2317,12 +2365,17 @@
      invalidate_all("before a fill under probes");
      pc = code_pc[random_below(code_count)];
      enter_miss(pc);
@@ -604,8 +815,8 @@ diff -ruN a/tb/lb_tb_tests.svh b/tb/lb_tb_tests.svh
      // Look up every instruction, so that every written line is judged
      for (int i = 0; i < code_count; i++) begin
 diff -ruN a/tb/lowick_lb_tb.sv b/tb/lowick_lb_tb.sv
---- a/tb/lowick_lb_tb.sv	2026-12-20 14:25:27.308246530 +0000
-+++ b/tb/lowick_lb_tb.sv	2026-12-20 14:32:23.623752974 +0000
+--- a/tb/lowick_lb_tb.sv	2026-12-20 15:39:10.700933344 +0000
++++ b/tb/lowick_lb_tb.sv	2026-12-20 15:39:10.708868574 +0000
 @@ -157,6 +157,7 @@
    `include "lb_tb_tests.svh"
    `include "lb_tb_directed.svh"
