@@ -1,0 +1,85 @@
+# ECO timing in one mode
+
+# Load the final database with the mode's constraints
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(ECO_MODE_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set mode $::env(ECO_MODE)
+set out $::env(ECO_TIMING_REPORT)
+
+# Extract the wires for both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file rootname $out].spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+# Collect the outputs of the new cells
+set through {}
+set handle [open $::env(ECO_CHANGES)]
+while {[gets $handle line] >= 0} {
+  lassign [split $line] kind name
+  if {$kind eq "added"} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: added cell $name is not in the final database"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend through [get_pins "$name/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+}
+close $handle
+if {[llength $through] == 0} {
+  error "eco: no added cell found in $::env(ECO_CHANGES)"
+}
+
+# Capture a timing report as text
+proc checks_text {arguments} {
+  set scratch $::out.tmp
+  report_checks {*}$arguments > $scratch
+  set handle [open $scratch]
+  set text [read $handle]
+  close $handle
+  file delete $scratch
+  return $text
+}
+
+# Report both checks at both corners
+set figures [open $out w]
+puts $figures [format "%-6s %-6s %-5s %10s %10s %8s %14s %12s" mode corner check wns_ps tns_ps failing \
+  new_logic_wns new_failing]
+foreach corner {slow fast} {
+  foreach {check delay} {setup max hold min} {
+    set text [checks_text [list -path_delay $delay -corner $corner -through $through -group_path_count 1 -format end]]
+    set slacks [regexp -all -inline -line {\s-?[0-9]+\.[0-9]+(?=\s+\((?:MET|VIOLATED)\)\s*$)} $text]
+    set new_slack [expr {[llength $slacks] ? [format %.1f [tcl::mathfunc::min {*}$slacks]] : "none"}]
+    set all_failing [regexp -all {\(VIOLATED\)} [checks_text [list -path_delay $delay -corner $corner \
+      -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0 -format end]]]
+    set new_failing [regexp -all {\(VIOLATED\)} [checks_text [list -path_delay $delay -corner $corner \
+      -through $through -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0 -format end]]]
+    puts $figures [format "%-6s %-6s %-5s %10.1f %10.1f %8d %14s %12d" $mode $corner $check \
+      [worst_slack -$delay -corner $corner] [total_negative_slack -$delay -corner $corner] $all_failing \
+      $new_slack $new_failing]
+  }
+}
+close $figures
+
+# Write the worst paths through the new logic
+set paths [file rootname $out]_paths.rpt
+file delete $paths
+foreach corner {slow fast} {
+  foreach delay {max min} {
+    report_checks -path_delay $delay -corner $corner -through $through -group_path_count 3 \
+      -fields {slew cap fanout} >> $paths
+  }
+}
+puts "eco: $mode timing in $out, paths through the new logic in $paths"
