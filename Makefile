@@ -29,6 +29,7 @@ include flow/handoff.mk
 
 # Release 1.1 ECO
 include eco/eco.mk
+include eco/signoff.mk
 
 # Continuous integration
 ci:

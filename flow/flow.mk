@@ -309,6 +309,8 @@ outline: $(FLOW_RESULTS)/1_synth.odb $(FLOW_WORK)/settings.txt
 # Sign-off
 # The whole run: the flow to GDS from the committed files, the sign-off
 # command in both modes at both corners, then the project's own checks.
+# Release 1.1's ECO starts from the same final database, with its own
+# sign-off and checks beside those of release 1.0.
 # Every part runs even when an earlier one fails, and the target fails if
 # any did.
 SIGNOFF_OUT  ?= $(BUILD)/signoff/$(DESIGN)
@@ -319,6 +321,8 @@ SIGNOFF_FLAGS ?=
 signoff: final
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@status=0; \
+	echo "signoff: release 1.1's ECO and sign-off in the background, log in $(SIGNOFF_OUT)_eco1.make.log"; \
+	$(MAKE) --no-print-directory eco1-signoff > $(SIGNOFF_OUT)_eco1.make.log 2>&1 & eco=$$!; \
 	echo "signoff: signoff/$(DESIGN).toml, log in $(SIGNOFF_OUT).log"; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	tail -n 1 $(SIGNOFF_OUT).log; \
@@ -326,6 +330,9 @@ signoff: final
 	  echo "signoff: make $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	wait $$eco || status=1; \
+	echo "signoff: release 1.1, from $(SIGNOFF_OUT)_eco1.make.log:"; \
+	grep -E '^(SIGNOFF|signoff:|eco: (PASS|FAIL)|[a-z0-9-]*: (PASS|FAIL))' $(SIGNOFF_OUT)_eco1.make.log; \
 	exit $$status
 
 # Compare the final DEF with release 1.0's
