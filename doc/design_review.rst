@@ -223,3 +223,130 @@ the phase for S2 passed, because the design already paused on an
 unanswered request. Every phase passes on the current RTL in both
 simulators. The run record "Second review cases" gives the failing lines
 and the figures.
+
+Release 1.1 review
+------------------
+
+Release 1.1 adds the dropped-line counter (register 8) as a functional
+ECO on the released layout. Its plan (the register, its event, and the
+ECO method) was given with the requirements to a reviewer who had no
+part in it, before the RTL and the ECO scripts were written. The findings
+and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 26 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Eight returns in one retire group while another finished line
+       waits would finish eight lines in one cycle, all dropped, so a
+       two-bit drop count would undercount.
+     - high
+     - Under the Line end rules a rest of a group that holds a further
+       line end is dropped without starting a line, so one group
+       finishes at most two lines, and at most two drops count at one
+       edge. The count is two bits wide.
+     - the model's random runs (no group finishes more than two lines,
+       two drops at one edge seen 3,844 times) and its two-drop test;
+       the patched bench's two-drop case in ``fill_rate``
+   * - E2
+     - The plan put the fill unit's new flops under the counter's clock
+       gate, which opens on a non-zero count only, so the count would
+       never be captured.
+     - high
+     - Only the 32 counter flops sit behind the new clock gate. The fill
+       unit's eight new flops are clocked from the core clock tree's
+       leaf nets beside them, as the resynthesized netlist clocks them.
+     - the ECO's clock report, the equivalence check of ``signoff-eco1``
+   * - E3
+     - ``fills + drops`` equals the finished lines only while no waiting
+       line is purged or lost at a reset, and the two counters are read
+       and cleared at different times.
+     - medium
+     - The specification lists the lines that are neither written nor
+       counted. The model checks every count at its edge, and the bench
+       checks the sum only where no line waits.
+     - model tests of the identity with invalidate-all; the patched
+       bench's identity checks
+   * - E4
+     - An unreset drop register could count after a reset a drop made
+       before it, and start unknown.
+     - medium
+     - Every new fill unit flop is reset with the core reset, and a drop
+       whose counting is under way when the reset takes effect is lost.
+     - model test of a reset within three edges of a drop; the patched
+       bench's core reset case; the reset check on the ECO netlist
+   * - E5
+     - The plan gave the read timing at an internal edge that the
+       register port cannot see.
+     - medium
+     - The specification says that a read or clear accepted within
+       about a cycle of a drop may fall on either side of it.
+     - the patched bench's clear sweep, which finds the acceptance edge
+       from reads before judging each clear
+   * - E6
+     - The frozen checks would fail on objects that the plan did not
+       list (new cones, repair cells, the changed clock and scan nets),
+       and a goal set from the synthesis difference would be too small,
+       since the read select is copied whole.
+     - medium
+     - The frozen table's exceptions name every class of new or removed
+       cell with its reason, and the goals come from the cones as
+       copied, with the repair cells on top.
+     - ``signoff-eco1`` frozen and goals checks
+   * - E7
+     - Repairs limited to hold and slew on new nets leave setup and
+       capacitance unrepaired, and new loads on released nets change
+       timing elsewhere.
+     - medium
+     - The ECO repairs setup, hold, slew and capacitance on new and
+       touched nets, then times the whole block in both modes at both
+       corners.
+     - ``make eco1-timing``; ``signoff-eco1`` slack and electrical checks
+   * - E8
+     - A new cell on a filler site can sit under released M1 and M2
+       wires.
+     - medium
+     - Fillers are taken out first, the new cells are legalized among
+       locked cells, and the router repairs the nets around them.
+     - the ECO's route report (no violation); ``signoff-eco1`` drc
+   * - E9
+     - The shortest chain (47 flops) is the ``reg_clk`` chain, so core
+       flops stitched into it would cross domains in shift.
+     - medium
+     - The new flops join a ``core_clk`` chain, chain 7, which grows from
+       776 to 816 flops.
+     - ``make eco1-scan-shift``
+   * - E10
+     - CI has no plan for the new level, and the ECO's database needs the
+       full release 1.0 route.
+     - medium
+     - CI runs the patched bench, coverage and mutants, and the early
+       constraint check on the patched netlist, beside the release 1.0
+       steps. The ECO itself runs in ``make signoff``.
+     - CI
+   * - E11
+     - "Rebuilds exactly" had nothing to compare with.
+     - low
+     - The final DEF's checksum of release 1.0 is committed, and ``make
+       signoff`` compares it.
+     - ``make release-check``
+   * - E12
+     - Zero-slot lines, the counter cone's boundary at the new fill
+       register, and the views of release 1.1 were not covered.
+     - low
+     - A line with no slot is not counted, the cone stops at every
+       register, new ones included, and ``make eco1-handoff`` writes the
+       views from the ECO's database.
+     - model tests; ``make eco1-handoff-check``
+
+Two questions were answered from the released design: a read of address 8
+returned 0 and a write to it was ignored before release 1.1, because every
+address bit is decoded, and the two equivalence checks compare the ECO's
+netlist with the resynthesized patched RTL (``equiv``) and with the
+patched RTL (``rtl``).

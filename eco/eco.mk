@@ -45,6 +45,7 @@ ECO_REPAIR_ROUNDS ?= 3
 ECO_LEAF_BUFFER   ?= BUFx4f_ASAP7_75t_L
 ECO_LEAF_LOADS    ?= 4
 ECO_LEAF_SLACK    ?= 60
+ECO_SLEW_MARGIN   ?= 10
 
 ECO_BASE         ?= $(BUILD)/flow
 ECO_NETLIST       = $(ECO_DIR)/synth/$(DESIGN).v
@@ -110,7 +111,7 @@ $(ECO_ODB) $(ECO_REPORTS)/scan_chains.rpt &: $(ECO_WORK)/cones.tsv $(ECO_BASE_CO
 	  ECO_CLOCK_SIBLING='$(ECO_CLOCK_SIBLING)' ECO_CLOCK_GATES='$(ECO_CLOCK_GATES)' ECO_SCAN_ENABLE=scan_en \
 	  ECO_SCAN_CHAIN=$(ECO_SCAN_CHAIN) ECO_CHAIN_LIMIT=$(ECO_CHAIN_LIMIT) ECO_ROOM_SHARE=$(ECO_ROOM_SHARE) \
 	  ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) \
-	  ECO_LEAF_BUFFER=$(ECO_LEAF_BUFFER) ECO_LEAF_LOADS=$(ECO_LEAF_LOADS) ECO_LEAF_SLACK=$(ECO_LEAF_SLACK) \
+	  ECO_LEAF_BUFFER=$(ECO_LEAF_BUFFER) ECO_LEAF_LOADS=$(ECO_LEAF_LOADS) ECO_LEAF_SLACK=$(ECO_LEAF_SLACK) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 	  $(ECO_FLOW_MAKE) run RUN_SCRIPT=$(abspath eco/layout.tcl) RUN_LOG_NAME_STEM=$(ECO_NAME)_layout > /dev/null || \
 	  { grep -E '^eco: |ERROR|Error' $(ECO_LOGS)/$(ECO_NAME)_layout.log | tail -n 20; \
 	    echo "eco: the layout ECO failed, see $(ECO_LOGS)/$(ECO_NAME)_layout.log"; exit 1; }

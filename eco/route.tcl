@@ -213,6 +213,9 @@ step_done timing
 # Repair the new and touched nets
 # Every other net and every released cell is dont_touch while the repairs
 # run, so that the released logic and clock tree stay as they are.
+# Slew and capacitance are repaired with a margin, because the router's
+# wires after the repairs moved two pins past the limit at sign-off in ECO
+# run eco1-1.
 # Setup is repaired as well as slew and hold, because the copied cones
 # come from synthesis with the small cells that the flow's repairs size up
 # in a full run. The hold cells are offered to the hold repair alone, as
@@ -239,7 +242,7 @@ for {set round 1} {$violations > 0 && $round <= $::env(ECO_REPAIR_ROUNDS)} {incr
   puts "eco: repair round $round, [llength $held_nets] nets and [llength $held_cells] cells held"
 
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
   set hold_cells [get_lib_cells $::env(FLOW_HOLD_CELLS)]
   unset_dont_use $hold_cells

@@ -51,3 +51,12 @@ eco1-handoff: eco1-layout
 
 eco1-handoff-check: eco1-handoff
 	$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF)
+
+# Write the frozen table of the ECO's sign-off from its change report
+# The table is committed; this target renews it after a change of the ECO.
+ECO_NEW_REGISTERS ?= u_ctrl.g_counter[4].* u_fill.finished* u_fill.held_before* u_fill.line_drop* \
+  u_fill.armed_end* u_fill.drop_pending*
+.PHONY: eco1-frozen
+eco1-frozen: $(ECO_FINAL).def scripts/eco_frozen.py
+	$(PYTHON) scripts/eco_frozen.py $(ECO_REPORTS)/$(ECO_NAME).changes.rpt --start '$$build/flow/results/final.def' \
+	  --new-registers $(foreach pattern,$(ECO_NEW_REGISTERS),'$(pattern)') --out signoff/$(DESIGN)_$(ECO_NAME)_frozen.toml
