@@ -1,6 +1,10 @@
 # Release 1.1 ECO: the dropped-line counter
 
 ECO_NAME    ?= eco1
+
+# The ECO repeats exactly at a fixed thread count, four as in its closing
+# run, whatever the release build uses
+ECO_THREADS ?= 4
 ECO_DIR     := $(BUILD)/$(ECO_NAME)
 ECO_SRC     := $(ECO_DIR)/src
 ECO_JSON    := $(ECO_DIR)/design.json
@@ -27,7 +31,7 @@ eco1-bench: $(ECO_JSON)
 
 # Resynthesize the patched RTL with the release's script and settings
 eco1-synth: $(ECO_JSON)
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth \
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth THREADS=$(ECO_THREADS) \
 	  SYNTH_RTL="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_JSON)"))["files"]))')"
 
 # Layout ECO settings
@@ -45,7 +49,6 @@ ECO_REPAIR_ROUNDS ?= 3
 ECO_LEAF_BUFFER   ?= BUFx4f_ASAP7_75t_L
 ECO_LEAF_LOADS    ?= 4
 ECO_LEAF_SLACK    ?= 60
-ECO_SLEW_MARGIN   ?= 10
 
 ECO_BASE         ?= $(BUILD)/flow
 ECO_NETLIST       = $(ECO_DIR)/synth/$(DESIGN).v
@@ -60,7 +63,8 @@ ECO_FINAL         = $(ECO_FLOW)/results/final
 ECO_SCRIPTS       = eco/layout.tcl eco/netlist.tcl eco/place.tcl eco/scan.tcl eco/route.tcl flow/scan_replace.tcl
 
 # Run the stock flow in the ECO's own folder
-ECO_FLOW_MAKE = $(FLOW_MAKE) WORK_HOME=$(abspath $(ECO_FLOW)) SYNTH_NETLIST_FILES=$(abspath $(ECO_NETLIST))
+ECO_FLOW_MAKE = $(FLOW_MAKE) WORK_HOME=$(abspath $(ECO_FLOW)) SYNTH_NETLIST_FILES=$(abspath $(ECO_NETLIST)) \
+  NUM_CORES=$(ECO_THREADS)
 
 .PHONY: eco1-layout eco1-timing eco1-picture eco1-scan-shift eco1-cases
 
@@ -111,7 +115,7 @@ $(ECO_ODB) $(ECO_REPORTS)/scan_chains.rpt &: $(ECO_WORK)/cones.tsv $(ECO_BASE_CO
 	  ECO_CLOCK_SIBLING='$(ECO_CLOCK_SIBLING)' ECO_CLOCK_GATES='$(ECO_CLOCK_GATES)' ECO_SCAN_ENABLE=scan_en \
 	  ECO_SCAN_CHAIN=$(ECO_SCAN_CHAIN) ECO_CHAIN_LIMIT=$(ECO_CHAIN_LIMIT) ECO_ROOM_SHARE=$(ECO_ROOM_SHARE) \
 	  ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) \
-	  ECO_LEAF_BUFFER=$(ECO_LEAF_BUFFER) ECO_LEAF_LOADS=$(ECO_LEAF_LOADS) ECO_LEAF_SLACK=$(ECO_LEAF_SLACK) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	  ECO_LEAF_BUFFER=$(ECO_LEAF_BUFFER) ECO_LEAF_LOADS=$(ECO_LEAF_LOADS) ECO_LEAF_SLACK=$(ECO_LEAF_SLACK) \
 	  $(ECO_FLOW_MAKE) run RUN_SCRIPT=$(abspath eco/layout.tcl) RUN_LOG_NAME_STEM=$(ECO_NAME)_layout > /dev/null || \
 	  { grep -E '^eco: |ERROR|Error' $(ECO_LOGS)/$(ECO_NAME)_layout.log | tail -n 20; \
 	    echo "eco: the layout ECO failed, see $(ECO_LOGS)/$(ECO_NAME)_layout.log"; exit 1; }

@@ -181,6 +181,24 @@ proc report_violations {name} {
     }
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $paths
+
+  # Note the nets of the limit violators, which the next repair may change
+  set scratch $::reports.limits.tmp
+  report_check_types -max_slew -max_capacitance -violators > $scratch
+  set handle [open $scratch]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)/(\S+)\s.*\(VIOLATED\)\s*$} $line -> inst_name pin_name]} {
+      set inst [[ord::get_db_block] findInst $inst_name]
+      if {$inst ne "NULL"} {
+        set net [[$inst findITerm $pin_name] getNet]
+        if {$net ne "NULL"} {
+          dict set ::limit_nets [$net getName] $net
+        }
+      }
+    }
+  }
+  close $handle
+  file delete $scratch
   puts "eco: $name, $new_failing failing endpoints through new logic, $limits limit violations,\
     figures in $::reports.$name.rpt ([elapsed])"
   return [expr {$new_failing + $limits}]
@@ -200,6 +218,10 @@ proc new_pins {} {
 }
 
 # Route the ECO
+# A released net that the router takes a longer way round can go past the
+# slew limit (net604 in ECO run eco1-3, 2% over). The nets of such limit
+# violators are repaired with the new and touched ones.
+set limit_nets [dict create]
 set untouched_reroutes {}
 set touched [changed_nets $connections]
 set unrouted [unroute $touched]
@@ -213,9 +235,6 @@ step_done timing
 # Repair the new and touched nets
 # Every other net and every released cell is dont_touch while the repairs
 # run, so that the released logic and clock tree stay as they are.
-# Slew and capacitance are repaired with a margin, because the router's
-# wires after the repairs moved two pins past the limit at sign-off in ECO
-# run eco1-1.
 # Setup is repaired as well as slew and hold, because the copied cones
 # come from synthesis with the small cells that the flow's repairs size up
 # in a full run. The hold cells are offered to the hold repair alone, as
@@ -224,7 +243,7 @@ set repaired {}
 set put_back 0
 for {set round 1} {$violations > 0 && $round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
   set routed [record_connections]
-  set free [changed_nets $connections]
+  set free [dict merge [changed_nets $connections] $::limit_nets]
   set held_nets {}
   foreach net [$block getNets] {
     if {![$net isSpecial] && ![dict exists $free [$net getName]] && ![$net isDoNotTouch]} {
@@ -242,7 +261,7 @@ for {set round 1} {$violations > 0 && $round <= $::env(ECO_REPAIR_ROUNDS)} {incr
   puts "eco: repair round $round, [llength $held_nets] nets and [llength $held_cells] cells held"
 
   global_route -start_incremental
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  repair_design
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
   set hold_cells [get_lib_cells $::env(FLOW_HOLD_CELLS)]
   unset_dont_use $hold_cells
@@ -254,6 +273,52 @@ for {set round 1} {$violations > 0 && $round <= $::env(ECO_REPAIR_ROUNDS)} {incr
   foreach inst $held_cells {
     $inst setDoNotTouch 0
   }
+
+  # Take out repair buffers that hold only released loads
+  # Setup repair speeds a new path from a released net by moving the net's
+  # released loads behind a buffer, which cost a released path 27 ps in ECO
+  # run eco1-1. The loads go back onto the released net, as in release 1.0.
+  set unbuffered 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] || [dict exists $is_new $name] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$inst getITerms]] > 4} {
+      continue
+    }
+    set source [$input getNet]
+    set target [$output getNet]
+    if {$source eq "NULL" || $target eq "NULL" || ![dict exists $connections [$source getName]]} {
+      continue
+    }
+    set loads {}
+    set released 1
+    foreach iterm [$target getITerms] {
+      if {$iterm eq $output} {
+        continue
+      }
+      if {![dict exists $placed [[$iterm getInst] getName]] || [$target getBTerms] ne ""} {
+        set released 0
+      }
+      lappend loads $iterm
+    }
+    if {!$released || [llength $loads] == 0} {
+      continue
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $source
+    }
+    $input disconnect
+    $output disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $target
+    incr unbuffered
+  }
+  puts "eco: $unbuffered repair buffers with only released loads taken out"
 
   # Sort the repairs into new and resized cells
   foreach inst [$block getInsts] {
