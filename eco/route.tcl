@@ -183,6 +183,7 @@ proc report_violations {name} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $paths
 
   # Note the nets of the limit violators, which the next repair may change
+  set ::limit_nets [dict create]
   set scratch $::reports.limits.tmp
   report_check_types -max_slew -max_capacitance -violators > $scratch
   set handle [open $scratch]
@@ -219,8 +220,10 @@ proc new_pins {} {
 
 # Route the ECO
 # A released net that the router takes a longer way round can go past the
-# slew limit (net604 in ECO run eco1-3, 2% over). The nets of such limit
-# violators are repaired with the new and touched ones.
+# slew limit (net604 in ECO runs eco1-1 and eco1-4, up to 5% over). After
+# the rounds on the new and touched nets, one more round repairs the nets
+# of such limit violators alone. Joined to the other rounds, they stopped
+# setup repair after a few resized cells (eco1-5).
 set limit_nets [dict create]
 set untouched_reroutes {}
 set touched [changed_nets $connections]
@@ -241,9 +244,19 @@ step_done timing
 # in the flow.
 set repaired {}
 set put_back 0
-for {set round 1} {$violations > 0 && $round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
+set rounds $::env(ECO_REPAIR_ROUNDS)
+for {set round 1} {$violations > 0 && $round <= $rounds + 1} {incr round} {
+  set slew_only [expr {$round > $rounds}]
+  if {$slew_only && [dict size $::limit_nets] == 0} {
+    break
+  }
   set routed [record_connections]
-  set free [dict merge [changed_nets $connections] $::limit_nets]
+  if {$slew_only} {
+    set free $::limit_nets
+    puts "eco: repair round $round for [dict size $free] nets over a limit alone"
+  } else {
+    set free [changed_nets $connections]
+  }
   set held_nets {}
   foreach net [$block getNets] {
     if {![$net isSpecial] && ![dict exists $free [$net getName]] && ![$net isDoNotTouch]} {
@@ -262,11 +275,13 @@ for {set round 1} {$violations > 0 && $round <= $::env(ECO_REPAIR_ROUNDS)} {incr
 
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-  set hold_cells [get_lib_cells $::env(FLOW_HOLD_CELLS)]
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-  set_dont_use $hold_cells
+  if {!$slew_only} {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+    set hold_cells [get_lib_cells $::env(FLOW_HOLD_CELLS)]
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    set_dont_use $hold_cells
+  }
   foreach net $held_nets {
     $net setDoNotTouch 0
   }
@@ -279,7 +294,7 @@ for {set round 1} {$violations > 0 && $round <= $::env(ECO_REPAIR_ROUNDS)} {incr
   # released loads behind a buffer, which cost a released path 27 ps in ECO
   # run eco1-1. The loads go back onto the released net, as in release 1.0.
   set unbuffered 0
-  foreach inst [$block getInsts] {
+  foreach inst [expr {$slew_only ? {} : [$block getInsts]}] {
     set name [$inst getName]
     if {[dict exists $placed $name] || [dict exists $is_new $name] || ![string match BUF* [[$inst getMaster] getName]]} {
       continue
