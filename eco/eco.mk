@@ -145,9 +145,14 @@ $(ECO_FLOW)/cells/6_final.txt: $(ECO_FINAL).def $(CELLS_LIST) scripts/cell_repor
 
 # Time the ECO in each mode at both corners
 ECO_MODES = func shift
-$(ECO_FLOW)/timing/%.txt: $(ECO_RESULTS)/6_final.odb eco/timing.tcl constraints/$(DESIGN)_%.sdc
+ECO_SPEF = $(ECO_DIR)/handoff/$(DESIGN).spef
+$(ECO_SPEF): $(ECO_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory $@ $(ECO_HANDOFF)
+
+$(ECO_FLOW)/timing/%.txt: $(ECO_RESULTS)/6_final.odb eco/timing.tcl constraints/$(DESIGN)_%.sdc $(ECO_SPEF)
 	@mkdir -p $(dir $@)
 	ECO_MODE=$* ECO_MODE_SDC=$(abspath constraints/$(DESIGN)_$*.sdc) ECO_TIMING_REPORT=$(abspath $@) \
+	  ECO_SPEF=$(abspath $(ECO_SPEF)) \
 	  ECO_CHANGES=$(abspath $(ECO_REPORTS))/$(ECO_NAME).changes.rpt \
 	  $(ECO_FLOW_MAKE) run RUN_SCRIPT=$(abspath eco/timing.tcl) RUN_LOG_NAME_STEM=$(ECO_NAME)_timing_$* > /dev/null || \
 	  { tail -n 20 $(ECO_LOGS)/$(ECO_NAME)_timing_$*.log; exit 1; }

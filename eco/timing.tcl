@@ -12,11 +12,10 @@ set block [ord::get_db_block]
 set mode $::env(ECO_MODE)
 set out $::env(ECO_TIMING_REPORT)
 
-# Extract the wires for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file rootname $out].spef
-write_spef $spef
+# Read the hand-off extraction for both corners
+# The router's own extraction reads setup 12 to 17 ps worse at SS than the
+# sign-off command, so the open extractor's SPEF of the hand-off is timed.
+set spef $::env(ECO_SPEF)
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 

@@ -13,6 +13,7 @@ STAGES = {
     "5_route": "detailed route and fill cells",
     "5_4_eco": "post-route ECO",
     "6_final": "final database",
+    "eco1": "release 1.1 functional ECO, with its repairs",
 }
 
 
