@@ -10,9 +10,10 @@ port and register behaviour is specified in "Lowick-LB interface", and the
 sizes and budgets are derived in "Lowick-LB design specification".
 
 Layout figures on this page come from run ``full-8``, the closing layout
-(``make final`` of commit ``c515763``). Sign-off figures come from run
-``check-8``, the sign-off command's logic, timing, layout and deck checks
-on ``full-8``. Each table names its run.
+of release 1.0 (``make final`` of commit ``c515763``). Sign-off figures
+come from run ``check-8``, the sign-off command's logic, timing, layout
+and deck checks on ``full-8``. Release 1.1 is an ECO on that layout, and
+its figures come from run ``signoff-eco1``. Each table names its run.
 
 .. figure:: ../runs/lowick_lb_floorplan.png
    :width: 100%
@@ -39,6 +40,50 @@ on ``full-8``. Each table names its run.
      - 47,867 (11,503 LVT, 36,022 RVT, 342 SLVT)
    * - flops
      - 6,304, all scan flops
+
+Release 1.1
+-----------
+
+Release 1.1 adds register 8, ``drops``, which counts the finished lines
+that the fill unit drops (see "Lowick-LB interface", Line write and
+Register port). Software that reads the counters can compare ``fills`` and
+``drops`` to measure the cost of the line write rules on a workload. A
+read of address 8 returned 0 in release 1.0, and a write to it was
+ignored. No port, pin, timing budget or mode changes.
+
+Release 1.1 is an all-layer ECO on the release 1.0 layout. The outline,
+the pins and their order, the macros, the power grid and every released
+cell keep their places, and the clock tree keeps its buffers. New cells
+sit in free sites, and the router rerouted the changed nets and some of
+their neighbours on every signal layer, so the base layers and every
+metal mask change. Take the GDS, netlist, SPEF and timing views of release
+1.1 together. The LEF abstract keeps its pins and size.
+
+.. list-table:: What moved in the views, run ``signoff-eco1`` against ``signoff-6``
+   :header-rows: 1
+
+   * - view
+     - release 1.1
+   * - ``lowick_lb.v``
+     - 50,670 standard cells against 47,867, and 6,344 flops against
+       6,304: the 40 new flops, 2,208 copied logic cells, 196 isolating
+       buffers and 525 repair cells, with 126 gates of the old read
+       select gone
+   * - ``lowick_lb.lef``
+     - the same pins, size and layers; the obstructions follow the new
+       wires
+   * - ``lowick_lb_slow.lib``, ``lowick_lb_fast.lib``
+     - the same 2,196 pins, arcs and clocks; area 13,355.8 um2 against
+       13,122.5 (cells and SRAM views, not the die)
+   * - hand-off SDCs
+     - the same lines; each port delay moves by up to 2.5 ps, because the
+       clock latency that the numbers assume moves with the tree's loads
+   * - ``lowick_lb.spef``, ``lowick_lb.gds``
+     - every net that the router touched, and the new cells on the base
+       layers
+   * - ``lowick_lb_cells.txt``
+     - a row for the ECO: 13,018 LVT, 36,877 RVT and 775 SLVT cells
+       (1.53% SLVT), no off-list cell
 
 Hand-off views
 --------------
@@ -502,3 +547,9 @@ Not checked, or estimated
 * The GDS view follows the flow's final stage and is not compared with
   the database that the other views are written from.
 * The transition of ``scan_en`` is not timed in either mode.
+* Release 1.1's views were checked by ``make eco1-handoff-check`` against
+  the sign-off command's slack on the ECO's database: every worst slack
+  within 0.8 ps, and the hand-off GDS equal to the signed-off GDS by
+  checksum. Setup at SS in the functional mode is +6.1 ps there, against
+  +49.9 ps in release 1.0, on a released path from
+  ``u_fill.lane_pc[1][13]`` to a clock gate's enable in the fill unit.

@@ -32,6 +32,12 @@ full-6      eighth   GDS            +33.2      0         +10.6      1         0 
 full-7      eighth   GDS            +33.0      0         +8.2       9         0    6,062       hold_repair.rst
 full-8      eighth   GDS            +38.4      0         +9.6       3         0    5,994       hold_repair.rst
 signoff-6   eighth   sign-off       +49.9 so   0         +11.0 so   3         0    5,996       signoff_6.rst
+signoff-7   eighth   sign-off       +49.9 so   0         +11.0 so   3         0    5,996       release_1_1.rst
+eco1-1      patched  ECO GDS        -16.3      -58.5     +8.0       --        0    --          release_1_1.rst
+eco1-3      patched  ECO GDS        -696.0     -1,803.0  +8.8       --        0    --          release_1_1.rst
+eco1-4      patched  ECO GDS        -14.5      -27.0     +8.8       --        0    --          release_1_1.rst
+eco1-6      patched  ECO GDS        +6.0       0         +10.3      3         0    6,229       release_1_1.rst
+sig-eco1    patched  sign-off       +6.1 so    0         +11.4 so   3         0    6,229       release_1_1.rst
 ==========  =======  =============  =========  ========  =========  ========  ===  ==========  ===========================
 
 The timing of ``grt-stock`` is that of its clock tree stage. The netlists
@@ -68,5 +74,12 @@ congestion in the slot array".
 ``signoff-6`` rebuilt ``full-8`` exactly from a clean checkout of commit
 ``7c65ac7`` and passed the sign-off command.
 
-``runs/signoff.csv`` holds the main figures of ``signoff-6`` for the
-sign-off command's record check. The command wrote it with ``--record``.
+The ``eco1`` runs are release 1.1's ECO on the routed database of
+``full-8`` with the patched, resynthesized netlist; their timing is the
+flow's report with the router's extraction, except ``eco1-6``, which is
+timed on the hand-off extraction. ``sig-eco1`` is the sign-off run
+``signoff-eco1``. The record "Release 1.1" lists every ECO run.
+
+``runs/signoff.csv`` holds the main figures of ``signoff-7`` (equal to
+``signoff-6``'s) and of ``signoff-eco1`` for the sign-off command's record
+check. The command wrote it with ``--record``.

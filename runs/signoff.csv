@@ -17,3 +17,21 @@ lowick_lb,setup_slack_ns,0.049918
 lowick_lb,synth_cells,36575
 lowick_lb,timed_endpoints,30032
 lowick_lb,wire_length_um,577860
+lowick_lb_eco1,bench_cycles,2122
+lowick_lb_eco1,bench_first_packet_cycles,6
+lowick_lb_eco1,bench_line_slots,16
+lowick_lb_eco1,bench_loop_uops_per_cycle,8
+lowick_lb_eco1,cell_area_um2,6228.82
+lowick_lb_eco1,core_area_um2,25471.4
+lowick_lb_eco1,die_area_um2,27188.2
+lowick_lb_eco1,excepted_endpoints,976
+lowick_lb_eco1,exceptions,14
+lowick_lb_eco1,hold_slack_ns,0.011379
+lowick_lb_eco1,loop_uops_per_slot,0.5
+lowick_lb_eco1,max_delays_ns,1.176
+lowick_lb_eco1,period_ns,1.176
+lowick_lb_eco1,power_mw,115.571
+lowick_lb_eco1,setup_slack_ns,0.006116
+lowick_lb_eco1,synth_cells,37163
+lowick_lb_eco1,timed_endpoints,30194
+lowick_lb_eco1,wire_length_um,622944
