@@ -21,30 +21,30 @@ release 1.0 floorplan, with the units coloured and the pins by edge, is
 
 ## Targets and results
 
-Both columns come from sign-off runs on clean checkouts with an empty
-build folder: release 1.0 from run `signoff-7` (`make signoff
-SIGNOFF_FLAGS=--record`, commit `fb5d7d0`), release 1.1 from run
-`signoff-eco1` (`make final` then `make eco1-signoff
-SIGNOFF_FLAGS=--record`, commit `cba9945`). Each is the sign-off command's
-figures and the project's clock check, floorplan check and cell report on
-that run's layout (records `runs/release_1_1.rst` and
-`runs/signoff_6.rst`).
+The targets stand against run `signoff-eco1`: `make final`, then `make
+eco1-signoff SIGNOFF_FLAGS=--record`, on a clean checkout of commit
+`cba9945` with an empty build folder, which signs off release 1.1 (record
+`runs/release_1_1.rst`). The figures are the sign-off command's and those
+of the project's clock check and cell report on that run's layout. For
+comparison, the release 1.0 column is run `signoff-7` (`make signoff
+SIGNOFF_FLAGS=--record` on commit `fb5d7d0`, whose release 1.0 files are
+the same), which equals `signoff-6` (`runs/signoff_6.rst`).
 
-| target (slow corner SS 0.63 V 100 C with OCV; hold also at FF) | limit | release 1.0 | release 1.1 |
+| target (slow corner SS 0.63 V 100 C with OCV; hold also at FF) | limit | release 1.1, `signoff-eco1` | release 1.0, `signoff-7` |
 |---|---|---|---|
-| setup slack, functional mode | at least 0 | +49.9 ps (SS) | +6.1 ps (SS) |
-| setup slack, shift mode | at least 0 | +523.4 ps (SS) | +355.4 ps (SS) |
-| hold slack, both modes | at least 0 | +11.0 ps (FF), +35.6 ps (SS) | +11.4 ps (FF), +37.5 ps (SS) |
-| clock insertion delay, flops and 24 SRAM clock pins | at most 350 ps | 248.8 ps (SS, extracted) | 253.8 ps (SS, extracted) |
-| clock skew, same sinks | at most 80 ps | 45.0 ps | 48.0 ps |
-| SLVT share of instances | at most 25% | 0.71% | 1.53% |
-| off-list cells after every stage and repair | 0 | 0 | 0, the ECO included |
+| setup slack, functional mode | at least 0 | +6.1 ps (SS) | +49.9 ps (SS) |
+| setup slack, shift mode | at least 0 | +355.4 ps (SS) | +523.4 ps (SS) |
+| hold slack, both modes | at least 0 | +11.4 ps (FF), +37.5 ps (SS) | +11.0 ps (FF), +35.6 ps (SS) |
+| clock insertion delay, flops and 24 SRAM clock pins | at most 350 ps | 253.8 ps (SS, extracted) | 248.8 ps (SS, extracted) |
+| clock skew, same sinks | at most 80 ps | 48.0 ps | 45.0 ps |
+| SLVT share of instances | at most 25% | 1.53% | 0.71% |
+| off-list cells after every stage and repair | 0 | 0, the ECO included | 0 |
 | static IR drop per rail | at most 3% | 1.49% (VDD), 1.16% (VSS) | 1.49% (VDD), 1.16% (VSS) |
 | fetch address to first packet | at most 6 cycles | 6 cycles | 6 cycles |
 | loop throughput with 16 slots | 8 micro-ops per cycle | 8.0 micro-ops per cycle | 8.0 micro-ops per cycle |
-| utilization at placement | 52% | 52.2% | unchanged; the ECO adds 2,929 cells in free sites |
-| die area (goal fixed at RTL freeze) | at most 27,189 um2 | 27,188 um2 (201.798 x 134.730 um) | the same outline |
-| placed instances (plan) | about 50,000 | 47,867 after routing, taps and fill aside | 50,670 |
+| utilization at placement | 52% | 52.2% at placement, then 2,929 ECO cells in free sites | 52.2% |
+| die area (goal fixed at RTL freeze) | at most 27,189 um2 | 27,188 um2, the same outline | 27,188 um2 (201.798 x 134.730 um) |
+| placed instances (plan) | about 50,000 | 50,670 | 47,867 after routing, taps and fill aside |
 | DRC and LVS | clean | DRC 0 markers beyond a stock block's, LVS clean | DRC 0 markers beyond a stock block's, LVS clean |
 
 ## Releases
@@ -60,8 +60,9 @@ a build against release 1.0, check out `7c65ac7` or a later commit, run
 checksum with `runs/release_1_0_def.sha256` (8 threads, as release 1.0 was
 built). Release 1.1 is that database with the ECO of `make eco1-layout`,
 which runs on 4 threads whatever `THREADS` says. Commits after `cba9945`
-change only records, this README, the design review table and the
-integration notes.
+change the ECO's timing report, which now reads the hand-off extraction,
+the name of the ECO's stage in the hand-off cell table, and records and
+documents; the ECO's database is the same.
 
 ### Release 1.0
 
