@@ -230,8 +230,8 @@ Release 1.1 review
 Release 1.1 adds the dropped-line counter (register 8) as a functional
 ECO on the released layout. Its plan (the register, its event, and the
 ECO method) was given with the requirements to a reviewer who had no
-part in it, before the RTL and the ECO scripts were written. The findings
-and what became of them:
+part in it, as the RTL and the ECO scripts were begun, and its findings
+changed both. The findings and what became of them:
 
 .. list-table::
    :header-rows: 1
