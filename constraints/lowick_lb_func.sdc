@@ -3,7 +3,7 @@
 # Times in ps, loads in fF
 
 # core_clk
-create_clock -name core_clk -period 1176 [get_ports core_clk]
+create_clock -name core_clk -period 1000 [get_ports core_clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
@@ -46,19 +46,19 @@ set reg_edge [at_mean_arrival reg_clk]
 # North edge, predictor
 set north_in [get_ports -filter "direction == input" pred_*]
 set north_out [get_ports -filter "direction == output" pred_*]
-set_input_delay {*}$core_edge -max 420 $north_in
+set_input_delay {*}$core_edge -max 358 $north_in
 set_input_delay {*}$core_edge -min 0 $north_in
-set_output_delay {*}$core_edge -max 420 $north_out
+set_output_delay {*}$core_edge -max 358 $north_out
 set_output_delay {*}$core_edge -min 0 $north_out
 
 # East edge, decode packets
 set east_out [get_ports dec_*]
-set_output_delay {*}$core_edge -max 470 $east_out
+set_output_delay {*}$core_edge -max 400 $east_out
 set_output_delay {*}$core_edge -min 0 $east_out
 
 # West edge, retire stream and redirect
 set west_in [get_ports {ret_* exe_*}]
-set_input_delay {*}$core_edge -max 640 $west_in
+set_input_delay {*}$core_edge -max 545 $west_in
 set_input_delay {*}$core_edge -min 0 $west_in
 
 # South edge, register port on reg_clk
@@ -75,7 +75,7 @@ set_output_delay {*}$reg_edge -min 0 $south_out
 # synchronizer and the bound keeps address and data settled by the time the
 # synchronized request qualifies them. Hold is not checked between
 # asynchronous clocks.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 
 # Bound the acknowledge and read-data flops of core_clk into reg_clk to one
@@ -83,7 +83,7 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # synchronizer and keeps sampling the read data until the synchronized
 # acknowledge is seen, by which time the data has settled. Hold is not
 # checked between asynchronous clocks.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # Resets
@@ -91,7 +91,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # asynchronous and enters its domain only through a two-flop synchronizer.
 # Hold is not checked on an asynchronous input.
 set resets [get_ports {core_rst_n reg_rst_n}]
-set_max_delay 1176 -ignore_clock_latency -from $resets
+set_max_delay 1000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # Scan ports

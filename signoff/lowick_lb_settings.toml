@@ -31,29 +31,29 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "pred_*"
 modes = ["shift"]
-input_ns = [0.0, 0.420]
-output_ns = [0.0, 0.420]
+input_ns = [0.0, 0.358]
+output_ns = [0.0, 0.358]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "dec_*"
 modes = ["shift"]
-output_ns = [0.0, 0.470]
+output_ns = [0.0, 0.400]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "ret_*"
 modes = ["shift"]
-input_ns = [0.0, 0.640]
+input_ns = [0.0, 0.545]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "exe_*"
 modes = ["shift"]
-input_ns = [0.0, 0.640]
+input_ns = [0.0, 0.545]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
