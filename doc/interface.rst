@@ -42,7 +42,7 @@ Ports
    * - ``core_clk``
      - in
      -
-     - main clock, 850 MHz
+     - main clock, 1 GHz
    * - ``core_rst_n``
      - in
      - async

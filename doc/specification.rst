@@ -6,7 +6,9 @@ is one per core and 32 per die. It sits between the branch predictor and
 decode, holds 128 trace lines of up to 16 micro-ops, and while a loop hits
 it feeds decode with 8 micro-ops per cycle so that the front end can stop.
 The block is one flat level, ``lowick_lb``, closed on ASAP7 with the
-product's yield-approved cell subset at 850 MHz.
+product's yield-approved cell subset at 1 GHz for release 2.0. Releases
+1.0 and 1.1 were closed at 850 MHz, and release 2.0 keeps release 1.1's
+outline, pins, macros, function and cycle timing at every port.
 
 The port and register behaviour is specified in the interface
 specification (``doc/interface.rst``), and the unit split, SRAM words and
@@ -127,32 +129,80 @@ that takes the tag port count as contention.
 Timing budgets
 ~~~~~~~~~~~~~~
 
-The period is 1,176 ps with 35 ps of setup uncertainty and a 5% derate on
+The period is 1,000 ps with 35 ps of setup uncertainty and a 5% derate on
 cells and nets. The SRAMs have a typical view only, with 218 ps from clock
 to output and 50 ps of setup, derated by 10% to 240 ps and 55 ps.
 
+The neighbours on the core spine run at 1 GHz with the block, so each port
+budget keeps the share of the period that it had at 850 MHz, rounded up to
+the ps. A path through a port where the neighbour takes a share *f* of the
+period has 176 ps x (1 - *f*) less than in release 1.1.
+
 .. list-table::
    :header-rows: 1
+   :widths: 38 44 18
 
-   * - path
-     - budget
+   * - path or port
+     - budget at 1,000 ps
+     - at 1,176 ps
+   * - ``pred_`` input and output delay
+     - 420 x 1,000 / 1,176 = 357.1, rounded up to 358 ps
+     - 420 ps
+   * - ``dec_`` output delay
+     - 470 x 1,000 / 1,176 = 399.7, rounded up to 400 ps
+     - 470 ps
+   * - ``ret_`` and ``exe_`` input delay
+     - 640 x 1,000 / 1,176 = 544.2, rounded up to 545 ps
+     - 640 ps
+   * - ``reg_`` input and output delay, on ``reg_clk``
+     - 2,500 ps, half of the 5,000 ps period, unchanged
+     - 2,500 ps
+   * - maximum delay from ``reg_clk`` to ``core_clk``, from ``core_clk``
+       to ``reg_clk``, and from ``core_rst_n`` and ``reg_rst_n``
+     - one ``core_clk`` period, 1,000 ps
+     - 1,176 ps
    * - next-line path: metadata read data, direction compare, first
        mismatch, 4:1 select of the stored index, tag address pins
-     - 1,176 - 240 - 55 - 35 = 846 ps, about 800 ps for logic and wire
+     - 1,000 - 240 - 55 - 35 = 670 ps, about 640 ps for logic and wire
        after the derate
+     - 846 ps
    * - predictor response to tag address pins
-     - 1,176 - 420 - 55 - 35 = 666 ps, about 630 ps after the derate
+     - 1,000 - 358 - 55 - 35 = 552 ps, about 525 ps after the derate
+     - 666 ps
    * - tag read data to ``pred_req_valid``
-     - 1,176 - 420 - 35 - 240 = 481 ps for compare and output buffer
+     - 1,000 - 358 - 35 - 240 = 367 ps for compare and output buffer
+     - 481 ps
    * - retire inputs to the retire input registers
-     - 1,176 - 640 - 35 = 501 ps
+     - 1,000 - 545 - 35 = 420 ps
+     - 501 ps
    * - ``dec_`` output registers to the east pins
-     - 1,176 - 470 - 35 = 671 ps
+     - 1,000 - 400 - 35 = 565 ps
+     - 671 ps
+   * - flop to the enable of a clock gate
+     - 1,000 - 125 - 60 - 35 = 780 ps, about 740 ps after the derate
+     - 956 ps
+
+A clock gate sits nearer the root than the flops behind it and is clocked
+about 100 to 125 ps ahead of them in release 1.1's tree. Its enable
+therefore has the period less that lead, less the gate's setup and the
+uncertainty. The budget takes the 125 ps lead and 60 ps of setup, about
+the 61 ps of the ``ICGx5p33DC`` gate on the worst slot gate path of
+``signoff-eco1`` at SS. The larger ``ICGx8DC`` needs up to about 90 ps.
+
+The crossing bound keeps the register address and data settled by the
+time the synchronized request qualifies them. In ``signoff-eco1`` the
+worst crossing, from ``u_regport.address`` to ``u_ctrl.core_rdata``, had
++355 ps under 1,176 ps, which leaves about 355 - 176 = +179 ps under
+1,000 ps.
 
 Storing each exit's hashed index in the metadata takes the hash off the
 next-line path, and the 48-bit target goes only to the fetch PC register.
 The tag compare of ``pred_req_valid`` is the one path from a macro to a
 port, and the tag arrays are placed at the north edge for it.
+
+The flow's final timing report must use the same extraction as sign-off,
+because the router's own extraction differs from it. In release 1.1 it
+read -15.2 ps at SS where sign-off measured +6.1 ps.
 
 Clocking and resets
 -------------------
@@ -162,12 +212,15 @@ Clocking and resets
 
    * - clock
      - period
+     - uncertainty
      - use
    * - ``core_clk``
-     - 1,176 ps
+     - 1,000 ps (1 GHz)
+     - 35 ps setup, 10 ps hold
      - every register and all 24 macro clock pins
    * - ``reg_clk``
-     - 5,000 ps, asynchronous
+     - 5,000 ps (200 MHz), asynchronous
+     - 35 ps setup, 10 ps hold
      - the register port's request side only
 
 ``core_clk`` has one tree over the flops and the 24 macro clock pins, held
@@ -182,15 +235,21 @@ Each reset is synchronized into its own domain by two flops, and the logic
 behind is reset synchronously, because no ASAP7 scan flop has an
 asynchronous reset. Only the registered request, address and data cross
 from ``reg_clk`` into ``core_clk``, through a two-flop synchronizer on the
-request, and the acknowledge returns through two flops.
+request, and the acknowledge returns through two flops. Every path between
+the two clocks, and every path from a reset input, is bounded to one
+``core_clk`` period (see Timing budgets).
 
 Scan
 ----
 
 Flops are replaced by ``SDFH`` scan flops after the floorplan and
 stitched by placement into eight ``core_clk`` chains and one ``reg_clk``
-chain, each of at most 800 flops against the limit of 1,000. The scan flop
-has an inverted output only, so the chains invert. No chain ends on the
+chain, each of at most 1,000 flops. Release 1.1 has 6,344 registers and
+816 flops on its longest chain (``signoff-eco1``), because its ECO added
+its new flops to chain 7. The chains are balanced again for release 2.0,
+and every register that the release adds is counted against the limit
+before the floorplan. Spare flops are not stitched. The scan flop has an
+inverted output only, so the chains invert. No chain ends on the
 first stage of a synchronizer. Scan shift runs both clocks at 100 MHz with
 ``scan_en`` high.
 
@@ -200,7 +259,8 @@ Floorplan
 The core is a rectangle at 1.5:1, long east to west, at 52% utilization.
 Utilization is the standard-cell area after scan insertion, taps
 included, plus the macro area, over the core area. The outline was
-derived from the measured area at RTL freeze. Signals route on M1 to M7,
+derived from the measured area at release 1.0's RTL freeze, and release 2.0
+keeps it with the same pins and macros. Signals route on M1 to M7,
 and M8 and M9 carry power.
 
 .. list-table::
@@ -231,13 +291,22 @@ channels through the gaps between macro rows on M2 and M4, and only the 512
 packet bits cross the east columns. West and east pins use M4 and M6,
 because the 1,400 west pins do not fit on M4 alone.
 
+Release 2.0 adds spare cells for metal-only ECOs. They are small groups of
+gates and flops from the allowed cell list with their inputs tied off,
+spread over the standard-cell area with more of them in the fill unit and
+control. They are placed with the floorplan and kept through the flow, and
+their count is given in the integration notes ("Lowick-LB integration
+notes").
+
 Power
 -----
 
 The grid uses M1 and M2 rails, M5 and M6 straps where the macros need
 them, and M8 and M9 as the main mesh, with block pins on M9. For static IR
-analysis each 128x64 macro draws 2.0 mW and each 32x46 macro 1.0 mW, 44 mW
-in all. The static drop must stay within 3% on each rail.
+analysis each 128x64 macro draws 2.36 mW and each 32x46 macro 1.18 mW,
+51.9 mW in all (20 x 2.36 + 4 x 1.18 = 51.92). These are the 850 MHz
+figures of 2.0 and 1.0 mW scaled by 1,176 / 1,000 to 2.352 and 1.176 mW
+and rounded up. The static drop must stay within 3% on each rail.
 
 Cell subset
 -----------
@@ -257,8 +326,9 @@ synthesis, placement, clock tree, routing and every repair.
 Derived sizes
 -------------
 
-The figures below come from run ``full-3`` of the frozen RTL (see the run
-records in ``runs/``). Synthesis gives 35,936 cells, 6,244 of them
+The figures below are release 1.0's, from run ``full-3`` of its frozen RTL
+(see the run records in ``runs/``), and will be renewed from the release
+2.0 runs. Synthesis gives 35,936 cells, 6,244 of them
 flops, and the routed block holds 50,632 standard cells besides fill, taps
 and the 24 macros, close to the planned 50,000. ``SLOTS`` stays at 16,
 the top of its range: 12 slots gave about 3,300 fewer cells at the first
