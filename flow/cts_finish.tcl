@@ -76,6 +76,7 @@ if {[llength $register_leaves] == 0} {
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_PATH)
 estimate_parasitics -placement
-repair_timing_helper -setup
+source [file join [file dirname [info script]] setup_cells.tcl]
+repair_setup_with_slvt
 detailed_placement
 check_placement -verbose

@@ -2,6 +2,7 @@
 
 # Load the routed design
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] setup_cells.tcl]
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
@@ -153,7 +154,7 @@ if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
   repair_design_helper
 }
 if {[failing_endpoints max slow] + [failing_endpoints max fast] > 0} {
-  repair_timing_helper -setup
+  repair_setup_with_slvt
 }
 if {[failing_endpoints min slow] + [failing_endpoints min fast] > 0} {
   # Offer the hold cells to the hold repair alone, as at global routing

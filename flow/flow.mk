@@ -18,8 +18,8 @@ FLOW_PICTURE = $(FLOW_WORK)/$(DESIGN)_place.png
 FLOW_FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/geometry.tcl flow/scan_replace.tcl flow/pins.tcl \
                          flow/macros.tcl flow/pdn.tcl flow/supply_check.tcl flow/route_layers.tcl
 FLOW_PLACE_SCRIPTS     = flow/place.tcl flow/scan_stitch.tcl flow/supply_check.tcl
-FLOW_CTS_SCRIPTS       = flow/cts_prepare.tcl flow/cts_finish.tcl
-FLOW_ROUTE_SCRIPTS     = flow/route_layers.tcl flow/grt_repair.tcl
+FLOW_CTS_SCRIPTS       = flow/cts_prepare.tcl flow/cts_finish.tcl flow/setup_cells.tcl
+FLOW_ROUTE_SCRIPTS     = flow/route_layers.tcl flow/grt_repair.tcl flow/setup_cells.tcl
 
 # Keep repairs off SLVT and delay cells
 # The floorplan and placement repairs take SLVT cells with no limit on their
@@ -44,6 +44,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(abspath $(FLOW_SDC)) \
   FLOW_SDC_PATH=$(abspath $(FLOW_SDC)) \
   FLOW_HOLD_CELLS="$(FLOW_HOLD_CELLS)" \
+  FLOW_SETUP_CELLS="$$(awk -F '\t' '$$2 == "SLVT" && $$3 == "combinational" && $$1 !~ /^HB/ { print $$1 }' $(CELLS_LIST) | tr '\n' ' ')" \
   DONT_USE_CELLS="$$(tr '\n' ' ' < $(FLOW_DONT_USE)) $(FLOW_DONT_USE_EXTRA)"
 
 # Write a stage's DEF beside its database
@@ -71,7 +72,7 @@ $(eval $(call flow_stamp,place,$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_CONFIG),$
 $(eval $(call flow_stamp,cts,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_WORK)/cells/3_place.txt $(FLOW_SDC) $(FLOW_CONFIG) $(FLOW_CTS_SCRIPTS),$(FLOW_STAMP_TEXT)))
 $(eval $(call flow_stamp,grt,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_WORK)/cells/4_cts.txt $(FLOW_CONFIG) $(FLOW_ROUTE_SCRIPTS),$(FLOW_STAMP_TEXT)))
 $(eval $(call flow_stamp,route,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_WORK)/cells/5_1_grt.txt $(FLOW_CONFIG),$(FLOW_STAMP_TEXT)))
-$(eval $(call flow_stamp,eco,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_WORK)/cells/5_route.txt $(FLOW_CONFIG) flow/eco.tcl,$(FLOW_STAMP_TEXT)))
+$(eval $(call flow_stamp,eco,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_WORK)/cells/5_route.txt $(FLOW_CONFIG) flow/eco.tcl flow/setup_cells.tcl,$(FLOW_STAMP_TEXT)))
 $(eval $(call flow_stamp,final,$(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_WORK)/cells/5_4_eco.txt $(FLOW_CONFIG),$(FLOW_STAMP_TEXT)))
 
 .PHONY: FORCE

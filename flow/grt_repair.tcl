@@ -11,7 +11,8 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 # Repair setup
 estimate_parasitics -global_routing
-repair_timing_helper -setup
+source [file join [file dirname [info script]] setup_cells.tcl]
+repair_setup_with_slvt
 
 # Repair hold with the hold cells
 # This is the only hold repair before routing. The hold cells give a few

@@ -1,0 +1,28 @@
+# Setup repair with SLVT cells
+
+# Offer the SLVT cells to setup repair alone
+# Only setup repair may take SLVT cells, so the share grows on the paths
+# that miss the clock and nowhere else. The subset has no SLVT flop, latch
+# or clock gate, so every cell offered is combinational. The cell report
+# of each stage holds the share to its cap.
+proc repair_setup_with_slvt {} {
+  set slvt_cells [get_lib_cells $::env(FLOW_SETUP_CELLS)]
+  unset_dont_use $slvt_cells
+  repair_timing_helper -setup
+  set_dont_use $slvt_cells
+
+  # Report the share
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  puts [format "setup repair: %d of %d cells SLVT (%.2f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+}
