@@ -27,10 +27,6 @@ include tests/mutant_proofs/proofs.mk
 include flow/flow.mk
 include flow/handoff.mk
 
-# Release 1.1 ECO
-include eco/eco.mk
-include eco/signoff.mk
-
 # Continuous integration
 ci:
 	scripts/ci.sh

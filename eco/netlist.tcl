@@ -70,8 +70,9 @@ foreach entry $new_cells {
 }
 
 # Size the new clock gates like the sibling gate
-# The released tree sized every counter's gate up to drive its 32 flops
-# directly, with no buffer below it, so a new gate takes the same master.
+# Release 1.0's tree sized every counter's gate up to drive its 32 flops
+# directly, with no buffer below it, so a new gate takes its sibling's
+# master.
 set sibling [$block findInst [string map {[ \\[ ] \\]} $::env(ECO_CLOCK_SIBLING)]]
 if {$sibling eq "NULL"} {
   error "eco: clock sibling $::env(ECO_CLOCK_SIBLING) is not in the layout"

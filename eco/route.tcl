@@ -220,10 +220,10 @@ proc new_pins {} {
 
 # Route the ECO
 # A released net that the router takes a longer way round can go past the
-# slew limit (net604 in ECO runs eco1-1 and eco1-4, up to 5% over). After
-# the rounds on the new and touched nets, one more round repairs the nets
-# of such limit violators alone. Joined to the other rounds, they stopped
-# setup repair after a few resized cells (eco1-5).
+# slew limit (net604 in release 1.1's runs eco1-1 and eco1-4, up to 5%
+# over). After the rounds on the new and touched nets, one more round
+# repairs the nets of such limit violators alone. Joined to the other
+# rounds, they stopped setup repair after a few resized cells (eco1-5).
 set limit_nets [dict create]
 set untouched_reroutes {}
 set touched [changed_nets $connections]
@@ -291,8 +291,8 @@ for {set round 1} {$violations > 0 && $round <= $rounds + 1} {incr round} {
 
   # Take out repair buffers that hold only released loads
   # Setup repair speeds a new path from a released net by moving the net's
-  # released loads behind a buffer, which cost a released path 27 ps in ECO
-  # run eco1-1. The loads go back onto the released net, as in release 1.0.
+  # released loads behind a buffer, which cost a released path 27 ps in
+  # release 1.1's run eco1-1. The loads go back onto the released net.
   set unbuffered 0
   foreach inst [expr {$slew_only ? {} : [$block getInsts]}] {
     set name [$inst getName]
@@ -453,7 +453,7 @@ if {[llength $moved] > 0} {
   error "eco: [llength $moved] released cells moved, such as [lindex $moved 0]"
 }
 
-# Measure the clock gates of the counters
+# Measure the clock gates that ECO_CLOCK_GATES names
 # Insertion is the latest clock arrival at a gate's flops, and the slew
 # the worst at its output, both over the two corners.
 set gates [open $reports.clock.rpt w]

@@ -310,8 +310,6 @@ outline: $(FLOW_RESULTS)/1_synth.odb $(FLOW_WORK)/settings.txt
 # Sign-off
 # The whole run: the flow to GDS from the committed files, the sign-off
 # command in both modes at both corners, then the project's own checks.
-# Release 1.1's ECO starts from the same final database, with its own
-# sign-off and checks beside those of release 1.0.
 # Every part runs even when an earlier one fails, and the target fails if
 # any did.
 SIGNOFF_OUT  ?= $(BUILD)/signoff/$(DESIGN)
@@ -322,29 +320,14 @@ SIGNOFF_FLAGS ?=
 signoff: final
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@status=0; \
-	echo "signoff: release 1.1's ECO and sign-off in the background, log in $(SIGNOFF_OUT)_eco1.make.log"; \
-	$(MAKE) --no-print-directory eco1-signoff > $(SIGNOFF_OUT)_eco1.make.log 2>&1 & eco=$$!; \
 	echo "signoff: signoff/$(DESIGN).toml, log in $(SIGNOFF_OUT).log"; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	tail -n 1 $(SIGNOFF_OUT).log; \
-	for check in release-check clock-check floorplan-check scan-shift reset-xcheck fill-fuzz-long; do \
+	for check in clock-check floorplan-check scan-shift reset-xcheck fill-fuzz-long; do \
 	  echo "signoff: make $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
-	wait $$eco || status=1; \
-	echo "signoff: release 1.1, from $(SIGNOFF_OUT)_eco1.make.log:"; \
-	grep -E '^(SIGNOFF|signoff:|eco: (PASS|FAIL)|[a-z0-9-]*: (PASS|FAIL))' $(SIGNOFF_OUT)_eco1.make.log; \
 	exit $$status
-
-# Compare the final DEF with release 1.0's
-# Release 1.0 must rebuild exactly, at the thread count that made it, while
-# later releases are ECOs on its database.
-RELEASE_DEF_SHA = runs/release_1_0_def.sha256
-.PHONY: release-check
-release-check: $(FLOW_FINAL_DEF)
-	@expected=$$(cut -d ' ' -f 1 $(RELEASE_DEF_SHA)); actual=$$(sha256sum < $< | cut -d ' ' -f 1); \
-	if [ "$$expected" = "$$actual" ]; then echo "release-check: PASS $< equals release 1.0's final DEF"; \
-	else echo "release-check: FAIL $< is $$actual, release 1.0's final DEF is $$expected (THREADS=$(THREADS))"; exit 1; fi
 
 # Draw the floorplan with the units and pins
 # The picture is committed, so it is written into runs/ from the routed DEF

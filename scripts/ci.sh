@@ -3,7 +3,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/ci
+build=${BUILD:-build}
+out=$build/ci
 mkdir -p "$out"
 passed=0
 failed=0
@@ -26,44 +27,6 @@ step() {
     fi
 }
 
-# Start a chain of steps in the background
-# Each step of the chain writes its verdict to a file, which the
-# collection below reads once the chain has ended.
-background() {
-    local chain=$1
-    shift
-    echo "ci: $chain: started in the background"
-    ( for name in "$@"; do
-          local start=$SECONDS
-          if "${name//-/_}" > "$out/$name.log" 2>&1; then
-              echo "pass $((SECONDS - start))" > "$out/$name.verdict"
-          else
-              echo "FAIL $((SECONDS - start))" > "$out/$name.verdict"
-          fi
-      done ) &
-    chain_pids="$chain_pids $!"
-    chain_steps="$chain_steps $*"
-}
-
-# Collect the verdicts of the background steps
-collect() {
-    wait $chain_pids
-    local name
-    for name in $chain_steps; do
-        local verdict=FAIL seconds=0
-        [ -f "$out/$name.verdict" ] && read -r verdict seconds < "$out/$name.verdict"
-        if [ "$verdict" = pass ]; then
-            passed=$((passed + 1))
-            echo "ci: $name: pass ($seconds s, in the background)"
-        else
-            failed=$((failed + 1))
-            failures="$failures $name"
-            echo "ci: $name: FAIL ($seconds s, in the background), last lines of $out/$name.log:"
-            tail -n 25 "$out/$name.log" 2>/dev/null | sed 's/^/    /'
-        fi
-    done
-}
-
 # Judge a sign-off run by its verdict line
 signoff_step() {
     local log=$1
@@ -74,30 +37,14 @@ signoff_step() {
     [ $status -eq 0 ] && grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)" "$log"
 }
 
-# Release 1.1 steps: the patched sources, bench, synthesis and early check
-eco1_function() {
-    make eco1-src && signoff_step "$out/eco1-function.out" \
-        signoff run signoff/lowick_lb_eco1.toml --only lock,design,bench,coverage,mutants --out "$out/eco1-function"
-}
-eco1_synth() {
-    make eco1-synth
-}
-eco1_early() {
-    signoff_step "$out/eco1-early.out" \
-        signoff run signoff/lowick_lb_eco1.toml --early build/eco1/synth/lowick_lb.v --out "$out/eco1-early"
-}
-
 # Model and own checks
-chain_pids=""
-chain_steps=""
 step model python3 -m pytest -q -p no:cacheprovider model
 step fill-fuzz make fill-fuzz
 step cell-cases make cell-cases
-background release-1.1 eco1-function eco1-synth eco1-early
 
 # Specification, bench, coverage and mutants
 step function signoff_step "$out/function.out" \
-    signoff run signoff/lowick_lb.toml --only lock,design,bench,coverage,mutants --out "$out/function"
+    signoff run signoff/lowick_lb.toml -D build="$build" --only lock,design,bench,coverage,mutants --out "$out/function"
 
 # Synthesis and the flow through global placement
 step bench-probes make bench-probes
@@ -106,15 +53,14 @@ step place-global make place-global
 step floorplan-check make floorplan-check
 step floorplan-check-cases make floorplan-check-cases
 step early signoff_step "$out/early.out" \
-    signoff run signoff/lowick_lb.toml --early build/flow/results/asap7/lowick_lb/base/3_3_place_gp.def \
-    --out "$out/early"
+    signoff run signoff/lowick_lb.toml -D build="$build" \
+    --early "$build/flow/results/asap7/lowick_lb/base/3_3_place_gp.def" --out "$out/early"
 step equiv make equiv-placed
 
 # Netlist simulations
 step scan-shift make scan-shift
 step reset-xcheck make reset-xcheck
 
-collect
 echo "ci: failed steps:${failures:- none}"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

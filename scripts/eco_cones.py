@@ -328,7 +328,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist of the changed RTL")
     parser.add_argument("--dump", required=True, help="masters, instances and ports of the layout")
     parser.add_argument("--changed", nargs="*", default=[], help="patterns of existing registers whose cones changed")
-    parser.add_argument("--prefix", default="eco1_", help="start of the names of copied cells and nets")
+    parser.add_argument("--prefix", required=True, help="start of the names of copied cells and nets, such as eco1_")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--clock-sibling", required=True, help="clock gate whose clock net a new gate joins")
     parser.add_argument("--out", required=True)

@@ -2,6 +2,7 @@
 """Frozen table of an ECO's sign-off from its change report"""
 
 import argparse
+import json
 import sys
 
 
@@ -11,6 +12,12 @@ def main():
     parser.add_argument("--start", required=True, help="the released final DEF, as the configuration names it")
     parser.add_argument("--new-registers", nargs="+", required=True,
                         help="patterns of the new flops and clock gates, as the failure prints them")
+    parser.add_argument("--title", required=True, help="the ECO's name in the table's title, such as release 1.1's ECO")
+    parser.add_argument("--reason", required=True, help="the written reason of the exceptions")
+    parser.add_argument("--new-label", default="New flops and clock gates join the clock tree",
+                        help="comment above the new registers")
+    parser.add_argument("--swept-label", default="Gates swept once they drove nothing",
+                        help="comment above the swept gates")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -27,22 +34,21 @@ def main():
     # Write the table with a reason for each group
     names = sorted(swept)
     lines = [
-        "# Frozen table of release 1.1's ECO",
+        f"# Frozen table of {args.title}",
         f"# Written by scripts/eco_frozen.py from the ECO's change report; {len(names)} swept gates.",
         "",
         "[frozen]",
         f'start = "{args.start}"',
         'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]',
         "except = [",
-        "  # New flops and the new clock gate join the clock tree",
+        f"  # {args.new_label}",
     ]
     lines += [f'  "{pattern}",' for pattern in args.new_registers]
-    lines.append("  # Gates of the old read select of u_ctrl.core_rdata, swept once they drove nothing")
+    lines.append(f"  # {args.swept_label}")
     lines += [f'  "{name}",' for name in names]
     lines += [
         "]",
-        'reason = "release 1.1 adds the dropped-line counter: its flops and clock gate join the tree, '
-        'and the released read select of u_ctrl.core_rdata is replaced by the resynthesized one"',
+        f"reason = {json.dumps(args.reason)}",
         "",
     ]
     with open(args.out, "w") as handle:

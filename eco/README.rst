@@ -1,0 +1,191 @@
+Functional ECO
+==============
+
+A functional ECO puts a small RTL change onto a released, routed layout
+without a new build. The changed RTL is synthesized on its own, and the
+fan-in cones of its new and changed registers are copied from that netlist
+onto the released database. Every released cell keeps its site, master and
+orientation, the new cells go into free sites, and only the new and
+touched nets are routed again.
+
+Release 1.1 added register 8 (``drops``) to release 1.0 in this way.
+Release 2.0 holds that change in its RTL and testbench and is a new
+layout, so no make target of this tree runs the scripts below. They are
+kept for the next ECO.
+
+Scripts
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - script
+     - step
+   * - ``scripts/eco_design.py``
+     - points the design file of a patched copy at the copied sources
+   * - ``eco/dump.tcl``
+     - lists the masters, instances and ports of the released database
+   * - ``scripts/eco_cones.py``
+     - finds the registers that the new netlist adds, follows the cones of
+       the new and changed registers back to released registers, macros
+       and ports, and writes the cone list
+   * - ``eco/layout.tcl``
+     - loads the released design, takes the fill out, runs the four steps
+       below and writes the database, the change report and the step times
+   * - ``eco/netlist.tcl``
+     - creates the cone cells, joins their pins, puts a buffer on released
+       leaf nets with many new loads or little slack, swaps the new flops
+       for scan flops with ``flow/scan_replace.tcl``, and sweeps the gates
+       that no longer drive anything
+   * - ``eco/place.tcl``
+     - places each new cell at the mean of its nets, spreads the cells over
+       free room, and legalizes them with every released cell locked
+   * - ``eco/scan.tcl``
+     - joins the new clock pins to the tree and the scan enables to the
+       nearest released register, and stitches the new flops at the end of
+       one chain of their clock
+   * - ``eco/route.tcl``
+     - routes the new and touched nets incrementally, repairs them while
+       the rest is held, puts the fill back and writes the change report
+   * - ``eco/timing.tcl``
+     - times the final database in one mode at both corners on the
+       hand-off SPEF, for the whole block and through the new logic
+   * - ``eco/picture.tcl``
+     - draws the die with the new cells marked, in the GUI off screen
+   * - ``scripts/eco_frozen.py``
+     - writes the ``[frozen]`` table of the ECO's sign-off from the change
+       report
+
+The Tcl scripts read their settings from the environment. ``layout.tcl``
+and ``timing.tcl`` run through the stock flow's ``run`` target, which
+supplies the flow's own variables (results and reports folders, margins,
+hold and fill cells). ``dump.tcl`` runs alone in the router.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - variable
+     - meaning
+     - release 1.1
+   * - ``ECO_NAME``
+     - stem of the ECO's results and reports
+     - ``eco1``
+   * - ``ECO_PREFIX``
+     - start of every new cell and net name (also ``--prefix`` of
+       ``eco_cones.py``)
+     - ``eco1_``
+   * - ``ECO_INPUT_ODB``, ``ECO_INPUT_SDC``
+     - the released database after the post-route ECO stage and its SDC,
+       as file names in the ECO's results folder
+     - ``eco1_0_base.odb`` and ``eco1_0_base.sdc``, copies of
+       ``5_4_eco.odb`` and ``5_4_eco.sdc``
+   * - ``ECO_BASE_CHAINS``
+     - the released scan chain report
+     - copy of ``scan_chains.rpt``
+   * - ``ECO_CONES``
+     - the cone list of ``eco_cones.py``
+     - ``cones.tsv``
+   * - ``ECO_OUTPUT_ODB``
+     - the routed ECO database, in the results folder
+     - ``eco1_2_route.odb``
+   * - ``ECO_CLOCK_SIBLING``
+     - released clock gate whose clock net and master a new gate takes
+     - ``u_ctrl.g_counter[3].u_gate.u_cell``
+   * - ``ECO_CLOCK_GATES``
+     - gates whose insertion and slew go into the clock report
+     - ``u_ctrl.g_counter*.u_gate.u_cell``
+   * - ``ECO_SCAN_ENABLE``
+     - scan enable port
+     - ``scan_en``
+   * - ``ECO_SCAN_CHAIN``, ``ECO_CHAIN_LIMIT``
+     - chain that takes the new flops (``auto`` for the shortest of their
+       clock), and its longest allowed length
+     - ``auto``, 1000
+   * - ``ECO_LEAF_LOADS``, ``ECO_LEAF_SLACK``, ``ECO_LEAF_BUFFER``
+     - a released leaf net with at least this many new loads, or whose
+       driver has less setup slack (ps), gets this buffer
+     - 4, 60, ``BUFx4f_ASAP7_75t_L``
+   * - ``ECO_ROOM_SHARE``
+     - share of the free row area in each 5.4 um bin that new cells may
+       take
+     - 0.3
+   * - ``ECO_ROUTE_ROUNDS``, ``ECO_REPAIR_ROUNDS``
+     - detailed route rounds while violations fall, and repair rounds
+       before the last round for nets over a limit
+     - 4, 3
+   * - ``ECO_ROUTE_THREADS``
+     - thread count of the detailed router, if set
+     - not set
+
+Release 1.1
+-----------
+
+Release 1.1 ran the scripts from the make includes ``eco/eco.mk`` and
+``eco/signoff.mk``. It was signed off at commit ``cba9945`` (run
+``signoff-eco1``), and commit ``52a8696`` holds the last version of both
+includes, in which the timing target reads the hand-off SPEF as
+``eco/timing.tcl`` does now. You can read them with
+``git show 52a8696:eco/eco.mk``. The run record "Release 1.1" in
+``runs/`` lists every ECO run and the reasons for the settings above.
+
+To rebuild release 1.1, check out ``cba9945`` in a tree of its own and
+run ``make final THREADS=8``, then ``make eco1-layout``. The first
+rebuilds release 1.0's layout, which ``make release-check`` compares with
+release 1.0's final DEF. The second applies the patches, resynthesizes,
+runs the ECO on four threads whatever ``THREADS`` says, writes the cell
+report, and fails unless the change report shows no routing violation,
+every net routed, no released cell moved and a legal placement.
+``make eco1-signoff`` adds the
+sign-off command on the ECO's own configuration and the ECO's timing,
+clock, scan shift, reset and picture checks. At ``cba9945`` the timing
+check still reads the router's own extraction, and it failed in
+``signoff-eco1`` (-15.2 ps at SS, where the sign-off command measured
++6.1 ps). The ECO repeats exactly only at four threads.
+
+A next ECO
+----------
+
+A next ECO follows the same pattern on its own released database:
+
+#. Put the RTL and testbench changes in ``eco/`` as patches, and apply
+   them with ``patch -p1`` to a copy of ``rtl/``, ``tb/``, ``sim/`` and
+   ``design.json`` under the build folder, so that the released sources
+   stay as they are. Point the copy's design file at it with
+   ``scripts/eco_design.py``.
+#. Run the bench on the copy (``make bench-verilator`` with
+   ``DESIGN_JSON``, ``BENCH_SRC`` and ``BENCH_OUT``) and synthesize it with
+   the release's script and settings (``make synth`` with ``SYNTH_DIR`` and
+   ``SYNTH_RTL``).
+#. Copy the released ``5_4_eco.odb``, ``5_4_eco.sdc``, ``5_route.sdc`` and
+   ``scan_chains.rpt`` into the ECO's folder, list the database with
+   ``eco/dump.tcl`` and write the cone list with ``scripts/eco_cones.py``.
+   List every released register whose cone changes with ``--changed``.
+#. Run ``eco/layout.tcl`` through the stock flow's ``run`` target with the
+   variables above and a fixed thread count, then the flow's final stage
+   (``do-6_1_fill.sdc do-6_final.sdc do-6_report`` and ``do-gds``) in the
+   ECO's own folder.
+#. Write the hand-off views from the ECO's database with ``make handoff``
+   and the ``HANDOFF_*`` variables, then time the ECO in each mode with
+   ``eco/timing.tcl`` on the hand-off SPEF.
+#. Give the ECO a sign-off configuration of its own. It includes the
+   release's limits and settings, names the copy's design file, netlist,
+   DEF and GDS, freezes the released final DEF in a ``[frozen]`` table
+   written by ``scripts/eco_frozen.py``, and bounds the ECO's size with
+   goals fixed before the closing run.
+
+Note that the cone search must stop on bad settings. A changed-register
+pattern that matches no register must fail with "matches no register", and
+a changed register left off the list with "outside the copied cones".
+Release 1.1 had a make target for both cases (``eco1-cases``), and a next
+ECO should show them again on its own netlist.
+
+To avoid rerunning the ECO by accident, keep the ECO's make include out of
+the dependencies of the cone list. In release 1.1 a changed ``eco/eco.mk``
+restarted the ECO during sign-off and deleted its routed database.
+
+``scripts/eco_frozen.py`` fails on a change report without a swept gate,
+as an ECO that only adds logic would give. ``scripts/handoff_cells.py``
+knows the stage name ``eco1`` alone, so a next ECO with another name needs
+a row there for its hand-off cell table.
