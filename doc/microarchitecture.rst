@@ -205,3 +205,32 @@ care.
 line's last SRAM write are driven, so the fill unit may reuse the buffer
 from the next edge and present its next finished line in the following
 cycle.
+
+Fill timing structure
+---------------------
+
+The line end decision and the buffer write enables are formed in the cycle
+after a group is sampled, and the clock gates of the line buffers need
+their enables about 125 ps ahead of the flops (run ``base-1``). The fill
+unit therefore prepares part of that work a cycle ahead, without moving
+any port event:
+
+* The slot and branch counts ahead of each lane, and the log positions
+  that they give, are registered from the retire ports together with the
+  lanes (``slot_counts``, ``branch_counts``, ``slot_ahead`` and
+  ``ring_ahead``). Every possible count is added to the held log pointers
+  before the counts arrive, and the counts only select a sum.
+* The start PC compare of each lane enters the seek logic last. The seek
+  hits, the first hit and the head line's lanes are sums over the matching
+  lanes, with terms that depend only on the lanes.
+* Each lane is tested against every place where the head line can end
+  (at the group's first slot, after any lane, or at the open
+  instruction's first slot), and the line
+  end only selects a result for the write enables and the buffer choice.
+* The drop count sums the finished lines from four registered flags
+  (``finished``), one cycle after the group, so ``line_drop`` still
+  changes at the same edge as before.
+
+If you change the line end rules, you must keep these precomputed tables in
+step with the rules, because the tables, not the selected line end, feed
+the write enables.
