@@ -19,6 +19,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/netsim.mk
 include tools/fuzz.mk
+include tools/lockstep.mk
 
 # Unit proofs of the surviving mutants
 include tests/mutant_proofs/proofs.mk
