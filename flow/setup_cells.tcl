@@ -2,10 +2,13 @@
 
 # Offer the SLVT cells to setup repair alone
 # Only setup repair may take SLVT cells, so the share grows on the paths
-# that miss the clock and nowhere else. The subset has no SLVT flop, latch
-# or clock gate, so every cell offered is combinational. The cell report
-# of each stage holds the share to its cap.
+# that miss the clock and nowhere else. A first pass repairs without them,
+# because repair swaps to SLVT before it sizes or buffers, and a second
+# pass offers them for what is left. The subset has no SLVT flop, latch or
+# clock gate, so every cell offered is combinational. The cell report of
+# each stage holds the share to its cap.
 proc repair_setup_with_slvt {} {
+  repair_timing_helper -setup
   set slvt_cells [get_lib_cells $::env(FLOW_SETUP_CELLS)]
   unset_dont_use $slvt_cells
   repair_timing_helper -setup
