@@ -350,3 +350,116 @@ returned 0 and a write to it was ignored before release 1.1, because every
 address bit is decoded, and the two equivalence checks compare the ECO's
 netlist with the resynthesized patched RTL (``equiv``) and with the
 patched RTL (``rtl``).
+
+Release 2.0 review
+------------------
+
+The restructured RTL of release 2.0 (the fill unit, control, lookup, path
+match, storage and top level) was reviewed against release 1.1's RTL as
+folded, the requirements, the design plan's section on the 1 GHz grade
+and the interface specification, by a reader who had no part in the
+changes. The claim under review is that every port-visible event keeps
+its cycle, that the changes close the 1 GHz budgets and that every chain
+stays within 1,000 flops. Each case below was worked through the changed
+logic cycle by cycle against the old logic, and then run in simulation
+where it could be.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 26 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The fill unit's budget gives each enable source its deficit plus
+       30 ps for routing. At the clock tree stage of run ``fill-3``, 12
+       endpoints stay below +30 ps: the retire ports into
+       ``slot_ahead``, ``ring_ahead`` and ``slot_counts`` (+27.2 ps),
+       ``start`` into a ring gate (+28.6 ps) and ``start`` into
+       ``start_branch`` (+29.1 ps), up to 2.8 ps short. Synthesis still
+       estimates the clock missed by 150 ps, and no routed, extracted or
+       sign-off timing exists, so the changes are not yet shown to close
+       the 1 GHz budgets.
+     - medium
+     - open
+     - the per-source slack table on the routed database with the
+       sign-off extraction, and sign-off setup at SS
+   * - V2
+     - Each statistics counter's ``high_next`` (28 flops, 140 in all) is
+       clocked by the free-running ``core_clk``, outside the counter's
+       clock gate, so it is clocked in every cycle without an event,
+       while the specification places the statistics counters behind
+       clock gates. Its function is not affected. Clocking it from the
+       counter's gated clock would keep the carry correct, because the
+       event before a carry is never itself a carry or a clear.
+     - minor
+     - None. The 140 flops stay on the free-running clock, so that the
+       increment is right in every cycle whatever the history of events,
+       registers preset by the lockstep check included. They are 2% of
+       the block's flops and add no path.
+     - the lockstep check (``make lockstep``), which presets the counters
+       near a carry
+   * - V3
+     - The run record "Control, lookup and storage paths at 1 GHz"
+       spreads the 6,628 registers as about 737 a chain over 9 chains.
+       The ``reg_clk`` chain holds only the 47 ``reg_clk`` flops, so the
+       eight ``core_clk`` chains carry about 6,581 / 8 = 823 each, the
+       figure of the fill unit's run. The limit of 1,000 still holds.
+     - minor
+     - The record is corrected.
+     - the chain count before the floorplan and the floorplan check's
+       chain lengths on the 2.0 netlist
+
+Checked without a finding, by working the cases through both RTLs and,
+except where noted, in the simulations below:
+
+* the statistics counters, with a carry from 15 to 16, from 0x0FFFFFFF
+  to 0x10000000 and from 0xFFFFFFFF to 0, a clear in the cycle of an
+  event, a step of 3 on consecutive cycles, and a reset (after a carry
+  the low part holds at most 2 and needs at least four more events to
+  carry again, and a clear or reset leaves it at 0),
+* ``invalidate_select`` against the old ``invalidate_write`` and
+  ``invalidate_way``, with the way rewritten in the cycle before, the
+  cycle of and the cycle after the lookup's tag read, with and without a
+  redirect,
+* ``pred_req_valid`` from the copied tag and lookup flag on lookups,
+  takeover probes and fill probes, and after a redirect,
+* ``pred_upd_valid`` as its own flop across a redirect and a reset, and
+  the next index formed per direction pattern,
+* ``line_set`` when one line write follows another, after a dropped pair
+  write, and while ``line_pc`` changes in idle cycles,
+* the fill unit's registered counts and log positions with ``accept``
+  low, at reset, on a redirect, with a group that starts with a jump and
+  with an instruction that spans two groups,
+* the position sums at wrap-around (16 slots, and 12 slots by reasoning
+  only), the seek sums, the end-place tables and the four drop flags
+  under a core reset,
+* the resets and clock gates of every new register (each is reset where
+  its old equivalent was, or loaded before use, and none sits behind a
+  gate whose enable misses it),
+* the Timing budgets table, the port shares, the crossing bound and the
+  macro powers for IR, recomputed.
+
+The locked testbench's twelve runs were built with release 1.1's RTL
+running beside the new RTL on the same inputs. Once both copies were
+ready, every output port, the five counter values, the fill unit's line
+outputs and every SRAM enable, write, address and write data were
+compared in every cycle. Every run passed, and the only differences were
+don't-care data (lanes with ``dec_valid`` low, and the word of an absent
+branch) in the first cycles after the random power-up of the random run.
+At 1.0 ns the ``mismatch`` and ``random`` runs fail, with no difference
+between the two RTLs, so those failures are not caused by the changes. A
+lock step of ``lb_ctrl`` alone against release 1.1's, over 8 million
+cycles of random inputs, half of them with the counters preset near a
+carry, gave no difference over 335,000 invalidations. Of these, 22,000
+were dropped for a write-over, which is the case that no testbench run
+reaches.
+
+Not run in this review: routing, extraction, hold, equivalence, the
+four-state simulator and scan shift. The plain ``make bench-verilator``
+build was stopped to keep within the thread limit, so its twelve runs
+were taken from the lock-step build, which holds the locked testbench
+unchanged.

@@ -167,8 +167,9 @@ Registers added
      - 1
 
 The 194 flops bring the synthesized design to 6,628 registers (with the
-fill unit's own changes), about 737 a chain over 9 chains, within the
-limit of 1,000.
+fill unit's own changes). The ``reg_clk`` chain holds only the 47
+``reg_clk`` flops, so each of the eight ``core_clk`` chains takes about
+6,581 / 8 = 823, within the limit of 1,000.
 
 Function checks
 ---------------
