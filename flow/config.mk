@@ -70,9 +70,11 @@ export MACRO_ROWS_HALO_X   = 0.54
 export MACRO_ROWS_HALO_Y   = 0.54
 export MACRO_PLACE_HALO    = 1.08 1.08
 
-# Power grid
+# Power grid and spare cells
+# The spare cells go in once taps and grid stand, and their script ends
+# with the supply check.
 export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL         = $(FLOW_DIR)/supply_check.tcl
+export POST_PDN_TCL         = $(FLOW_DIR)/spare_cells.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/upper_layer_rc.tcl
 
 # Placement

@@ -21,9 +21,11 @@ UNITS = [
 TOP_LEVEL = ("top", "top level: port buffers, scan, reset sync", 0x202020)
 CLOCK_TREE = ("clock", "clock tree", 0x00A0A0)
 NO_UNIT = ("none", "no unit in the name (flat logic, repair)", 0xCFCFCF)
+SPARE = ("spare", "spare cells, framed by group", 0xFFD800)
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 TOP_NAMES = re.compile(r"^(input\d+|output\d+|scan_.*|u_\w*reset_sync\b.*)$")
 CLOCK_NAMES = re.compile(r"^(clkbuf|clkload|clkinv|clk_)")
+SPARE_NAMES = re.compile(r"^spare_(\d+)_")
 
 PIN_GROUPS = [
     ("ret_", "ret_*", 0xE8871E),
@@ -157,6 +159,8 @@ def placed_box(x, y, size, orientation):
 
 
 def category(name):
+    if SPARE_NAMES.match(name):
+        return SPARE[0]
     for prefix, _, _ in UNITS:
         if name == prefix or name.startswith(prefix + "."):
             return prefix
@@ -289,6 +293,8 @@ def main():
         picture.layer(prefix, colour)
     picture.layer(TOP_LEVEL[0], TOP_LEVEL[2])
     picture.layer(CLOCK_TREE[0], CLOCK_TREE[2])
+    picture.layer(SPARE[0], SPARE[2], 0x000000)
+    picture.layer("spare group", SPARE[2], width=2)
     picture.layer("macro", 0xF2F2F2, MACRO_LINE, width=2)
     picture.layer("core", 0xFFFFFF, OUTLINE_CORE, hollow=True)
     picture.layer("die", 0xFFFFFF, OUTLINE_DIE, hollow=True)
@@ -299,6 +305,7 @@ def main():
 
     # Sort the instances
     counts = {}
+    groups = {}
     macros = []
     missing = set()
     for statement in design["components"]:
@@ -324,6 +331,13 @@ def main():
         kind = category(name)
         counts[kind] = counts.get(kind, 0) + 1
         picture.box(kind, box)
+        spare = SPARE_NAMES.match(name)
+        if spare:
+            groups[spare.group(1)] = groups[spare.group(1)] + box if spare.group(1) in groups else box
+
+    # Frame each spare group
+    for box in groups.values():
+        picture.frame("spare group", box.enlarged(1.2, 1.2), 0.6)
     if missing:
         print(f"floorplan_picture: ERROR no LEF size for {len(missing)} masters, such as {sorted(missing)[0]}")
         return 2
@@ -474,6 +488,8 @@ def main():
     for key, label, _ in (TOP_LEVEL, CLOCK_TREE, NO_UNIT):
         if counts.get(key, 0):
             cell_rows.append((f"{label} ({counts[key]:,})", key, "cell"))
+    if groups:
+        cell_rows.append((f"{SPARE[1]} ({counts[SPARE[0]]:,} in {len(groups)} groups)", SPARE[0], "cell"))
     cell_rows.append((f"taps and fill, not drawn ({counts.get('physical', 0):,})", None, None))
     if counts.get("unplaced"):
         cell_rows.append((f"unplaced, not drawn ({counts['unplaced']:,})", None, None))

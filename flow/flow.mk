@@ -16,7 +16,7 @@ FLOW_STAMPS  = $(FLOW_WORK)/stamps
 FLOW_PICTURE = $(FLOW_WORK)/$(DESIGN)_place.png
 
 FLOW_FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/geometry.tcl flow/scan_replace.tcl flow/pins.tcl \
-                         flow/macros.tcl flow/pdn.tcl flow/supply_check.tcl flow/route_layers.tcl
+                         flow/macros.tcl flow/pdn.tcl flow/spare_cells.tcl flow/supply_check.tcl flow/route_layers.tcl
 FLOW_PLACE_SCRIPTS     = flow/place.tcl flow/scan_stitch.tcl flow/supply_check.tcl
 FLOW_CTS_SCRIPTS       = flow/cts_prepare.tcl flow/cts_finish.tcl flow/setup_cells.tcl
 FLOW_ROUTE_SCRIPTS     = flow/route_layers.tcl flow/grt_repair.tcl flow/setup_cells.tcl
@@ -100,8 +100,18 @@ $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc: $(FLOW_STAMPS)/synth.sh
 	@mkdir -p $(FLOW_WORK)/logs
 	$(FLOW_MAKE) do-yosys do-1_synth
 
-# Floorplan, pins, macros, taps and power grid
-$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc: $(FLOW_STAMPS)/floorplan.sha256
+# Count the scan chains before the floorplan
+# The check divides each clock's registers over the chains as the stitch
+# will, and stops the flow when a chain would pass the limit. The floorplan
+# waits for it without rerunning when only its date changes.
+FLOW_CHAIN_BUDGET = $(FLOW_WORK)/scan/chain_budget.txt
+$(FLOW_CHAIN_BUDGET): $(FLOW_NETLIST) scripts/chain_budget.py scripts/cell_report.py flow/scan_stitch.tcl
+	@mkdir -p $(dir $@)
+	$(FLOW_PYTHON) scripts/chain_budget.py $(FLOW_NETLIST) --top $(DESIGN) --stitch flow/scan_stitch.tcl --out $@.new
+	@mv $@.new $@
+
+# Floorplan, pins, macros, taps, power grid and spare cells
+$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc: $(FLOW_STAMPS)/floorplan.sha256 | $(FLOW_CHAIN_BUDGET)
 	$(FLOW_MAKE) do-floorplan
 	$(call flow_write_def,2_floorplan)
 
@@ -158,19 +168,45 @@ $(FLOW_FINAL_DEF) $(FLOW_FINAL_GDS): $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/ce
 	cp $(FLOW_RESULTS)/6_final.def $(FLOW_FINAL_DEF)
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_FINAL_GDS)
 
-# Check the cells of each stage
-# The report fails on any cell off the subset or an SLVT share over the
-# cap, and the next stage waits for it.
-$(FLOW_WORK)/cells/%.txt: $(FLOW_RESULTS)/%.odb $(CELLS_LIST) scripts/cell_report.py
+# Record the spare cells as the floorplan placed them
+FLOW_SPARE_TABLE = $(FLOW_WORK)/spares/2_floorplan.tsv
+$(FLOW_SPARE_TABLE): $(FLOW_RESULTS)/2_floorplan.odb $(CELLS_LIST) scripts/cell_report.py
 	@mkdir -p $(dir $@)
-	$(PYTHON) scripts/cell_report.py $(FLOW_RESULTS)/$*.def --allowed $(CELLS_LIST) --stage $* --out $@.new
+	$(PYTHON) scripts/cell_report.py $(FLOW_RESULTS)/2_floorplan.def --allowed $(CELLS_LIST) --stage 2_floorplan \
+	  --spares $@.new
 	@mv $@.new $@
+
+# Check the cells of each stage
+# The report fails on any cell off the subset, an SLVT share over the
+# cap, or a spare cell that is gone or moved since the floorplan, and the
+# next stage waits for it. Each stage's spare table is kept beside it.
+$(FLOW_WORK)/cells/%.txt: $(FLOW_RESULTS)/%.odb $(CELLS_LIST) scripts/cell_report.py $(FLOW_SPARE_TABLE)
+	@mkdir -p $(dir $@) $(FLOW_WORK)/spares
+	$(PYTHON) scripts/cell_report.py $(FLOW_RESULTS)/$*.def --allowed $(CELLS_LIST) --stage $* --out $@.new \
+	  --spares $(FLOW_WORK)/spares/$*.tsv --spare-reference $(FLOW_SPARE_TABLE)
+	@mv $@.new $@
+
+# Extract the routed stages as the hand-off does
+# The router's own extraction read setup at SS 12 to 17 ps below the
+# sign-off figures on run full-6, where the open extractor's SPEF came
+# within 1.2 ps, so routed stages are timed with a SPEF that the
+# hand-off's script writes from the stage's DEF.
+FLOW_ROUTED_STAGES = 5_route 5_4_eco 6_final
+$(FLOW_WORK)/timing/%_open.spef: $(FLOW_RESULTS)/%.odb flow/handoff_spef.tcl $(FLOW_WORK)/settings.txt
+	@mkdir -p $(dir $@)
+	FLOW_SETTINGS=$(abspath $(FLOW_WORK)/settings.txt) HANDOFF_DEF=$(abspath $(FLOW_RESULTS))/$*.def \
+	  HANDOFF_SPEF=$(abspath $@) HANDOFF_LIBS="$(call handoff_libs,slow)" \
+	  $(HANDOFF_SPEF_EXE) -no_init -no_splash -threads $(THREADS) -exit flow/handoff_spef.tcl \
+	  > $(FLOW_WORK)/timing/$*_spef.log 2>&1 || { tail -n 20 $(FLOW_WORK)/timing/$*_spef.log; exit 1; }
+$(foreach stage,$(FLOW_ROUTED_STAGES),$(FLOW_WORK)/timing/$(stage).txt): \
+  $(FLOW_WORK)/timing/%.txt: $(FLOW_WORK)/timing/%_open.spef
 
 # Time each stage at both corners
 $(FLOW_WORK)/timing/%.txt: $(FLOW_RESULTS)/%.odb flow/timing_report.tcl $(FLOW_WORK)/settings.txt
 	@mkdir -p $(dir $@)
 	FLOW_SETTINGS=$(abspath $(FLOW_WORK)/settings.txt) REPORT_STAGE=$* \
 	  REPORT_DB=$(abspath $<) REPORT_SDC=$(abspath $(FLOW_RESULTS))/$*.sdc REPORT_FILE=$(abspath $@) \
+	  REPORT_SPEF=$(if $(filter $*,$(FLOW_ROUTED_STAGES)),$(abspath $(FLOW_WORK)/timing/$*_open.spef)) \
 	  $(PNR_EXE) -no_init -threads $(THREADS) -exit flow/timing_report.tcl > $(FLOW_WORK)/timing/$*.log 2>&1
 	@cat $@
 
@@ -220,7 +256,7 @@ hold-report: $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/settings.txt flow/hold_cel
 	  --lef $(wildcard $(FLOW_PLATFORM_LEF)/asap7sc7p5t_28_*_1x_*.lef) --threads $(THREADS) \
 	  --out $(FLOW_WORK)/hold/breakdown.txt
 
-# Draw the routed design
+# Draw the routed design, spare groups in magenta
 $(FLOW_WORK)/$(DESIGN)_final.png: $(FLOW_FINAL_DEF) flow/picture.tcl $(FLOW_WORK)/settings.txt
 	FLOW_SETTINGS=$(abspath $(FLOW_WORK)/settings.txt) \
 	  PICTURE_DEF=$(abspath $(FLOW_FINAL_DEF)) PICTURE_FILE=$(abspath $@) \
@@ -241,7 +277,7 @@ $(FLOW_WORK)/settings.txt: FORCE
 	  print-TAP_DENSITY print-SLOW_LIB_FILES print-FAST_LIB_FILES print-SET_RC_TCL print-RCX_RULES \
 	  > $@.$$$$.new && if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
-# Draw the placed design
+# Draw the placed design, spare groups in magenta
 $(FLOW_PICTURE): $(FLOW_RESULTS)/3_place.odb flow/picture.tcl $(FLOW_WORK)/settings.txt
 	FLOW_SETTINGS=$(abspath $(FLOW_WORK)/settings.txt) \
 	  PICTURE_DEF=$(abspath $(FLOW_RESULTS))/3_place.def PICTURE_FILE=$(abspath $@) \
@@ -250,14 +286,15 @@ $(FLOW_PICTURE): $(FLOW_RESULTS)/3_place.odb flow/picture.tcl $(FLOW_WORK)/setti
 	@echo "flow: drew $@"
 
 .PHONY: floorplan place-global place cts grt route eco final picture hold-report floorplan-check floorplan-check-cases outline \
-  clock-check clock-check-cases
-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+  clock-check clock-check-cases chain-budget chain-budget-cases spare-cells-cases
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_SPARE_TABLE)
+chain-budget: $(FLOW_CHAIN_BUDGET)
 place: $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/cells/3_place.txt
 cts: $(FLOW_RESULTS)/4_cts.odb $(FLOW_WORK)/cells/4_cts.txt $(FLOW_WORK)/timing/4_cts.txt $(FLOW_WORK)/clock/4_cts.txt
 grt: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_WORK)/cells/5_1_grt.txt $(FLOW_WORK)/timing/5_1_grt.txt \
   $(FLOW_WORK)/$(DESIGN)_congestion.png
 route: $(FLOW_RESULTS)/5_route.odb $(FLOW_WORK)/cells/5_route.txt $(FLOW_WORK)/timing/5_route.txt
-eco: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_WORK)/cells/5_4_eco.txt
+eco: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_WORK)/cells/5_4_eco.txt $(FLOW_WORK)/timing/5_4_eco.txt
 final: $(FLOW_FINAL_DEF) $(FLOW_FINAL_GDS) $(FLOW_WORK)/timing/4_cts.txt $(FLOW_WORK)/clock/4_cts.txt \
   $(FLOW_WORK)/timing/6_final.txt $(FLOW_WORK)/clock/6_final.txt \
   $(FLOW_WORK)/$(DESIGN)_final.png
@@ -300,6 +337,44 @@ floorplan-check-cases:
 	  grep -q "FAIL .*$$expected" $(FLOW_WORK)/floorplan_check_bad.log || \
 	    { echo "floorplan-check-cases: missing failure: $$expected"; exit 1; }; done
 	@echo "floorplan-check-cases: the check failed as it must, see $(FLOW_WORK)/floorplan_check_bad.log"
+
+# Show the chain budget failing on a long chain
+# The case has nine core_clk flops behind a clock gate, a buffer and the
+# port, three reg_clk flops, a flop on a third clock and a latch. Two core
+# chains of at most four flops leave five on the first.
+CHAIN_BAD_CASE = tests/cases/chain_budget_long
+chain-budget-cases:
+	@mkdir -p $(FLOW_WORK)/scan
+	@echo "chain-budget-cases: a chain over the limit must fail the budget"
+	@$(FLOW_PYTHON) scripts/chain_budget.py $(CHAIN_BAD_CASE)/netlist.v --top chain_budget_long \
+	  --stitch flow/scan_stitch.tcl --core-chains 2 --limit 4 > $(FLOW_WORK)/scan/chain_budget_bad.log; test $$? -eq 1
+	@for expected in 'chain 0 on core_clk would hold 5 flops, over 4' \
+	    '1 scan flops clocked from test_clk' '1 registers without a scan twin'; do \
+	  grep -q "FAIL: .*$$expected" $(FLOW_WORK)/scan/chain_budget_bad.log || \
+	    { echo "chain-budget-cases: missing failure: $$expected"; exit 1; }; done
+	@grep -q '^pass chain 8 on reg_clk: 3 flops$$' $(FLOW_WORK)/scan/chain_budget_bad.log || \
+	  { echo "chain-budget-cases: the reg_clk chain must pass"; exit 1; }
+	@echo "chain-budget-cases: the check failed as it must, see $(FLOW_WORK)/scan/chain_budget_bad.log"
+
+# Show the cell report failing on lost and moved spare cells
+# The case is the build's placed DEF with one spare gate taken out and the
+# first spare flop shifted by one site and left unfixed.
+SPARE_BAD_DEF = $(FLOW_WORK)/spares/bad_case.def
+spare-cells-cases: $(FLOW_RESULTS)/3_place.odb $(FLOW_SPARE_TABLE) $(CELLS_LIST)
+	@echo "spare-cells-cases: a lost and a moved spare cell must fail the cell report"
+	@awk '/^COMPONENTS [0-9]+ ;/ { $$2 = $$2 - 1 } \
+	  $$1 == "-" && $$2 == "spare_00_nand_0" { skip = 1 } \
+	  skip { if (/;[[:space:]]*$$/) skip = 0; next } \
+	  $$1 == "-" && $$2 == "spare_00_flop" { sub(/\+ FIXED \( [0-9]+/, "+ PLACED ( " $$7 + 54) } { print }' \
+	  $(FLOW_RESULTS)/3_place.def > $(SPARE_BAD_DEF)
+	@test "$$(grep -c '^ *- spare_' $(SPARE_BAD_DEF))" -eq "$$(($$(grep -c '^ *- spare_' $(FLOW_RESULTS)/3_place.def) - 1))"
+	@$(PYTHON) scripts/cell_report.py $(SPARE_BAD_DEF) --allowed $(CELLS_LIST) --stage bad_case \
+	  --spare-reference $(FLOW_SPARE_TABLE) > $(FLOW_WORK)/spares/bad_case.log; test $$? -eq 1
+	@for expected in 'spare spare_00_nand_0 is gone' 'spare spare_00_flop moved from' \
+	    'FAIL: 1 spare cells not fixed, such as spare_00_flop'; do \
+	  grep -q "$$expected" $(FLOW_WORK)/spares/bad_case.log || \
+	    { echo "spare-cells-cases: missing failure: $$expected"; exit 1; }; done
+	@echo "spare-cells-cases: the report failed as it must, see $(FLOW_WORK)/spares/bad_case.log"
 
 # Derive the outline from the netlist
 outline: $(FLOW_RESULTS)/1_synth.odb $(FLOW_WORK)/settings.txt

@@ -29,7 +29,7 @@ handoff_libs = $(sort $(wildcard $(abspath $(HANDOFF_CELL_LIBS))/*_$(call handof
 
 .PHONY: handoff handoff-check
 handoff: $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_NETLIST) $(HANDOFF_LEF) $(HANDOFF_SPEF) \
-  $(HANDOFF_LIBERTY) $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(DESIGN)_cells.txt
+  $(HANDOFF_LIBERTY) $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(DESIGN)_cells.txt $(HANDOFF_DIR)/$(DESIGN)_spare_cells.tsv
 	@ls -l $(HANDOFF_DIR)
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_GDS)
@@ -93,6 +93,15 @@ $(HANDOFF_DIR)/$(DESIGN)_cells.txt: $(HANDOFF_CELL_FINAL) scripts/handoff_cells.
 	@mkdir -p $(HANDOFF_DIR)
 	$(PYTHON) scripts/handoff_cells.py $(HANDOFF_CELL_REPORTS) --out $@.new
 	@mv $@.new $@
+
+# List every spare cell with its master and place
+# The table comes from the hand-off DEF, and the cell report fails if a
+# spare cell is gone or has moved since the floorplan.
+$(HANDOFF_DIR)/$(DESIGN)_spare_cells.tsv: $(HANDOFF_WORK)/$(DESIGN).def $(FLOW_SPARE_TABLE) scripts/cell_report.py
+	$(PYTHON) scripts/cell_report.py $< --allowed $(CELLS_LIST) --stage hand-off --spares $@.new \
+	  --spare-reference $(FLOW_SPARE_TABLE) > $(HANDOFF_WORK)/spares.log || { tail -n 20 $(HANDOFF_WORK)/spares.log; exit 1; }
+	@mv $@.new $@
+	@grep '^cell_report: spare cells' $(HANDOFF_WORK)/spares.log
 
 # Check the views against the source constraints and sign-off
 # Each mode and corner is timed twice: the hand-off netlist, SPEF and SDC

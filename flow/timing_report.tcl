@@ -26,17 +26,27 @@ read_db $::env(REPORT_DB)
 read_sdc $::env(REPORT_SDC)
 source [dict get $settings SET_RC_TCL]
 
-# Extract routed wires, or estimate them
-# The extracted SPEF is read for each corner, since one read serves only
-# the first corner's hold correctly.
-if {[design_is_routed]} {
+# Read the routed wires, extract them, or estimate them
+# A routed stage reads the SPEF that the open extractor wrote from the
+# stage's DEF, the hand-off's method, which came within 1.2 ps of sign-off
+# on run full-6, where the router's own extraction read setup at SS 12 to
+# 17 ps worse. Either SPEF is read for each corner, since one read serves
+# only the first corner's hold correctly.
+if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
+  if {![design_is_routed]} {
+    error "$::env(REPORT_DB) is not routed, so $::env(REPORT_SPEF) cannot belong to it"
+  }
+  read_spef -corner slow $::env(REPORT_SPEF)
+  read_spef -corner fast $::env(REPORT_SPEF)
+  set wires "extracted by the open extractor from the stage's DEF (the hand-off SPEF's method): $::env(REPORT_SPEF)"
+} elseif {[design_is_routed]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file [dict get $settings RCX_RULES]
   set spef [file rootname $::env(REPORT_FILE)].spef
   write_spef $spef
   read_spef -corner slow $spef
   read_spef -corner fast $spef
-  set wires extracted
+  set wires "extracted by the router with [dict get $settings RCX_RULES]"
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement

@@ -9,6 +9,8 @@ import sys
 from collections import Counter
 
 SLVT_CAP = 25.0
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\w+)$")
+PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
 VT_OF_SUFFIX = {"L": "LVT", "R": "RVT", "SL": "SLVT", "SRAM": "SRAM"}
 ROWS = ["LVT", "RVT", "SLVT", "macros", "physical", "other"]
 
@@ -152,12 +154,16 @@ def flatten(modules, top):
 
 
 def parse_def(path):
+    """Return the masters of a DEF's components and its spare cells."""
     text = read_text(path)
+    units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
     match = re.search(r"^\s*COMPONENTS\s+(\d+)\s*;(.*?)^\s*END\s+COMPONENTS", text, re.S | re.M)
-    if not match:
-        raise ReportError(f"{path}: no COMPONENTS section")
+    if not units or not match:
+        raise ReportError(f"{path}: no UNITS line or COMPONENTS section")
+    scale = int(units.group(1))
     declared = int(match.group(1))
     leaves = Counter()
+    spares = {}
     found = 0
     for statement in match.group(2).split(";"):
         fields = statement.split()
@@ -167,9 +173,65 @@ def parse_def(path):
             raise ReportError(f"{path}: unparsed component {statement.strip()[:60]!r}")
         leaves[fields[2]] += 1
         found += 1
+        name = fields[1].replace("\\", "")
+        if SPARE_NAME.match(name):
+            place = PLACEMENT.search(statement)
+            spares[name] = {"master": fields[2],
+                            "status": place.group(1) if place else "UNPLACED",
+                            "x": int(place.group(2)) / scale if place else None,
+                            "y": int(place.group(3)) / scale if place else None,
+                            "orient": place.group(4) if place else "-"}
     if found != declared:
         raise ReportError(f"{path}: COMPONENTS says {declared}, found {found}")
-    return leaves
+    return leaves, spares
+
+
+def read_spare_table(path):
+    spares = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        if line.startswith("#") or line.startswith("name\t"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 7:
+            raise ReportError(f"{path}:{number}: unparsed line {line!r}")
+        name, _, master, status, x, y, orient = fields
+        spares[name] = {"master": master, "status": status, "x": float(x), "y": float(y), "orient": orient}
+    if not spares:
+        raise ReportError(f"{path} lists no spare cell")
+    return spares
+
+
+def spare_table(spares, design, label):
+    groups = {SPARE_NAME.match(name).group(1) for name in spares}
+    flops = sum(1 for name in spares if name.endswith("_flop"))
+    lines = [f"# spare cells of {design}{label}: {len(spares)} in {len(groups)} groups, {flops} flops",
+             "# place is the lower left corner in um from the die origin, as the DEF gives it",
+             "# written by scripts/cell_report.py",
+             "name\tgroup\tmaster\tstatus\tx_um\ty_um\torient"]
+    for name in sorted(spares):
+        spare = spares[name]
+        x = f"{spare['x']:.3f}" if spare["x"] is not None else "-"
+        y = f"{spare['y']:.3f}" if spare["y"] is not None else "-"
+        lines.append(f"{name}\t{SPARE_NAME.match(name).group(1)}\t{spare['master']}\t{spare['status']}\t"
+                     f"{x}\t{y}\t{spare['orient']}")
+    return "\n".join(lines) + "\n"
+
+
+def compare_spares(spares, reference):
+    """Return the differences from the floorplan's spare cells."""
+    problems = []
+    for name in sorted(set(reference) - set(spares)):
+        problems.append(f"{name} is gone")
+    for name in sorted(set(spares) - set(reference)):
+        problems.append(f"{name} is new")
+    for name in sorted(set(spares) & set(reference)):
+        now, then = spares[name], reference[name]
+        if now["master"] != then["master"]:
+            problems.append(f"{name} is {now['master']}, was {then['master']}")
+        if now["x"] is None or abs(now["x"] - then["x"]) > 0.0005 or abs(now["y"] - then["y"]) > 0.0005 \
+                or now["orient"] != then["orient"]:
+            problems.append(f"{name} moved from {then['x']:.3f} {then['y']:.3f} {then['orient']}")
+    return problems
 
 
 def row_of(cell, allowed):
@@ -190,6 +252,8 @@ def main():
     parser.add_argument("--top", help="top module of a Verilog netlist")
     parser.add_argument("--stage", default="", help="label for the report")
     parser.add_argument("--out", help="also write the report to this file")
+    parser.add_argument("--spares", help="write the spare cells of a DEF to this table")
+    parser.add_argument("--spare-reference", help="spare table of the floorplan, which every later stage must match")
     args = parser.parse_args()
 
     label = f" ({args.stage})" if args.stage else ""
@@ -197,9 +261,16 @@ def main():
         print(f"cell_report: reading {args.design}{label}", flush=True)
         allowed = read_allowed(args.allowed)
         kind = "def" if re.search(r"\.def(\.gz)?$", args.design) else "verilog"
-        leaves = parse_def(args.design) if kind == "def" else flatten(parse_verilog(args.design), args.top)
+        spares = {}
+        if kind == "def":
+            leaves, spares = parse_def(args.design)
+        else:
+            leaves = flatten(parse_verilog(args.design), args.top)
         if not leaves:
             raise ReportError(f"{args.design} holds no instance")
+        if (args.spares or args.spare_reference) and kind != "def":
+            raise ReportError("spare cells are read from a DEF only")
+        reference = read_spare_table(args.spare_reference) if args.spare_reference else None
     except (ReportError, OSError, UnicodeDecodeError, EOFError, IndexError, ValueError) as error:
         print(f"cell_report: FAIL: cannot read: {error}", file=sys.stderr)
         return 2
@@ -234,6 +305,33 @@ def main():
         failures.append(f"SLVT share {share:.2f}% over {SLVT_CAP:.0f}%")
     if logic == 0:
         failures.append("no standard cell found")
+
+    # Check the spare cells
+    # They are counted with every other cell above. Here they must be
+    # fixed and, after the floorplan, where the floorplan put them. The
+    # report's own lines keep the layout that the hand-off table reads, so
+    # the spare summary goes to the log and the spare table.
+    if kind == "def":
+        groups = {SPARE_NAME.match(name).group(1) for name in spares}
+        loose = sorted(name for name, spare in spares.items() if spare["status"] != "FIXED")
+        summary = (f"spare cells{label}: {len(spares)} in {len(groups)} groups, "
+                   f"{sum(1 for name in spares if name.endswith('_flop'))} flops, {len(loose)} not fixed")
+        if loose:
+            failures.append(f"{len(loose)} spare cells not fixed, such as {loose[0]}")
+        if reference is not None:
+            problems = compare_spares(spares, reference)
+            summary += f", {len(problems)} differences from {args.spare_reference}"
+            for problem in problems[:20]:
+                print(f"cell_report: spare {problem}")
+            if problems:
+                failures.append(f"{len(problems)} spare cells gone, new or moved, such as {problems[0]}")
+        print(f"cell_report: {summary}")
+        if args.spares and not spares:
+            failures.append("no spare cell found")
+        if args.spares:
+            with open(args.spares, "w") as handle:
+                handle.write(spare_table(spares, args.design, label))
+            print(f"cell_report: wrote {args.spares}")
     lines.append("cell_report: " + ("FAIL: " + "; ".join(failures) if failures else "PASS"))
 
     text = "\n".join(lines) + "\n"

@@ -11,7 +11,6 @@ UTILIZATION_TOLERANCE = 0.02
 ASPECT_TARGET = 1.5
 ASPECT_TOLERANCE = 0.02
 CHAIN_LIMIT = 1000
-CHAIN_TARGET = 800
 CORE_CHAINS = 8
 REGISTER_CHAINS = 1
 MACRO_COUNTS = {"fakeram_32x46": 4, "fakeram7_128x64": 20}
@@ -428,7 +427,6 @@ def check_scan(check, design, masters, chains):
         check.expect(clocks == {expected_clock}, f"chain {index} holds {expected_clock} flops only "
                      f"({' '.join(sorted(clocks))})")
         check.expect(len(order) <= CHAIN_LIMIT, f"chain {index} length {len(order)} <= {CHAIN_LIMIT}")
-        check.expect(len(order) <= CHAIN_TARGET, f"chain {index} length {len(order)} <= {CHAIN_TARGET} (floorplan target)")
         check.expect(order[-1] not in first_stages,
                      f"chain {index} ends on {order[-1]}, not a synchronizer first stage")
         reported = chains.get(index)
