@@ -8,6 +8,12 @@
 # clock gate, so every cell offered is combinational. The cell report of
 # each stage holds the share to its cap.
 proc repair_setup_with_slvt {} {
+  # Keep the port buffers
+  # Setup repair rebuffered an input port's net in one trial and left the
+  # port driving logic with no buffer between, which sign-off's electrical
+  # check fails, so the nets at the ports are left as buffer_ports made them.
+  set_dont_touch [get_nets -of_objects [get_ports *]]
+
   repair_timing_helper -setup
   set slvt_cells [get_lib_cells $::env(FLOW_SETUP_CELLS)]
   unset_dont_use $slvt_cells
