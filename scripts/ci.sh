@@ -41,6 +41,8 @@ signoff_step() {
 step model python3 -m pytest -q -p no:cacheprovider model
 step fill-fuzz make fill-fuzz
 step cell-cases make cell-cases
+step lockstep make lockstep
+step lockstep-cases make lockstep-cases
 
 # Specification, bench, coverage and mutants
 step function signoff_step "$out/function.out" \
@@ -52,6 +54,8 @@ step synth make synth
 step place-global make place-global
 step floorplan-check make floorplan-check
 step floorplan-check-cases make floorplan-check-cases
+step chain-budget-cases make chain-budget-cases
+step spare-cells-cases make spare-cells-cases
 step early signoff_step "$out/early.out" \
     signoff run signoff/lowick_lb.toml -D build="$build" \
     --early "$build/flow/results/asap7/lowick_lb/base/3_3_place_gp.def" --out "$out/early"
