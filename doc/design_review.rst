@@ -351,6 +351,81 @@ address bit is decoded, and the two equivalence checks compare the ECO's
 netlist with the resynthesized patched RTL (``equiv``) and with the
 patched RTL (``rtl``).
 
+The make targets and CI steps that this table names for release 1.1
+(``make eco1-*``, ``make release-check`` and the patched bench in CI) are
+those of its commit, ``cba9945``. Release 2.0 folds the patches into the
+RTL and takes them out of the head, and the ECO scripts stay for reuse
+(``eco/README.rst``, "Functional ECO").
+
+Release 2.0 plan review
+-----------------------
+
+The plan for the 1 GHz grade and its limits were reviewed against the
+requirements by a reader with no part in them, who looked for faults
+against the budgets. Its four findings are fixed in the plan, and each
+has the run or check named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 26 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The path classes were taken from release 1.0, but release 2.0
+       starts from release 1.1's RTL, in which the lane PC source of a
+       slot clock gate's enable, the drop decision and a statistics
+       counter's carry had +6, +24 and +60 ps at 1,176 ps, about -170,
+       -152 and -116 ps at 1,000 ps, and the last two had no class and no
+       lever.
+     - serious
+     - The classes are rebuilt from release 1.1, with the drop decision
+       and the counters added, each with a lever that keeps its cycle at
+       the ports.
+     - run ``base-1`` ("Baseline at 1 GHz"), which recorded every class
+       before any change, and setup at SS in the closing sign-off run
+       ``signoff-8``
+   * - G2
+     - Moving a slot clock gate lower in the tree recovers at most its
+       lead of about 125 ps less the gate's own delay, which leaves the
+       lane PC source at -45 ps or worse.
+     - serious
+     - Every source of the enable (lane PC compare, mode, lane valids,
+       start) is restructured in the fill unit, with a budget for each
+       source set before the change.
+     - the per-source slack tables of runs ``base-1`` and ``fill-3``
+       ("Fill unit restructure for 1 GHz", ``flow/source_slack.tcl``);
+       the locked testbench and the fill unit fuzz, unchanged in outcome;
+       the lockstep check against release 1.1's RTL
+   * - G3
+     - The macro powers for IR were 850 MHz figures, and the bench ran
+       ``core_clk`` at 1.176 ns unless told, so the activity for power
+       and the register crossing ratio stayed at 850 MHz.
+     - minor
+     - The limits scale the macro powers to 2.36 and 1.18 mW, and the
+       bench runs at 1.0 ns. Its ``mismatch`` and ``random`` runs hold
+       only at the 850 MHz ratio and run at 1.176 ns, listed in the
+       pending list.
+     - the IR check of ``signoff-8``; the bench runs of ``design.json``
+       with the register port's resets and accesses at 1.0 ns
+       (``registers``, ``reset``); runs ``ratio-1`` and ``ratio-trace``
+       ("Testbench runs at a 1.0 ns core clock")
+   * - G4
+     - The plan's 800 flops per chain was out of date (release 1.1 has
+       816 on chain 7), and spare flops and added registers could take a
+       chain to about 960 of 1,000.
+     - minor
+     - The chains are balanced again for release 2.0, every register
+       counts against 1,000 before the floorplan, and the spare flops are
+       left off the chains.
+     - the chain count before the floorplan (``make chain-budget`` and
+       its bad case), the floorplan check's chain lengths, and the scan
+       shift simulation through every chain on the netlist of
+       ``signoff-8``
+
 Release 2.0 review
 ------------------
 
