@@ -11,8 +11,15 @@ proc repair_setup_with_slvt {} {
   # Keep the port buffers
   # Setup repair rebuffered an input port's net in one trial and left the
   # port driving logic with no buffer between, which sign-off's electrical
-  # check fails, so the nets at the ports are left as buffer_ports made them.
-  set_dont_touch [get_nets -of_objects [get_ports *]]
+  # check fails, so the signal nets at the ports are left as buffer_ports
+  # made them. The supply nets stay free, because global_connect does not
+  # join the fill cells to a dont_touch net.
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ni {POWER GROUND} && $net ne "NULL"} {
+      $net setDoNotTouch 1
+    }
+  }
 
   repair_timing_helper -setup
   set slvt_cells [get_lib_cells $::env(FLOW_SETUP_CELLS)]
