@@ -309,12 +309,21 @@ the checks that could object to spare cells:
      - 12 of 13 items; ``port_buffers`` finds ``ret_kind[3]`` driving two
        repair cells (``rebuffer14899``, ``remap12938``) with no port buffer
        between. No spare cell is on that net.
-CLOCKS_ROW
-CONSTRAINED_ROW
+   * - ``clocks``
+     - no result
+     - still running after 59 minutes, behind the constraint audit
+   * - ``constrained``
+     - no result
+     - the constraint audit ran at one thread for each mode and had not
+       ended after 59 minutes, when this record was written
 
 Not checked
 -----------
 
+- The ``clocks`` and ``constrained`` checks of the sign-off command gave
+  no result on ``spare-2`` (see above), so neither has judged the spare
+  flops as clock sinks or their tied inputs as constrained yet. The flow's
+  own clock check did pass with them.
 - No ECO has used a spare cell yet, so rewiring one, and the metal-only
   route that would follow, are untried.
 - In ``spare-2`` most control cells were placed along the north edge above
