@@ -23,6 +23,7 @@ include tools/lockstep.mk
 
 # Unit proofs of the surviving mutants
 include tests/mutant_proofs/proofs.mk
+include tools/unit_proofs.mk
 
 # Layout flow
 include flow/flow.mk
