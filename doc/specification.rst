@@ -323,6 +323,45 @@ SLVT cells may be at most 25% of the instances. A report of instances by
 threshold voltage, and a check that finds no off-list cell, run after
 synthesis, placement, clock tree, routing and every repair.
 
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Flops, clock gates and clock buffers are LVT or RVT, and so are the hold
+cells and the spare cells. SLVT is kept for the
+combinational cells of paths that miss the clock. Synthesis may mix all
+three flavours with a price on leakage, but the floorplan and placement
+repairs may not take SLVT, so almost none is left at placement. Setup
+repair after the clock tree, after global routing and in the post-route
+ECO stage runs twice: first without SLVT cells, then with the subset's
+SLVT combinational cells offered, so that only what LVT sizing and
+buffering cannot close becomes SLVT. The cell report gives the share
+after every stage and fails over 25%.
+
+.. list-table:: SLVT share by stage, run ``signoff-9``
+   :header-rows: 1
+
+   * - stage
+     - SLVT cells
+     - share of standard cells
+   * - placement
+     - 184
+     - 0.38%
+   * - clock tree
+     - 7,164
+     - 14.34%
+   * - global route
+     - 7,160
+     - 13.70%
+   * - route, post-route ECO and final
+     - 7,160
+     - 13.70%
+
+In the final layout of that run the SLVT cells are 3,469 of the 30,887
+synthesized logic cells without a unit in their name, 1,976 of the 6,526
+buffers and 1,677 of the 2,427 cells that setup repair inserted or
+remapped, and 37 of the 1,443 input port buffers. No register, clock gate,
+clock buffer, hold cell or spare cell is SLVT.
+
 Derived sizes
 -------------
 
