@@ -387,7 +387,7 @@ has the run or check named below.
        the ports.
      - run ``base-1`` ("Baseline at 1 GHz"), which recorded every class
        before any change, and setup at SS in the closing sign-off run
-       ``signoff-8``
+       ``signoff-9``
    * - G2
      - Moving a slot clock gate lower in the tree recovers at most its
        lead of about 125 ps less the gate's own delay, which leaves the
@@ -399,7 +399,8 @@ has the run or check named below.
      - the per-source slack tables of runs ``base-1`` and ``fill-3``
        ("Fill unit restructure for 1 GHz", ``flow/source_slack.tcl``);
        the locked testbench and the fill unit fuzz, unchanged in outcome;
-       the lockstep check against release 1.1's RTL
+       the lockstep check against release 1.1's RTL; the unit proofs of
+       the control, lookup and path units
    * - G3
      - The macro powers for IR were 850 MHz figures, and the bench ran
        ``core_clk`` at 1.176 ns unless told, so the activity for power
@@ -409,7 +410,7 @@ has the run or check named below.
        bench runs at 1.0 ns. Its ``mismatch`` and ``random`` runs hold
        only at the 850 MHz ratio and run at 1.176 ns, listed in the
        pending list.
-     - the IR check of ``signoff-8``; the bench runs of ``design.json``
+     - the IR check of ``signoff-9``; the bench runs of ``design.json``
        with the register port's resets and accesses at 1.0 ns
        (``registers``, ``reset``); runs ``ratio-1`` and ``ratio-trace``
        ("Testbench runs at a 1.0 ns core clock")
@@ -424,7 +425,7 @@ has the run or check named below.
      - the chain count before the floorplan (``make chain-budget`` and
        its bad case), the floorplan check's chain lengths, and the scan
        shift simulation through every chain on the netlist of
-       ``signoff-8``
+       ``signoff-9``
 
 Release 2.0 review
 ------------------
@@ -459,9 +460,15 @@ where it could be.
        sign-off timing exists, so the changes are not yet shown to close
        the 1 GHz budgets.
      - medium
-     - open
-     - the per-source slack table on the routed database with the
-       sign-off extraction, and sign-off setup at SS
+     - Setup repair after the clock tree and after global routing closes
+       the last picoseconds, with SLVT cells offered to a second pass
+       alone. In ``signoff-9`` the slot gate enables have +32.0 ps at the
+       clock tree and +40.3 ps after routing with the sign-off
+       extraction, and the worst path of the block, a retire port into
+       ``ring_ahead``, +33.9 ps at SS in the sign-off command.
+     - the per-source slack tables of ``signoff-9`` ("Release 2.0"), its
+       setup at SS
+
    * - V2
      - Each statistics counter's ``high_next`` (28 flops, 140 in all) is
        clocked by the free-running ``core_clk``, outside the counter's

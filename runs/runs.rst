@@ -38,6 +38,15 @@ eco1-3      patched  ECO GDS        -696.0     -1,803.0  +8.8       --        0 
 eco1-4      patched  ECO GDS        -14.5      -27.0     +8.8       --        0    --          release_1_1.rst
 eco1-6      patched  ECO GDS        +6.0       0         +10.3      3         0    6,229       release_1_1.rst
 sig-eco1    patched  sign-off       +6.1 so    0         +11.4 so   3         0    6,229       release_1_1.rst
+base-1      folded   global route   -95.6 est  -13,950   +9.6 est   6         --   6,148       baseline_1ghz.rst
+slvt-1      folded   GDS            +27.6      0         +6.9       5         0    6,149       release_2_0.rst
+ctrl-1      ctrl     clock tree     --         --        --         --        --   --          rtl_1ghz_control.rst
+fill-3      fill     clock tree     0.0 est    0         --         --        --   --          rtl_1ghz_fill.rst
+ghz-1       2.0      GDS            +31.0      0         +9.6       11        0    6,342       release_2_0.rst
+ghz-2       2.0      GDS            +41.2      0         +6.1       8         0    6,395       release_2_0.rst
+spare-2     2.0      GDS            +29.6      0         +10.8      22        0    6,417       spare_cells.rst
+signoff-8   2.0      sign-off       +33.8      0         +11.9      18        0    6,391       release_2_0.rst
+signoff-9   2.0      sign-off       +33.9 so   0         +10.8 so   18        0    6,395       release_2_0.rst
 ==========  =======  =============  =========  ========  =========  ========  ===  ==========  ===========================
 
 The timing of ``grt-stock`` is that of its clock tree stage. The netlists
@@ -80,6 +89,20 @@ flow's report with the router's extraction, except ``eco1-6``, which is
 timed on the hand-off extraction. ``sig-eco1`` is the sign-off run
 ``signoff-eco1``. The record "Release 1.1" lists every ECO run.
 
-``runs/signoff.csv`` holds the main figures of ``signoff-7`` (equal to
-``signoff-6``'s) and of ``signoff-eco1`` for the sign-off command's record
-check. The command wrote it with ``--record``.
+Until ``signoff-9``, ``runs/signoff.csv`` held the main figures of
+``signoff-7`` (equal to ``signoff-6``'s) and of ``signoff-eco1`` for the
+sign-off command's record check, which the command wrote with
+``--record``.
+
+The runs from ``base-1`` on are release 2.0's, at 1,000 ps ("Release
+2.0"). ``base-1`` and ``slvt-1`` carry release 1.1's RTL as folded
+(``folded``), ``ctrl-1`` and ``fill-3`` each the first restructure of
+their units (``ctrl``, ``fill``) and ``ghz-1`` onwards the frozen RTL of
+commit ``6248f59`` (``2.0``). Routed timing is the router's own
+extraction up to ``ghz-2`` and the open extractor's, the hand-off's
+method, from ``spare-2`` on. ``signoff-8`` was stopped after its grid
+check failed on the fill cells' supply pins, and its figures are those of
+the flow's report. ``signoff-9`` rebuilt the same layout with that fault
+mended and passed the sign-off command, and its ``runs/signoff.csv`` rows
+(``lowick_lb``) replace those of ``signoff-7``; the ``lowick_lb_eco1``
+rows are release 1.1's.
