@@ -4,26 +4,35 @@ Lowick-LB integration notes
 Lowick-LB is delivered as one hard block, ``lowick_lb``, for each core of
 the die. It is a rectangle, long east to west, with 24 SRAM macros in the
 middle and east, the fill unit in a west band at the retire pins and the
-packet registers in an east band at the decode pins. It runs on
-``core_clk`` at 850 MHz, and its register port runs on ``reg_clk``. The
-port and register behaviour is specified in "Lowick-LB interface", and the
-sizes and budgets are derived in "Lowick-LB design specification".
+packet registers in an east band at the decode pins. In release 2.0 it
+runs on ``core_clk`` at 1 GHz, and its register port runs on ``reg_clk``.
+The port and register behaviour is specified in "Lowick-LB interface", and
+the sizes and budgets are derived in "Lowick-LB design specification".
 
-Layout figures on this page come from run ``full-8``, the closing layout
-of release 1.0 (``make final`` of commit ``c515763``). Sign-off figures
-come from run ``check-8``, the sign-off command's logic, timing, layout
-and deck checks on ``full-8``. Release 1.1 is an ECO on that layout, and
-its figures come from run ``signoff-eco1``. Each table names its run.
+Release 2.0 keeps the outline, the pins and their order, the 24 macros,
+the function and the cycle timing at every port of release 1.1. Only the
+clock period, the port budgets in picoseconds and the logic and layout
+inside the block change, and spare cells are added. Releases 1.0 and 1.1 run
+``core_clk`` at 850 MHz. You can still build them from commits ``7c65ac7``
+and ``cba9945`` (see Earlier releases).
+
+Figures on this page come from run ``signoff-9``, which is ``make signoff
+THREADS=8`` in a clean checkout of commit ``eaaf2a6``. Layout figures are
+those of its ``make final``, and sign-off figures those of the sign-off
+command's full run on that layout. The hand-off figures come from ``make
+handoff`` and ``make handoff-check`` on the same build. Each table names
+its run.
 
 .. figure:: ../runs/lowick_lb_floorplan.png
    :width: 100%
 
-   Floorplan of run ``full-8`` after routing: macros, standard cells
-   coloured by the unit in their instance name, and pins by edge. The
-   netlist is flat, and only registers, clock gates, tie cells and macros
-   keep a unit in their name, so most logic cells are grey.
+   Floorplan of run ``signoff-9`` after routing: macros, standard cells
+   coloured by the unit in their instance name, spare cells in yellow with
+   a frame round each group, and pins by edge. The netlist is flat, and
+   only registers, clock gates, tie cells and macros keep a unit in their
+   name, so most logic cells are grey.
 
-.. list-table:: Outline, run ``full-8``
+.. list-table:: Outline, run ``signoff-9``
    :header-rows: 1
 
    * - item
@@ -35,55 +44,27 @@ its figures come from run ``signoff-eco1``. Each table names its run.
        and 2.160 um from the north and south edges
    * - macros
      - 20 ``fakeram7_128x64`` (16 slot banks, 4 metadata banks) and 4
-       ``fakeram_32x46`` (tag arrays), all R0 or MY
+       ``fakeram_32x46`` (tag arrays), all R0 or MY, at the places of
+       release 1.1
    * - standard cells, taps and fill aside
-     - 47,867 (11,503 LVT, 36,022 RVT, 342 SLVT)
+     - 52,280 (8,861 LVT, 36,259 RVT, 7,160 SLVT), of which 576 are spare
+       cells
    * - flops
-     - 6,304, all scan flops
+     - 6,676, of which 6,628 are scan flops and 48 are spare flops
 
-Release 1.1
------------
+Earlier releases
+----------------
 
-Release 1.1 adds register 8, ``drops``, which counts the finished lines
-that the fill unit drops (see "Lowick-LB interface", Line write and
-Register port). Software that reads the counters can compare ``fills`` and
-``drops`` to measure the cost of the line write rules on a workload. A
-read of address 8 returned 0 in release 1.0, and a write to it was
-ignored. No port, pin, timing budget or mode changes.
-
-Release 1.1 is an all-layer ECO on the release 1.0 layout. The outline,
-the pins and their order, the macros, the power grid and every released
-cell keep their places, and the clock tree keeps its buffers. New cells
-sit in free sites, and the router rerouted the changed nets and some of
-their neighbours on every signal layer, so the base layers and every
-metal mask change. Take the GDS, netlist, SPEF and timing views of release
-1.1 together. The LEF abstract keeps its pins and size.
-
-.. list-table:: What moved in the views, run ``signoff-eco1`` against ``signoff-6``
-   :header-rows: 1
-
-   * - view
-     - release 1.1
-   * - ``lowick_lb.v``
-     - 50,670 standard cells against 47,867, and 6,344 flops against
-       6,304: the 40 new flops, 2,208 copied logic cells, 196 isolating
-       buffers and 525 repair cells, with 126 gates of the old read
-       select gone
-   * - ``lowick_lb.lef``
-     - the same pins, size and layers; the obstructions follow the new
-       wires
-   * - ``lowick_lb_slow.lib``, ``lowick_lb_fast.lib``
-     - the same 2,196 pins, arcs and clocks; area 13,355.8 um2 against
-       13,122.5 (cells and SRAM views, not the die)
-   * - hand-off SDCs
-     - the same lines; each port delay moves by up to 2.5 ps, because the
-       clock latency that the numbers assume moves with the tree's loads
-   * - ``lowick_lb.spef``, ``lowick_lb.gds``
-     - every net that the router touched, and the new cells on the base
-       layers
-   * - ``lowick_lb_cells.txt``
-     - a row for the ECO: 13,018 LVT, 36,877 RVT and 775 SLVT cells
-       (1.53% SLVT), no off-list cell
+Release 1.0 was closed at 850 MHz (run ``full-8``), and rebuilt exactly
+from commit ``7c65ac7`` by run ``signoff-6``. Release 1.1 added register
+8, ``drops``, which counts the finished lines that the fill unit drops (see
+"Lowick-LB interface", Line write and Register port), as an all-layer ECO
+on the release 1.0 layout. It was signed off at commit ``cba9945`` (run
+``signoff-eco1``). Release 2.0 holds register 8 in its RTL, so software
+sees the same registers as in release 1.1. To rebuild release 1.0, run
+``make final`` in a checkout of ``7c65ac7``. The page "Functional ECO"
+in ``eco/`` says how to rebuild release 1.1 from ``cba9945``. The head of
+the tree has no make target for either.
 
 Hand-off views
 --------------
@@ -93,9 +74,8 @@ the GDS and the cell report is written from one routed database, the
 final stage's ``6_final.odb``. The final stage starts from the post-route
 ECO stage, which runs between detailed routing and the final stage and
 repairs any setup, hold, slew or capacitance violation left after routing,
-with placement-legal changes and an incremental route. In ``full-8`` the
-ECO stage found one slew violator and resized that one cell, and setup
-and hold kept their figures to 0.1 ps.
+with placement-legal changes and an incremental route. In ``signoff-9``
+the ECO stage found no violation and left the layout unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -107,8 +87,8 @@ and hold kept their figures to 0.1 ps.
      - the layout with the cells and SRAM abstracts of the ASAP7 kit,
        copied from the GDS that the flow streams at its final stage
    * - ``lowick_lb.v``
-     - routed netlist with the stitched scan chains and the physical
-       cells, written from the final database
+     - routed netlist with the stitched scan chains, the spare cells and
+       the physical cells, written from the final database
    * - ``lowick_lb.lef``
      - abstract for placement at the core level, written from the final
        database in the same session as the netlist
@@ -128,6 +108,68 @@ and hold kept their figures to 0.1 ps.
    * - ``lowick_lb_cells.txt``
      - the instances by Vt after every stage of the flow, with the SLVT
        share and the count of off-list cells
+   * - ``lowick_lb_spare_cells.tsv``
+     - the master, placement status and place of every spare cell, from
+       a DEF of the final database (see Spare cells)
+
+Release 2.0 is a new layout, so the GDS, netlist and SPEF change
+throughout. The interface of the views stays as it was.
+
+.. list-table:: What moved in the views, run ``signoff-9`` against ``signoff-eco1``
+   :header-rows: 1
+
+   * - view
+     - release 2.0
+   * - ``lowick_lb.v``
+     - 52,280 standard cells against 50,670, and 6,676 flops against
+       6,344. The restructured RTL has 6,628 registers, 284 more than
+       release 1.1, and the 576 spare cells include 48 flops that are not
+       scan flops.
+   * - ``lowick_lb.lef``
+     - the same size, layers and pin shapes, compared pin by pin with
+       release 1.1's abstract. The obstructions follow the new wires.
+   * - ``lowick_lb_slow.lib``, ``lowick_lb_fast.lib``
+     - the same 2,196 pins, arcs and clocks, timed at a ``core_clk``
+       period of 1,000 ps. Area 13,521.8 um2 against 13,355.8 (cells and
+       SRAM views, not the die).
+   * - hand-off SDCs
+     - the same lines with new numbers: the 1,000 ps period, the port
+       budgets of release 2.0 (see Port budgets), the bound of 1,000 ps
+       on crossings and resets, and the clock latency of the new tree
+   * - ``lowick_lb.spef``, ``lowick_lb.gds``
+     - a new layout on every layer, with the same outline, pins, macros
+       and power grid
+   * - ``lowick_lb_cells.txt``
+     - 8,861 LVT, 36,259 RVT and 7,160 SLVT cells in the final database
+       (13.70% SLVT against 1.53% in release 1.1), no off-list cell, and
+       no ECO row
+   * - ``lowick_lb_spare_cells.tsv``
+     - new in release 2.0
+
+In release 2.0 the layout flow offers SLVT cells to setup repair alone.
+Each setup repair runs a first pass without them and a second pass that
+may use them. The synthesized netlist holds SLVT cells too, and 184 of
+them are left after placement. The cell report gives the share after every
+stage, against the cap of 25%.
+
+.. list-table:: SLVT share of the standard cells, run ``signoff-9``
+   :header-rows: 1
+
+   * - stage
+     - SLVT cells
+     - share
+   * - placement
+     - 184
+     - 0.38%
+   * - clock tree, with setup repair
+     - 7,164
+     - 14.34%
+   * - global route, with setup repair
+     - 7,160
+     - 13.70%
+   * - detailed route, post-route ECO and final
+     - 7,160
+     - 13.70%
 
 The timing views are timed with the hand-off SPEF and the flow's copy of
 the functional SDC, which leaves ``scan_en`` free so that the scan ports
@@ -145,16 +187,19 @@ number. A comment in it gives the clock latency that the numbers assume,
 from the clock port to the register nearest the mean arrival. That latency
 is added to input delays and taken off output delays, with the late
 arrival for setup and the early one for hold on inputs, and the reverse on
-outputs. The committed SDCs stay the source, and ``make handoff`` writes
-the hand-off copies again whenever the source or the database changes.
+outputs. In ``signoff-9`` the ``core_clk`` latency is 208.8 ps early and
+242.5 ps late at SS, and 120.0 ps and 140.7 ps at FF. The committed SDCs
+stay the source, and ``make handoff`` writes the hand-off copies again
+whenever the source or the database changes.
 
 The SPEF is not the router's own extraction. On the layout of run
 ``full-6`` the router's extraction gave about 7% more net capacitance than
 the sign-off command's, which put setup at SS 12 to 17 ps below the
 sign-off figures. OpenROAD's extractor reads a DEF of the final database,
-with the platform's extraction rules and via resistance. For ``full-8``
-its SPEF equals the SS SPEF of ``check-8`` line for line, apart from the
-date.
+with the platform's extraction rules and via resistance. For ``signoff-9``
+its SPEF equals the sign-off command's SS SPEF line for line, apart from
+the date. Since release 2.0 the flow also times its routed stages on a SPEF
+written this way, so its report no longer reads the router's extraction.
 
 ``make handoff-check`` checks the views against the block. It times
 every mode and corner twice: once in a fresh session that reads only the
@@ -164,19 +209,61 @@ fails where a worst setup or hold slack of the fresh session differs from
 the sign-off command's by more than 5 ps or from the database's by more
 than 1 ps, where an input's slack differs from the database's by more than
 1 ps, or where an output reads more optimistic. It also reads both timing
-views and holds them to the abstract's pins. The sign-off figures come from
-a run of the sign-off command's parasitics and slack checks on the same
-build. ``make handoff`` does not run this check, so you run it after the
-views are written. ``make handoff-check-cases`` shows it failing on changed
-port delays and on a poor timing view.
+views and holds them to the abstract's pins, and fails unless the hand-off
+GDS equals the GDS that the sign-off command reads, by checksum. The
+sign-off figures come from a run of the sign-off command's parasitics and
+slack checks on the same build. ``make handoff`` does not run this check,
+so you run it after the views are written. ``make handoff-check-cases``
+shows it failing on changed port delays and on a poor timing view.
 
-The check passed on the views of ``full-8`` against ``check-8``. Every
-worst slack of the views is within 1.2 ps of sign-off (functional mode,
-setup at FF, 246.7 against 247.8 ps), every input's slack is within 1 ps
-of the database's, and outputs read up to 26.3 ps more pessimistic at SS
-and 19.4 ps at FF, never more optimistic. Both timing views have the
-abstract's 2,196 pins and both clocks. The 28 pins without an arc are
-inputs that the block never reads.
+.. list-table:: Hand-off check, run ``signoff-9``, worst slack in ps
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - check
+     - hand-off views
+     - sign-off command
+   * - functional
+     - SS
+     - setup
+     - +36.5
+     - +33.9
+   * - functional
+     - SS
+     - hold
+     - +37.5
+     - +35.0
+   * - functional
+     - FF
+     - setup
+     - +193.1
+     - +193.6
+   * - functional
+     - FF
+     - hold
+     - +10.3
+     - +10.8
+   * - shift
+     - SS
+     - setup
+     - +285.9
+     - +286.0
+   * - shift
+     - FF
+     - setup
+     - +665.2
+     - +665.2
+
+The check passed on the views of ``signoff-9``. Hold in the shift mode
+reads as in the functional mode at both corners. Every worst slack of the
+views equals the database's and is within 2.7 ps of sign-off, every
+input's slack is within 1 ps of the database's, and outputs read up to
+27.7 ps more pessimistic at SS and 20.1 ps at FF, never more optimistic.
+Both timing views have the abstract's 2,196 pins and both clocks. The 28
+pins without an arc are inputs that the block never reads. The hand-off
+GDS and the GDS that ``signoff-9`` checked have the same SHA-256
+(``c7b67600...d85567b0``).
 
 Corners and extraction
 ----------------------
@@ -194,43 +281,52 @@ Corners and extraction
    * - FF
      - 0.77 V, 0 C
      - hold in both modes, and setup
+   * - TT
+     - 0.7 V, 25 C
+     - power on the workload and clock slew, with setup and hold
+       reported
    * - SRAM macros
      - typical view only (0.7 V, 25 C)
-     - read at both corners, derated by 10% late and early
+     - read at every corner, derated by 10% late and early
 
 Every cell and net is derated by 5% (1.05 late, 0.95 early), and the
 clocks carry 35 ps of setup and 10 ps of hold uncertainty. The kit has a
-single set of RC rules, so the routed wires are extracted once and both
-corners are timed on the same parasitics. The sign-off command extracts
-again with the same rules for its slow and fast corners.
+single set of RC rules, so the routed wires are extracted once and every
+corner is timed on the same parasitics. The sign-off command extracts
+again with the same rules for each of its corners.
 
-.. list-table:: Slack
+.. list-table:: Slack, run ``signoff-9``
    :header-rows: 1
 
    * - check
-     - ``full-8``, flow report
-     - ``check-8``, sign-off command
+     - flow report
+     - sign-off command
    * - setup, functional mode, SS
-     - +38.4 ps
-     - +49.9 ps
+     - +33.8 ps
+     - +33.9 ps
    * - setup, functional mode, FF
-     - +248.6 ps
-     - +247.8 ps
+     - +192.4 ps
+     - +193.6 ps
    * - setup, shift mode, SS
      -
-     - +523.4 ps
+     - +286.0 ps
    * - setup, shift mode, FF
      -
-     - +869.8 ps
+     - +665.2 ps
    * - hold, FF, both modes
-     - +9.6 ps
-     - +11.0 ps
+     - +11.9 ps
+     - +10.8 ps
    * - hold, SS, both modes
-     - +36.4 ps
-     - +35.6 ps
+     - +38.1 ps
+     - +35.0 ps
 
-The flow reports its own timing with its copy of the functional SDC. The
-sign-off command times each mode with its committed SDC.
+The flow reports its own timing with its copy of the functional SDC, on
+the final database and the open extractor's SPEF. The sign-off command
+times each mode with its committed SDC. The worst setup path at SS runs
+from the input ``ret_kind[5]`` into the fill unit
+(``u_fill.ring_ahead[7][0]``). The worst setup path of the shift mode is
+the register port's crossing from ``u_regport.address[3]`` to
+``u_ctrl.core_rdata[17]`` under the bound of 1,000 ps.
 
 Clocks
 ------
@@ -240,14 +336,14 @@ over every ``core_clk`` flop and the 24 SRAM clock pins. ``reg_clk`` enters
 under the metadata block and clocks only the register port's request side
 and its reset synchronizer. The two clocks are asynchronous.
 
-.. list-table:: Clock pins, run ``full-8``
+.. list-table:: Clock pins, run ``signoff-9``
    :header-rows: 1
 
    * - port
      - frequency
      - pin
    * - ``core_clk``
-     - 850 MHz (1,176 ps)
+     - 1 GHz (1,000 ps)
      - south edge, M5, x = 100.908 um
    * - ``reg_clk``
      - 200 MHz (5,000 ps)
@@ -256,10 +352,11 @@ and its reset synchronizer. The two clocks are asynchronous.
 The core spine must balance the block's registers with decode and the
 predictor, so it needs the block's insertion delay at each corner. The
 table gives the late arrival of the rising edge from the ``core_clk`` pin
-at 6,257 flops and 24 SRAM clock pins, with the 5% derate. The limits of
-350 ps insertion delay and 80 ps skew apply at SS.
+at 6,629 flops (the 6,581 scan flops of ``core_clk`` and the 48 spare
+flops) and 24 SRAM clock pins, with the 5% derate. The limits of 350 ps
+insertion delay and 80 ps skew apply at SS.
 
-.. list-table:: ``core_clk`` insertion delay, run ``full-8``
+.. list-table:: ``core_clk`` insertion delay, run ``signoff-9``
    :header-rows: 1
 
    * - corner
@@ -268,29 +365,29 @@ at 6,257 flops and 24 SRAM clock pins, with the 5% derate. The limits of
      - latest sink
      - skew
    * - SS
-     - 203.8 ps
-     - 238.0 ps
-     - 248.8 ps
-     - 45.0 ps
+     - 217.8 ps
+     - 246.0 ps
+     - 258.4 ps
+     - 40.6 ps
    * - FF
-     - 118.9 ps
-     - 137.8 ps
-     - 148.6 ps
-     - 29.6 ps
+     - 123.2 ps
+     - 141.0 ps
+     - 150.3 ps
+     - 27.0 ps
 
-Both rows come from the clock check (``make clock-check``) on the routed
-database with the extracted wires read back, the FF row with the FF
-libraries in place of the SS ones. Before commit ``9ea639f`` the check
-extracted the wires without reading them back, so the tree was timed
-with pin loads alone and read about 90 ps low (159.0 ps and 36.5 ps at SS
-for the same layout). Figures given for earlier runs in other records
-were taken that way.
+Both rows come from the clock check on the routed database with the
+extracted wires read back. The SS row is ``make clock-check`` of
+``signoff-9``, which passed. The FF row is the same check's script on the
+same database, with the FF libraries in place of the SS ones. The check
+extracts with the router's extraction, not with the open extractor. Before
+commit ``9ea639f`` the check did not read the extracted wires back, and
+figures for runs before it were about 90 ps low.
 
 The earliest sink at both corners is the clock pin of a tag array, and
-the SRAM clock pins alone average 232.0 ps at SS and 133.8 ps at FF. The 47 ``reg_clk`` flops see 68.5 to 70.4 ps at SS and
-39.2 to 40.7 ps at FF (48.6 to 51.0 ps and 28.0 to 29.4 ps without wires).
+the SRAM clock pins alone average 240.5 ps at SS and 138.0 ps at FF. The
+47 ``reg_clk`` flops see 72.3 to 75.2 ps at SS and 41.5 to 43.8 ps at FF.
 The port budgets count from the sign-off command's mean ``core_clk``
-arrival, which is 219.7 ps at SS and 128.0 ps at FF in ``check-8``.
+arrival, which is 225.7 ps at SS and 130.4 ps at FF in ``signoff-9``.
 
 Port budgets
 ------------
@@ -302,6 +399,11 @@ the core needs from the pin to its capturing flop. The hand-off SDCs give
 these budgets as numbers against the clock ports, resolved for this layout
 at each corner.
 
+The neighbours on the core spine run at 1 GHz with the block, so each
+``core_clk`` budget keeps the share of the period that it had in release
+1.1 at 1,176 ps, rounded up to the picosecond. The ``reg_`` budgets and
+the scan budgets do not change.
+
 .. list-table::
    :header-rows: 1
 
@@ -309,51 +411,63 @@ at each corner.
      - clock
      - input delay, max
      - output delay, max
+     - release 1.1
    * - ``pred_``
      - ``core_clk``
-     - 420 ps
+     - 358 ps
+     - 358 ps
      - 420 ps
    * - ``dec_``
      - ``core_clk``
      -
+     - 400 ps
      - 470 ps
    * - ``ret_``, ``exe_``
      - ``core_clk``
-     - 640 ps
+     - 545 ps
      -
+     - 640 ps
    * - ``reg_``
      - ``reg_clk``
+     - 2,500 ps
      - 2,500 ps
      - 2,500 ps
    * - ``scan_in[7:0]``, ``scan_out[7:0]``, functional mode
      - ``core_clk``
      - 400 ps
      - 400 ps
+     - 400 ps
    * - ``scan_in[8]``, ``scan_out[8]``, functional mode
      - ``reg_clk``
+     - 2,500 ps
      - 2,500 ps
      - 2,500 ps
    * - ``scan_`` in shift mode
      - the clock of the chain, 100 MHz
      - 3,000 ps
      - 3,000 ps
+     - 3,000 ps
 
 Every minimum delay is 0. Every input is timed with a ``BUFx4_ASAP7_75t_R``
 driver and every output with a 10 fF load. The functional ports keep their
 budgets in the shift mode. Paths between ``reg_clk`` and ``core_clk`` and
-from ``core_rst_n`` and ``reg_rst_n`` are bounded to 1,176 ps, and their
-hold is not checked. ``scan_en`` is held low in the functional SDC and
-high in the shift SDC, so its transition is timed in neither mode.
+from ``core_rst_n`` and ``reg_rst_n`` are bounded to one ``core_clk``
+period, 1,000 ps (1,176 ps in release 1.1), in both modes, and their hold
+is not checked. ``scan_en`` is held low in the functional SDC and high in
+the shift SDC, so its transition is timed in neither mode.
 
 Pins
 ----
 
-Signal pins sit on the four die edges, grouped by the unit that they
-serve. West and east pins take M4 and M6 in turn, because the 1,377 west
-pins do not fit on M4 alone. North and south pins are on M5. Positions are
-measured along the edge from the die's lower left corner.
+The pins are those of release 1.0 and 1.1. Every pin of the final DEF of
+``signoff-9`` has the name, layer and place that it had in ``full-8``,
+compared pin by pin. Signal pins sit on the four die edges, grouped by the
+unit that they serve. West and east pins take M4 and M6 in turn, because
+the 1,377 west pins do not fit on M4 alone. North and south pins are on
+M5. Positions are measured along the edge from the die's lower left
+corner.
 
-.. list-table:: Signal pins, run ``full-8``
+.. list-table:: Signal pins, run ``signoff-9``
    :header-rows: 1
    :widths: 10 42 10 12 26
 
@@ -397,9 +511,10 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are pins on M9 straps across the whole core, and your
-grid must connect to them on M9. The block has no other supply pins.
+grid must connect to them on M9. The block has no other supply pins. The
+straps are those of release 1.1.
 
-.. list-table:: Supply pins, run ``full-8``
+.. list-table:: Supply pins, run ``signoff-9``
    :header-rows: 1
 
    * - net
@@ -418,46 +533,162 @@ grid must connect to them on M9. The block has no other supply pins.
      - 10.8 um
      - x = 5.24 um
 
-The static drop was computed by the sign-off command on a simulated
-workload at 850 MHz, with each ``fakeram7_128x64`` at 2.0 mW and each
-``fakeram_32x46`` at 1.0 mW (44 mW for the macros), as the specification
-states. The block was fed at its M9 pins.
+The static drop was computed by the sign-off command on the testbench's
+workload at 1 GHz (2,164 ns at TT), with each ``fakeram7_128x64`` at
+2.36 mW and each ``fakeram_32x46`` at 1.18 mW (51.9 mW for the macros), as
+the specification states. The block was fed at its M9 pins.
 
-.. list-table:: Static IR drop, run ``check-8``
+.. list-table:: Static IR drop, run ``signoff-9``
    :header-rows: 1
 
    * - figure
      - value
      - limit
    * - block power on the workload
-     - 115.32 mW
+     - 137.03 mW
      -
    * - drop on ``VDD``
-     - 1.49% (10.4 mV)
+     - 1.75% (12.2 mV)
      - 3%
    * - drop on ``VSS``
-     - 1.16% (8.1 mV)
+     - 1.36% (9.5 mV)
      - 3%
 
-Note that ``check-8`` counts 102.70 mW for the macros, the 44 mW above
-and 58.70 mW that the timer gives the macros' Liberty views, so the block
-power is likely on the high side. The 3% limit is for
-the block alone. The drop in the core's grid, down to the M9 pins, adds to
-it.
+Both worst drops lie at a tag array (``u_storage.g_tag[3]``). Note that
+``signoff-9`` counts 120.33 mW for the macros, the 51.92 mW above and
+68.41 mW that the timer gives the macros' Liberty views, so the block
+power is likely on the high side. The 3% limit is for the block alone. The
+drop in the core's grid, down to the M9 pins, adds to it.
+
+Spare cells
+-----------
+
+Release 2.0 carries 48 spare groups of 12 cells, 576 instances in all, so
+that a later fix can be made by changing metal only. Every group holds the
+same RVT cells, named ``spare_<group>_<role>`` with a two-digit group
+number. A tie cell of the group drives every input, and every output is
+open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - role
+     - cell
+     - use
+   * - ``inv_0``, ``inv_1``
+     - ``INVx1_ASAP7_75t_R``, ``INVx2_ASAP7_75t_R``
+     - inversion, the select inverter of the mux
+   * - ``buf_0``, ``buf_1``
+     - ``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``
+     - buffering, delay on a hold path
+   * - ``nand_0``, ``nand_1``
+     - ``NAND2x1_ASAP7_75t_R``
+     - two-input logic
+   * - ``nor_0``, ``nor_1``
+     - ``NOR2x1_ASAP7_75t_R``
+     - two-input logic
+   * - ``mux``
+     - ``AO22x1_ASAP7_75t_R``
+     - a two-input mux with ``inv_0`` on the select
+   * - ``xor``
+     - ``XOR2xp5_ASAP7_75t_R``
+     - comparison, parity
+   * - ``flop``
+     - ``DFFHQNx1_ASAP7_75t_R``
+     - one register bit, clocked by ``core_clk`` with ``D`` tied low
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - drives every input of the group
+
+Every spare cell has the placement status ``FIXED``. Every spare cell but
+the flop is ``dont_touch``, and so is each group's tie net, so no repair
+resizes, buffers or removes them. The flop is left free because the clock
+tree builder must reconnect its clock pin. The spare flop is not a scan
+flop and is on no scan chain, so a flop that a fix takes into use is not
+scanned either.
+
+The groups are placed in the floorplan stage, before the standard cells,
+and every later stage keeps them where they are. The cell report of each
+stage fails if a spare cell is gone, new, moved or no longer fixed. Each
+region gets its count of groups, and each new group goes to the free point
+farthest from the groups chosen so far, so the spacing is even. A group
+centre stays 10 um from the core edge and 5 um from any macro, and no
+spare cell comes within 2 um of a macro. The cells of a group take the
+free sites nearest its centre on that row and the rows above and below.
+The fill unit and control get more groups than an even spread would
+give them, and the last region, the whole core, fills the gaps that the
+others leave.
+
+.. list-table:: Spare groups by region, run ``signoff-9``
+   :header-rows: 1
+   :widths: 16 10 12 36 26
+
+   * - region
+     - groups
+     - numbers
+     - box, from the core's lower left corner
+     - group centres, x from the die's west edge
+   * - control
+     - 6
+     - 00 to 05
+     - between the metadata columns, from the top of the tag arrays to
+       the top of the core
+     - 53.0 to 67.1 um
+   * - fill band
+     - 12
+     - 06 to 17
+     - x from 0 to 30 um
+     - 13.1 to 32.5 um
+   * - line buffers
+     - 12
+     - 18 to 29
+     - x from 30 um to slot column 2
+     - 39.0 to 111.4 um
+   * - elsewhere
+     - 18
+     - 30 to 47
+     - the whole core
+     - 13.1 to 161.0 um
+
+The groups take 58.8 um2, 0.23% of the core. In ``signoff-9`` all 576
+spare cells kept the places that the floorplan gave them through every
+stage and in the hand-off DEF, and all are ``FIXED``.
+
+``lowick_lb_spare_cells.tsv`` in the hand-off folder lists every spare
+cell with its group, master, placement status, the lower left corner of
+the cell in um from the die origin, and its orientation. It begins as
+follows in ``signoff-9``:
+
+.. code-block:: text
+
+   name             group  master               status  x_um    y_um     orient
+   spare_00_buf_0   00     BUFx2_ASAP7_75t_R    FIXED   60.210  107.190  FS
+   spare_00_buf_1   00     BUFx4_ASAP7_75t_R    FIXED   58.752  107.190  FS
+   spare_00_flop    00     DFFHQNx1_ASAP7_75t_R FIXED   59.130  107.190  FS
+   spare_00_inv_0   00     INVx1_ASAP7_75t_R    FIXED   59.940  106.920  N
+
+The file separates its columns by tabs, and its first three lines are
+comments that start with ``#``.
 
 Scan
 ----
 
-Every flop is a scan flop. The chains are stitched after placement, eight
-on ``core_clk`` and one on ``reg_clk``, each within the limit of 1,000
-flops. The ``core_clk`` flops are taken clock gate by clock gate, the
-groups west to east, and nearest flop first within each group, because a
-link between the subtrees of two gates sees their skew and needs hold
-cells. That sequence is cut into eight chains of equal count. The scan
-flop has an inverted output only, so a chain inverts when it holds an odd
-number of flops.
+Every flop but the 48 spare flops is a scan flop. The chains are stitched
+after placement, eight on ``core_clk`` and one on ``reg_clk``, each within
+the limit of 1,000 flops. The ``core_clk`` flops are taken clock gate by
+clock gate, the groups west to east, and nearest flop first within each
+group, because a link between the subtrees of two gates sees their skew
+and needs hold cells. That sequence is cut into eight chains of equal
+count. The scan flop has an inverted output only, so a chain inverts when
+it holds an odd number of flops.
 
-.. list-table:: Scan chains, run ``full-8``
+Release 1.1's ECO had added its 40 flops to chain 7, which held 816 flops.
+In release 2.0 the chains are balanced again, and ``make chain-budget``
+counts them on the synthesized netlist before the floorplan. In
+``signoff-9`` it counted the same lengths that the stitch then gave.
+
+.. list-table:: Scan chains, run ``signoff-9``
    :header-rows: 1
 
    * - chains
@@ -469,12 +700,12 @@ number of flops.
      - ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to
        ``scan_out[6]``
      - ``core_clk``
-     - 783 each
+     - 823 each
      - inverted
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``core_clk``
-     - 776
+     - 820
      - not inverted
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
@@ -484,7 +715,10 @@ number of flops.
 
 In shift mode, you run both clocks at 100 MHz with ``scan_en`` high. The
 clock gates pass the clock while ``scan_en`` is high. No chain ends on
-the first stage of a synchronizer.
+the first stage of a synchronizer. In ``signoff-9`` the scan shift
+simulation (``make scan-shift``) passed through all nine chains, with the
+6,628 scan flops at their reported places and the 53 clock gates passing
+the clock in every shift cycle.
 
 Resets and the register port
 ----------------------------
@@ -505,6 +739,9 @@ No request is accepted while either domain is in reset or the reset walk
 runs, and ``reg_ack`` stays low meanwhile. Invalidate-all is acknowledged
 only after its walk, so no line built before the acknowledge stays valid.
 
+Release 2.0 changes none of this. Only the bound on the reset inputs and
+on the paths between the two clocks moves to 1,000 ps (see Port budgets).
+
 What the core provides
 ----------------------
 
@@ -522,34 +759,40 @@ predictor gave. Lines never hold a direct jump.
 Not checked, or estimated
 -------------------------
 
-* ``check-8`` ran the sign-off command's logic, timing, layout and deck
-  checks, which all passed. Its bench, coverage, mutant, gate simulation
-  and record checks, among others, were not run on ``full-8``, so the
-  command's verdict on it is partial, not a sign-off.
+* ``signoff-9`` ran the whole sign-off command, which passed with 28
+  checks. Six did not apply: the kit has no antenna rules, so antennas
+  were not checked, and the run wrote its figures to the record without
+  comparing them. Frozen views, rebuilt views, hardened levels and listed
+  faults do not occur in this block.
 * The SRAM macros have a typical view only. Their timing at SS and FF is
-  the typical view with a 10% derate, not a characterized corner.
+  the typical view with a 10% derate, not a characterized corner, so
+  slack on paths through the SRAMs, the power and the IR drop are
+  estimates.
+* The testbench runs the mismatch and random tests with a ``core_clk``
+  period of 1.176 ns in ``signoff-9``, because their fixed sequences count
+  cycles at the 850 MHz clock ratio. Its other ten runs use 1.0 ns.
 * The kit has no sign-off DRC deck. The sign-off command runs the flow's
   KLayout deck on a sample of 10 um windows, and allows the markers that
-  stock blocks show. In ``check-8`` it checked 59 of the die's 294
-  windows and set aside 48,024 markers in 14 such rules. The whole die
+  stock blocks show. In ``signoff-9`` it checked 59 of the die's 294
+  windows and set aside 51,304 markers in 16 such rules. The whole die
   was not checked.
 * The static IR drop is fed at the M9 pins as ideal sources. Dynamic drop
   and current density were not checked.
 * The kit has one set of RC rules, so no RC corner was analysed.
 * The insertion delays and the ``reg_clk`` arrivals are measurements
-  made on the routed database of ``full-8``, not figures of the sign-off
-  command. The ``reg_clk`` arrivals were read from the clock check's
-  session log, because the check itself only judges ``core_clk``.
+  made on the routed database of ``signoff-9``, with the router's
+  extraction, not figures of the sign-off command. Only the SS row of
+  ``core_clk`` is judged by ``make clock-check``. The FF row and the
+  ``reg_clk`` arrivals were read from sessions of the same check's script
+  outside ``make signoff``.
 * The sign-off command does not compare the hand-off views with the
   block. ``make handoff-check`` is their only check.
 * The timing views' area is the sum of the cells and the SRAM views, not
   the die's. Take the size from the LEF.
-* The GDS view follows the flow's final stage and is not compared with
-  the database that the other views are written from.
+* The GDS view equals by checksum the GDS that the sign-off command
+  checked, and that command found no cell, wire, via or pin of the final
+  DEF missing from it or different. The GDS is not compared with the
+  database that the other views are written from.
 * The transition of ``scan_en`` is not timed in either mode.
-* Release 1.1's views were checked by ``make eco1-handoff-check`` against
-  the sign-off command's slack on the ECO's database: every worst slack
-  within 0.8 ps, and the hand-off GDS equal to the signed-off GDS by
-  checksum. Setup at SS in the functional mode is +6.1 ps there, against
-  +49.9 ps in release 1.0, on a released path from
-  ``u_fill.lane_pc[1][13]`` to a clock gate's enable in the fill unit.
+* No fix has used a spare cell yet, so rewiring one, and the metal-only
+  route that would follow, are untried.
