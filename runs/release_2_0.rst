@@ -148,6 +148,18 @@ fill unit fuzz and the lockstep check passed after it. The command took
   N/A   record       18 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS lowick_lb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The first attempt at this run started in the folder that ``signoff-8``
+was leaving, and was stopped and started again in a new empty folder, but
+the first ``make`` was not ended and ran beside the second through cell
+subsetting and synthesis into the floorplan, where it stopped on a log
+that the other had moved. To show that the layout is the clean one,
+``make final THREADS=8`` was run again on a clean checkout of ``eaaf2a6``
+with an empty build folder and nothing beside it: its final DEF equals
+that of ``signoff-9`` byte for byte (sha256 in
+``runs/release_2_0_def.sha256``). The two GDS files differ by checksum,
+because the stream-out writes dates into them, and KLayout's layout
+comparison found their cells and shapes identical.
+
 The worst setup path at SS runs from a retire port, at its 545 ps budget,
 through the fill unit's precomputed ring position into
 ``u_fill.ring_ahead[7][0]``, with SLVT cells from setup repair's second
@@ -407,3 +419,8 @@ At placement the lane PC source misses by up to 80 ps before any setup
 repair, as in run ``fill-3``, and the clock tree stage's repair closes it.
 The clock gates were not moved lower in the tree or cloned, because every
 enable has at least +29.6 ps once the tree is built.
+
+``runs/lowick_lb_2_0_routed.png`` shows the routed layout of
+``signoff-9`` with each spare group in a magenta box, and
+``runs/lowick_lb_floorplan.png`` its floorplan with the units coloured and
+the spare cells framed.
