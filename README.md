@@ -8,171 +8,159 @@ feeds decode with the matching prefix in 8-wide packets, so that a hot
 loop runs at 8 micro-ops per cycle while the front end stops. A fill unit
 builds the lines from the retire stream. The block is one flat level,
 `lowick_lb`, closed on ASAP7 with the product's yield-approved cell subset
-at 850 MHz, with 24 SRAM macros. Release 1.1 adds a dropped-line counter
-(register 8, `drops`), made as a functional ECO on the release 1.0 layout.
+and 24 SRAM macros. Release 2.0 is the core's 1 GHz grade: the same
+function, cycle timing, outline and pins as release 1.1 at 850 MHz, whose
+dropped-line counter (register 8, `drops`) is now part of the RTL, with
+spare cells for metal-only ECOs.
 
-![Release 1.1 layout, run eco1-6, new cells marked](runs/lowick_lb_eco1.png)
+![Release 2.0 floorplan after routing, run signoff-9, spare cells framed](runs/lowick_lb_floorplan.png)
 
-The picture shows release 1.1's routed layout with the cells that its ECO
-added in magenta: the copied logic of the fill unit's drop count and of the
-control unit's counter and read select, beside the released cells. The
-release 1.0 floorplan, with the units coloured and the pins by edge, is
-`runs/lowick_lb_floorplan.png`.
+The picture shows the routed layout of run `signoff-9`: the macros, the
+standard cells coloured by the unit in their instance name, the pins by
+edge, and the 48 spare cell groups framed in yellow. The flat netlist keeps
+a unit only in register, clock gate and macro names, so most logic is
+grey.
 
 ## Targets and results
 
-The targets stand against run `signoff-eco1`: `make final`, then `make
-eco1-signoff SIGNOFF_FLAGS=--record`, on a clean checkout of commit
-`cba9945` with an empty build folder, which signs off release 1.1 (record
-`runs/release_1_1.rst`). The figures are the sign-off command's and those
-of the project's clock check and cell report on that run's layout. For
-comparison, the release 1.0 column is run `signoff-7` (`make signoff
-SIGNOFF_FLAGS=--record` on commit `fb5d7d0`, whose release 1.0 files are
-the same), which equals `signoff-6` (`runs/signoff_6.rst`).
+The release 2.0 column is run `signoff-9`: `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit `eaaf2a6` with an
+empty build folder (record `runs/release_2_0.rst`). The figures are the
+sign-off command's and those of the project's own checks on that run's
+layout. Release 1.1's column is run `signoff-eco1` at 850 MHz.
 
-| target (slow corner SS 0.63 V 100 C with OCV; hold also at FF) | limit | release 1.1, `signoff-eco1` | release 1.0, `signoff-7` |
+| target (slow corner SS 0.63 V 100 C with OCV; hold also at FF) | limit | release 2.0, `signoff-9` (1 GHz) | release 1.1, `signoff-eco1` (850 MHz) |
 |---|---|---|---|
-| setup slack, functional mode | at least 0 | +6.1 ps (SS) | +49.9 ps (SS) |
-| setup slack, shift mode | at least 0 | +355.4 ps (SS) | +523.4 ps (SS) |
-| hold slack, both modes | at least 0 | +11.4 ps (FF), +37.5 ps (SS) | +11.0 ps (FF), +35.6 ps (SS) |
-| clock insertion delay, flops and 24 SRAM clock pins | at most 350 ps | 253.8 ps (SS, extracted) | 248.8 ps (SS, extracted) |
-| clock skew, same sinks | at most 80 ps | 48.0 ps | 45.0 ps |
-| SLVT share of instances | at most 25% | 1.53% | 0.71% |
-| off-list cells after every stage and repair | 0 | 0, the ECO included | 0 |
-| static IR drop per rail | at most 3% | 1.49% (VDD), 1.16% (VSS) | 1.49% (VDD), 1.16% (VSS) |
+| setup slack, functional mode | at least 0 | +33.9 ps (SS) | +6.1 ps (SS) |
+| setup slack, shift mode | at least 0 | +286.0 ps (SS) | +355.4 ps (SS) |
+| hold slack, both modes | at least 0 | +10.8 ps (FF), +35.0 ps (SS) | +11.4 ps (FF), +37.5 ps (SS) |
+| port budgets, north, east, west | their share of the period | 358, 400, 545 ps | 420, 470, 640 ps |
+| clock insertion delay, flops and 24 SRAM clock pins | at most 350 ps | 258.4 ps (SS, extracted) | 253.8 ps (SS, extracted) |
+| clock skew, same sinks | at most 80 ps | 40.6 ps | 48.0 ps |
+| SLVT share of instances | at most 25% | 13.70% | 1.53% |
+| off-list cells after every stage and repair | 0 | 0 | 0, the ECO included |
+| static IR drop per rail | at most 3% | 1.75% (VDD), 1.36% (VSS), macros at 2.36 and 1.18 mW | 1.49% (VDD), 1.16% (VSS), macros at 2.0 and 1.0 mW |
 | fetch address to first packet | at most 6 cycles | 6 cycles | 6 cycles |
 | loop throughput with 16 slots | 8 micro-ops per cycle | 8.0 micro-ops per cycle | 8.0 micro-ops per cycle |
-| utilization at placement | 52% | 52.2% at placement, then 2,929 ECO cells in free sites | 52.2% |
-| die area (goal fixed at RTL freeze) | at most 27,189 um2 | 27,188 um2, the same outline | 27,188 um2 (201.798 x 134.730 um) |
-| placed instances (plan) | about 50,000 | 50,670 | 47,867 after routing, taps and fill aside |
+| scan chains | at most 1,000 flops | 823 flops at most, nine chains | 816 flops at most |
+| utilization at placement | 52% | 53.6%, within the floorplan check's 2 points | 52.2%, then 2,929 ECO cells in free sites |
+| die area (goal fixed at release 1.0's RTL freeze) | at most 27,189 um2 | 27,188 um2, the same outline | 27,188 um2 (201.798 x 134.730 um) |
+| placed instances (plan) | about 50,000 | 52,280, 576 of them spare cells | 50,670 |
 | DRC and LVS | clean | DRC 0 markers beyond a stock block's, LVS clean | DRC 0 markers beyond a stock block's, LVS clean |
 
 ## Releases
 
 | release | commit | sign-off run | what it closes | open at release |
 |---|---|---|---|---|
-| 1.0 | `7c65ac7` | `signoff-6`, `release-1.0` (`runs/release_1_0.rst`) | the block to its targets, hold repair cost, post-route ECO stage, hand-off views | R10 global route overflow; mutants `read_fill` and `chain_hit` |
-| 1.1 | `cba9945` | `signoff-eco1` (`runs/release_1_1.rst`) | register 8 `drops` as an ECO on 1.0's layout; fill unit fuzz with fixed seeds; the model's cancelled write and exact lookup edge; `read_fill` proved equivalent on its unit | R10; `chain_hit` undecided; 645 fuzz seeds where the released fill unit and the model differ; setup margin at SS down to +6.1 ps |
+| 1.0 | `7c65ac7` | `signoff-6`, `release-1.0` (`runs/release_1_0.rst`) | the block to its targets at 850 MHz, hold repair cost, post-route ECO stage, hand-off views | R10 global route overflow; mutants `read_fill` and `chain_hit` |
+| 1.1 | `cba9945` | `signoff-eco1` (`runs/release_1_1.rst`) | register 8 `drops` as an ECO on 1.0's layout; fill unit fuzz with fixed seeds; the model's cancelled write and exact lookup edge; `read_fill` proved equivalent on its unit | R10; `chain_hit` undecided; 645 fuzz seeds where the fill unit and the model differ; setup at SS +6.1 ps |
+| 2.0 | `eaaf2a6` | `signoff-9` (`runs/release_2_0.rst`) | 1 GHz: the fill unit's enable sources and line start cone, the counters, the lookup, path and storage paths restructured with every port event at its cycle; SLVT for setup repair alone; spare cells; routed timing with the hand-off extraction; the release 1.1 patches folded in | R10 (18 tracks over); the bench's two ratio-bound runs at 1.176 ns; 645 fuzz seeds; `chain_hit`; the fill unit unproved against 1.1 |
 
-No release has a tag in the repository: a release is its commit. To check
-a build against release 1.0, check out `7c65ac7` or a later commit, run
-`make final`, and run `make release-check`, which compares the final DEF's
-checksum with `runs/release_1_0_def.sha256` (8 threads, as release 1.0 was
-built). Release 1.1 is that database with the ECO of `make eco1-layout`,
-which runs on 4 threads whatever `THREADS` says. Commits after `cba9945`
-change the ECO's timing report, which now reads the hand-off extraction,
-the name of the ECO's stage in the hand-off cell table, and records and
-documents; the ECO's database is the same.
+A release is its commit. Release 2.0 rebuilds from `eaaf2a6` with `make
+final THREADS=8` and an empty build folder, to a final DEF whose checksum
+is `runs/release_2_0_def.sha256`. The releases at 850 MHz rebuild from
+theirs:
 
-### Release 1.0
-
-From a clean checkout of `7c65ac7`, `make signoff SIGNOFF_FLAGS=--record`
-gave `signoff-6` (SIGNOFF PASS), `signoff run signoff/lowick_lb.toml
---release` gave `release-1.0` (SIGNOFF PASS, 29 checks), and `make
-handoff` with `make handoff-check` matched the views to `signoff-6` within
-1.2 ps. `signoff-7` rebuilt the same final DEF in this release's work and
-passed the sign-off command again (SIGNOFF PASS, 28 checks), with the release, clock, floorplan, scan shift and reset checks and the long fill unit fuzz run by hand after it, because the make recipe around it had been stopped.
-
-### Release 1.1
-
-Register 8, `drops`, counts the finished lines that the fill unit drops
-under Line write (a), (b) or (c) ("Lowick-LB interface"). The RTL and
-testbench change is the pair of patches in `eco/`, which make applies to a
-copy under the build folder, so `rtl/`, `tb/` and the released scripts are
-unchanged and `make signoff` still rebuilds release 1.0 exactly. The ECO
-copies the fan-in cones of the new and changed registers from the
-resynthesized patched RTL onto release 1.0's routed database, sweeps the
-old read select, places the new cells in free sites with every released
-cell locked, clocks the new flops from leaf nets of the tree, stitches
-them into scan chain 7, routes and repairs only new and touched nets, and
-writes the views (`runs/release_1_1.rst`, `doc/integration.rst`).
-In `signoff-eco1` the ECO added 2,929 cells and swept 126, moved no
-released cell, routed without violation, and the sign-off command gave
-SIGNOFF PASS with 29 checks, the frozen check and the ECO's goals among
-them. The ECO's scan shift, reset, clock and picture checks passed;
-its timing report failed on the router's own extraction (-15.2 ps on
-four ends), and passes on the hand-off extraction since commit `52a8696`
-(+6.0 ps, record `runs/release_1_1.rst`).
+* Release 1.0: check out `7c65ac7`, run `make final THREADS=8` with an
+  empty build folder, and compare `sha256sum build/flow/results/final.def`
+  with `runs/release_1_0_def.sha256`. From `cba9945`, `make final
+  THREADS=8 && make release-check` does both. Both were done again in the
+  2.0 work and matched.
+* Release 1.1: check out `cba9945`, run `make final THREADS=8`, then `make
+  eco1-layout` (the ECO runs on 4 threads whatever `THREADS` says); `make
+  eco1-signoff`, `make eco1-handoff` and `make eco1-handoff-check` sign it
+  off and write its views. `eco/README.rst` describes the ECO's scripts,
+  which the head keeps for the next ECO.
 
 ## Status
 
-Release 1.0 is signed off (`signoff-6`, and again in `signoff-7`), and
-so is release 1.1 (`signoff-eco1`, SIGNOFF PASS). Both have the pending
-row below.
+Release 2.0 is signed off: `signoff-9` gave SIGNOFF PASS with 28 checks
+on commit `eaaf2a6`, and the project's own checks passed after it.
+Commits after it change records and documents only. Releases 1.0
+(`signoff-6`, again in `signoff-7`) and 1.1 (`signoff-eco1`) are signed
+off at 850 MHz.
 
-Closed for release 1.1 (records in `runs/` and the review table in
+Closed for release 2.0 (records in `runs/`, the review table in
 `doc/design_review.rst`):
 
-* Register 8, `drops`, specified in "Lowick-LB interface" (Line write and
-  Register port), counted first by the reference model (141 tests), and
-  reviewed as a change of the architecture (findings E1 to E12).
-* The RTL and testbench patches in `eco/`: the bench checks `fills +
-  drops` against its own count of finished lines, with directed cases for
-  (a), (b), (c), two drops at one edge, a clear swept over the counting
-  edge, and each reset. The mutants of the patched RTL leave only release
-  1.0's two survivors.
-* The ECO on release 1.0's routed database, its sign-off configuration
-  with a frozen table and its own goals, and release 1.1's hand-off views
-  (`make eco1-handoff-check` passed, the hand-off GDS equal to the
-  signed-off one by checksum).
-* The fill unit fuzz against the model, committed with fixed seeds and
-  redirects, takeovers, invalidate-all and fill disable in its traffic:
-  600 seeds in CI, 5,000 in `make signoff`.
-* The model now cancels a write that a redirect stops under invalidate-all,
-  and checks the exact first lookup edge after a reset.
-* The `read_fill` mutant is proved equivalent on the lookup unit by the
-  open prover, under an assumption that a second proof checks.
+* The baseline at 1 GHz by path class before any change (`runs/baseline_1ghz.rst`).
+* The fill unit restructure, with per-source slack tables for the slot
+  clock-gate enables (`runs/rtl_1ghz_fill.rst`), and the control, lookup,
+  path and storage restructure (`runs/rtl_1ghz_control.rst`). The locked
+  bench, the model, the fill unit fuzz (same known misses), a lockstep
+  check against release 1.1's RTL (`runs/lockstep.rst`) and unit proofs of
+  the control, lookup and path units against release 1.1's
+  (`runs/unit_proofs.rst`) show every port event at its cycle.
+* The design review of the changes (V1 to V3) and rows for the plan
+  review's findings G1 to G4.
+* SLVT offered to setup repair alone, after a pass without it; the share
+  by stage is in "Lowick-LB design specification" (Threshold voltages).
+* 48 spare groups, 576 cells, kept through the flow and listed in the
+  hand-off (`runs/spare_cells.rst`); the chains counted before the
+  floorplan and balanced again (823 flops at most).
+* The flow's routed timing reports read the hand-off's extraction.
+* Release 1.1's patches folded into `rtl/` and `tb/`, and its ECO flow
+  taken out of the head.
 
-Still open:
+Still open, each listed in `signoff/pending` where it has a key:
 
-* Global route (design review R10): three gcell edges one track over after
-  release 1.0's repairs, and three after the ECO's incremental route; the
-  detailed router ends clean. Listed in `signoff/pending`.
-* Mutant `chain_hit` survives, and its unit proofs end without an answer;
-  `read_fill` still counts as a survivor in the sign-off draw.
-* The fill unit fuzz finds 645 seeds where the released fill unit and the
-  model differ (`tests/fill_fuzz/known_misses.txt`): the unit does not let
-  an instruction that continues into the next group end the rest of a
-  finishing group (a defect against the Line end rules, for a later
-  release), the restart PC after invalidate-all is not specified, and 8
-  seeds have no cause yet.
-* The patched bench checks `fills + drops` only where no line waits, not
-  over random traffic with lookups, invalidate-all or resets; its armed
-  line case is armed by a redirect, and nothing at the ports shows that
-  the line was dropped, so that case rests on the mutant run.
-* Release 1.1 keeps +6.1 ps of setup at SS (release 1.0 had +49.9), on a
-  released path into a clock gate's enable in the fill unit.
+* Global route (design review R10): 18 gcell edges one track over after
+  the router's repairs in `signoff-9` (release 1.0 ended with 3). The
+  count moves between 5 and 28 with every change of the placement, always
+  at the edges of the slot bank columns, and every detailed route ends
+  clean; keeping the spare cells out of the slot array's channels made it
+  28. Listed in `signoff/pending`.
+* The locked bench's `mismatch` and `random` runs hold only at the 850
+  MHz clock ratio and run at 1.176 ns; the other ten run at 1.0 ns
+  (`runs/bench_clock_ratio.rst`, pending key `bench_ratio_checks`). The
+  two fixed replay programs have not run at 1.0 ns.
+* The fill unit fuzz keeps its 645 seeds where the fill unit and the model
+  differ, the same as release 1.1's: the `group-rest` defect against the
+  Line end rules and the unspecified restart PC after invalidate-all, both
+  function changes for a later release, and 8 seeds with no cause yet.
+* Mutant `chain_hit` survives with its unit proofs undecided, and the
+  proof's clock model may not toggle as its comment says (an undriven
+  global clock wire turns into a free signal); `read_fill` counts as a
+  survivor in the sign-off draw although its unit proof passes. A new
+  mutant of the fill unit's end place index is caught by the fill unit
+  fuzz but not by the locked bench.
+* The fill unit is not proved equal to release 1.1's: the lockstep check
+  and the fuzz find no difference, and tying its `end_pick[LANES]` low
+  shows only in `line_meta` while `line_valid` is low in the shortest
+  trace, bounded to six steps otherwise. The storage unit is in no proof.
+* Utilization at placement is 53.6% in the fixed outline, against 52% at
+  release 1.0's freeze.
+* The statistics counters' 140 increment registers run on the free clock
+  (review finding V2, kept with its reason).
+* Release 1.1's rebuild from `cba9945` was not run again in this work;
+  release 1.0's was, and matched.
 
 ## Building
 
 You need the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`, by
-default `/opt/orfs/flow`), OpenROAD, Verilator, Python 3 and the sign-off
-command `signoff`, which the project uses as its sign-off and does not
-contain. The synthesis, place-and-route, simulation and equivalence tools
-are named only in `tools/`, whose `README.rst` gives their versions and
-which tool runs each step.
+default `/opt/orfs/flow`), OpenROAD, Verilator, SymbiYosys, Python 3 and
+the sign-off command `signoff`, which the project uses as its sign-off and
+does not contain. The synthesis, place-and-route, simulation and
+equivalence tools are named only in `tools/`, whose `README.rst` gives
+their versions and which tool runs each step.
 
 | command | result |
 |---|---|
-| `make ci` | the test command: model tests, cell checks, specification and bench with coverage and mutants, the bench with internal checks, synthesis, the flow through placement with its floorplan check, the early constraint check, equivalence of the placed netlist, scan shift and reset checks |
+| `make ci` | the test command: model tests, fill unit fuzz, cell checks, lockstep check, specification and bench with coverage and mutants, the bench with internal checks, synthesis, the flow through placement with its floorplan, chain count and spare cell checks, the early constraint check, equivalence of the placed netlist, scan shift and reset checks |
 | `make synth` | the cell subset and the synthesized netlist in `build/synth`, with its cell report |
-| `make place-global`, `make place` | the layout through global and detailed placement |
-| `make final` | the layout to GDS through the post-route ECO stage, with the cell report after every stage and repair and the clock check |
-| `make eco` | the layout through the post-route ECO stage |
-| `make hold-report` | the hold cells of each stage by path class, with their area, power and worst endpoints |
+| `make chain-budget` | the registers of the netlist divided over the scan chains, checked against 1,000 flops before the floorplan |
+| `make place-global`, `make place` | the layout through global and detailed placement, spare cells placed at the floorplan |
+| `make final` | the layout to GDS through the post-route ECO stage, with the cell and spare cell report after every stage and repair, and the clock check |
+| `make hold-report` | the hold cells of each stage by path class |
 | `make floorplan-picture` | `runs/lowick_lb_floorplan.png` from the routed DEF |
-| `make signoff` | the whole rebuild and `signoff run signoff/lowick_lb.toml`, then the release check, the clock, floorplan, scan shift and reset checks and the long fill unit fuzz; release 1.1's `make eco1-signoff` runs beside it |
-| `make release-check` | the final DEF's checksum against release 1.0's |
-| `make eco1-bench`, `make eco1-synth` | the patched sources' bench and synthesis, in `build/eco1` |
-| `make eco1-layout` | release 1.1's ECO on release 1.0's routed database (run `make final` first), with the cell report |
-| `make eco1-signoff` | the ECO, `signoff run signoff/lowick_lb_eco1.toml`, and the ECO's timing, clock, scan shift, reset and picture targets |
-| `make eco1-handoff`, `make eco1-handoff-check` | release 1.1's views in `build/eco1/handoff`, and their check |
+| `make signoff` | the whole rebuild and `signoff run signoff/lowick_lb.toml`, then the clock, floorplan, scan shift and reset checks, the long fill unit fuzz and the lockstep check |
+| `make handoff`, `make handoff-check` | the views for integration in `build/handoff` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and corner, cell table, spare cell table), and their check in a fresh timing session; `doc/integration.rst` describes them |
 | `make fill-fuzz`, `make fill-fuzz-long` | the fill unit against the reference model with fixed seeds: the short draw (CI) and the long one (sign-off) |
-| `make mutant-proof-read_fill` | the unit proof of the `read_fill` mutant with the open prover; `tests/mutant_proofs/proofs.mk` has the others |
-| `make handoff` | the views for integration in `build/handoff` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and corner, cell table); `doc/integration.rst` describes them |
-| `make handoff-check` | the views timed in a fresh session against the committed SDCs and the sign-off command's slack |
+| `make lockstep`, `make lockstep-long` | the RTL against release 1.1's, port by port and cycle by cycle, under random traffic |
+| `make unit-proofs` | the unit proofs of the restructured RTL against release 1.1's |
+| `make mutant-proof-read_fill` | the unit proof of the `read_fill` mutant; `tests/mutant_proofs/proofs.mk` has the others |
 | `make bench-verilator` | every testbench run in the two-state simulator, as the sign-off command runs it; `tools/README.rst` names the four-state target |
-| `make bench-probes` | every run with the fill unit's internal checks (line buffer stability and write timing), which the sign-off bench may not hold |
+| `make bench-probes` | every run with the fill unit's internal checks |
 
 `build/` can be a link to a folder outside the checkout. A stage reruns
 only when the content of its inputs changes.
@@ -183,11 +171,11 @@ only when the content of its inputs changes.
 |---|---|
 | `doc/` | the design specification, the interface specification, the microarchitecture, the integration notes, the review table and the reference model's guide |
 | `rtl/`, `sim/` | the SystemVerilog RTL, one module per file, and the SRAM simulation models |
-| `tb/`, `model/`, `tests/` | the self-checking testbench, the Python reference model, the fill unit fuzz, the mutant proofs, the own checks' benches and bad cases |
-| `eco/` | release 1.1: the RTL and testbench patches, the ECO's layout scripts and its make targets |
+| `tb/`, `model/`, `tests/` | the self-checking testbench, the Python reference model, the fill unit fuzz, the lockstep check, the unit and mutant proofs, the own checks' benches and bad cases |
+| `eco/` | the functional ECO scripts of release 1.1, kept for the next ECO |
 | `constraints/` | the SDC of the functional and the scan shift mode |
 | `flow/` | the layout flow settings and hooks |
-| `scripts/` | cell subset, cell report, floorplan, clock, scan shift and reset checks, CI steps |
-| `signoff/` | the sign-off configurations of both releases, their shared settings, the locked limits and the pending list |
+| `scripts/` | cell subset, cell report, chain count, path classes, floorplan, clock, scan shift and reset checks, CI steps |
+| `signoff/` | the sign-off configuration, its settings, the locked limits and the pending list |
 | `runs/` | the run table, the run records and the layout pictures |
 | `tools/` | everything that names the tools |
