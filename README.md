@@ -69,8 +69,10 @@ theirs:
 * Release 1.1: check out `cba9945`, run `make final THREADS=8`, then `make
   eco1-layout` (the ECO runs on 4 threads whatever `THREADS` says); `make
   eco1-signoff`, `make eco1-handoff` and `make eco1-handoff-check` sign it
-  off and write its views. `eco/README.rst` describes the ECO's scripts,
-  which the head keeps for the next ECO.
+  off and write its views. Rebuilt so in the 2.0 work, the ECO's final DEF
+  was equal byte for byte to the one that `signoff-eco1` signed off.
+  `eco/README.rst` describes the ECO's scripts, which the head keeps for
+  the next ECO.
 
 ## Status
 
@@ -132,8 +134,6 @@ Still open, each listed in `signoff/pending` where it has a key:
   release 1.0's freeze.
 * The statistics counters' 140 increment registers run on the free clock
   (review finding V2, kept with its reason).
-* Release 1.1's rebuild from `cba9945` was not run again in this work;
-  release 1.0's was, and matched.
 
 ## Building
 
