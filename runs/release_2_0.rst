@@ -424,3 +424,27 @@ enable has at least +29.6 ps once the tree is built.
 ``signoff-9`` with each spare group in a magenta box, and
 ``runs/lowick_lb_floorplan.png`` its floorplan with the units coloured and
 the spare cells framed.
+
+Hand-off
+--------
+
+``make handoff`` and ``make handoff-check`` on the build of
+``signoff-9`` passed: every worst slack of the views, timed in a fresh
+session, equals the database's and lies within 2.7 ps of the sign-off
+command's (functional setup at SS +36.5 ps against +33.9 ps), with the
+outputs up to 27.7 ps more pessimistic and never less. The hand-off GDS
+and the signed-off GDS have the same sha256
+(``c7b67600c2903aaa...``), and the spare cell table lists all 576 cells
+with no difference from the floorplan. "Lowick-LB integration notes"
+gives the views' figures.
+
+Earlier releases rebuilt
+------------------------
+
+Both 850 MHz releases were rebuilt from their commits in this work, each
+on a clean checkout with an empty build folder. ``make final THREADS=8``
+at ``7c65ac7`` gave release 1.0's final DEF (equal to
+``runs/release_1_0_def.sha256``). At ``cba9945``, ``make final THREADS=8``
+and ``make release-check`` passed on the same DEF, and ``make
+eco1-layout`` gave an ECO final DEF equal byte for byte to the one of the
+build that ``signoff-eco1`` signed off, which this machine kept.
