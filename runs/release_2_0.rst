@@ -447,4 +447,5 @@ at ``7c65ac7`` gave release 1.0's final DEF (equal to
 ``runs/release_1_0_def.sha256``). At ``cba9945``, ``make final THREADS=8``
 and ``make release-check`` passed on the same DEF, and ``make
 eco1-layout`` gave an ECO final DEF equal byte for byte to the one of the
-build that ``signoff-eco1`` signed off, which this machine kept.
+build that ``signoff-eco1`` signed off, which this machine kept. Its
+checksum is now committed as ``runs/release_1_1_def.sha256``.
