@@ -365,41 +365,54 @@ clock buffer, hold cell or spare cell is SLVT.
 Derived sizes
 -------------
 
-The figures below are release 1.0's, from run ``full-3`` of its frozen RTL
-(see the run records in ``runs/``), and will be renewed from the release
-2.0 runs. Synthesis gives 35,936 cells, 6,244 of them
-flops, and the routed block holds 50,632 standard cells besides fill, taps
-and the 24 macros, close to the planned 50,000. ``SLOTS`` stays at 16,
-the top of its range: 12 slots gave about 3,300 fewer cells at the first
-synthesis and would have cut the loop throughput to 6 micro-ops per cycle.
+The outline was derived at release 1.0's RTL freeze (run ``full-3``) and
+is kept for release 2.0, because the block's slot on the core spine is the
+same. The figures below are release 2.0's, from run ``signoff-9`` of its
+frozen RTL, with release 1.0's beside them. Synthesis gives 39,053 cells,
+6,628 of them registers, and the routed block holds 52,280 standard cells
+besides fill, taps and the 24 macros, 576 of them spare cells, close to
+the planned 50,000. ``SLOTS`` stays at 16, the top of its range: 12 slots
+gave about 3,300 fewer cells at the first synthesis and would have cut the
+loop throughput to 6 micro-ops per cycle.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - value
+     - release 2.0, ``signoff-9``
+     - release 1.0, ``full-3``
    * - flops
+     - 6,628 scan flops and 48 spare flops
      - 6,244, all scan flops
    * - scan chains
+     - seven of 823 and one of 820 flops on ``core_clk``, one of 47 on
+       ``reg_clk``
      - eight of 772 to 775 flops on ``core_clk``, one of 47 on ``reg_clk``
    * - placed cell area, taps included
+     - 6,158 um2
      - 5,716 um2
    * - macro area
      - 7,495 um2
+     - 7,495 um2
    * - core
      - 195.318 x 130.410 um (1.498:1), 25,471 um2
+     - the same
    * - die
      - 201.798 x 134.730 um, 27,188 um2
+     - the same
    * - utilization after placement
+     - 53.6%
      - 51.9%
 
 The core area is the placed cell area, grown by 15% from the synthesized
 cells with scan flops, plus the macros, over 52% less the 0.53% that taps
 take. Its width is the square root of 1.5 times that area, rounded up to a
-whole site, and its height a third less, rounded up to a whole row.
+whole site, and its height a third less, rounded up to a whole row. At 1
+GHz the placed cells take 8% more area in the same core, from the
+registers of the restructure and from setup repair, so utilization after
+placement is 53.6%, within the 2 points that the floorplan check allows.
 
-The clock tree of ``full-3`` has 155 ps of insertion delay and 47 ps of
-skew over every flop and the 24 macro clock pins at the slow corner,
-against 350 ps and 80 ps, which leaves room for the core spine to balance
-the block with decode and the predictor.
-
+The clock tree of ``signoff-9`` has 258 ps of insertion delay and 41 ps of
+skew over every flop and the 24 macro clock pins at the slow corner, with
+extracted wires, against 350 ps and 80 ps, which leaves room for the core
+spine to balance the block with decode and the predictor.
