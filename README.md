@@ -54,7 +54,7 @@ layout. Release 1.1's column is run `signoff-eco1` at 850 MHz.
 |---|---|---|---|---|
 | 1.0 | `7c65ac7` | `signoff-6`, `release-1.0` (`runs/release_1_0.rst`) | the block to its targets at 850 MHz, hold repair cost, post-route ECO stage, hand-off views | R10 global route overflow; mutants `read_fill` and `chain_hit` |
 | 1.1 | `cba9945` | `signoff-eco1` (`runs/release_1_1.rst`) | register 8 `drops` as an ECO on 1.0's layout; fill unit fuzz with fixed seeds; the model's cancelled write and exact lookup edge; `read_fill` proved equivalent on its unit | R10; `chain_hit` undecided; 645 fuzz seeds where the fill unit and the model differ; setup at SS +6.1 ps |
-| 2.0 | `eaaf2a6` | `signoff-9` (`runs/release_2_0.rst`) | 1 GHz: the fill unit's enable sources and line start cone, the counters, the lookup, path and storage paths restructured with every port event at its cycle; SLVT for setup repair alone; spare cells; routed timing with the hand-off extraction; the release 1.1 patches folded in | R10 (18 tracks over); the bench's two ratio-bound runs at 1.176 ns; 645 fuzz seeds; `chain_hit`; the fill unit unproved against 1.1 |
+| 2.0 | `eaaf2a6` | `signoff-9` (`runs/release_2_0.rst`) | 1 GHz: the fill unit's enable sources and line start cone, the counters, the lookup, path and storage paths restructured with every port event at its cycle; SLVT for setup repair alone; spare cells; routed timing with the hand-off extraction; the release 1.1 patches folded in | R10 (18 tracks over); the bench's two ratio-bound runs at 1.176 ns; 645 fuzz seeds; a new mutant survivor that only the fill unit fuzz catches; the fill unit unproved against 1.1 |
 
 A release is its commit. Release 2.0 rebuilds from `eaaf2a6` with `make
 final THREADS=8` and an empty build folder, to a final DEF whose checksum
@@ -70,7 +70,8 @@ theirs:
   eco1-layout` (the ECO runs on 4 threads whatever `THREADS` says); `make
   eco1-signoff`, `make eco1-handoff` and `make eco1-handoff-check` sign it
   off and write its views. Rebuilt so in the 2.0 work, the ECO's final DEF
-  was equal byte for byte to the one that `signoff-eco1` signed off.
+  was equal byte for byte to the one that `signoff-eco1` signed off
+  (`runs/release_1_1_def.sha256`).
   `eco/README.rst` describes the ECO's scripts, which the head keeps for
   the next ECO.
 
@@ -120,12 +121,14 @@ Still open, each listed in `signoff/pending` where it has a key:
   differ, the same as release 1.1's: the `group-rest` defect against the
   Line end rules and the unspecified restart PC after invalidate-all, both
   function changes for a later release, and 8 seeds with no cause yet.
-* Mutant `chain_hit` survives with its unit proofs undecided, and the
-  proof's clock model may not toggle as its comment says (an undriven
-  global clock wire turns into a free signal); `read_fill` counts as a
-  survivor in the sign-off draw although its unit proof passes. A new
-  mutant of the fill unit's end place index is caught by the fill unit
-  fuzz but not by the locked bench.
+* The sign-off draw of `signoff-9` leaves two survivors (28 of 30 caught,
+  20 of 20 in control): `read_fill`, whose unit proof passes, as in
+  release 1.1, and a new one in the fill unit's end place index
+  (`rtl/lb_fill.sv`, `slot_ahead[place-1]`), which the fill unit fuzz
+  catches and the locked bench does not. Release 1.1's survivor
+  `chain_hit` is no longer drawn; its unit proof stays undecided, and its
+  harness's clock may not toggle as its comment says (an undriven global
+  clock wire turns into a free signal).
 * The fill unit is not proved equal to release 1.1's: the lockstep check
   and the fuzz find no difference, and tying its `end_pick[LANES]` low
   shows only in `line_meta` while `line_valid` is low in the shortest
