@@ -449,3 +449,51 @@ and ``make release-check`` passed on the same DEF, and ``make
 eco1-layout`` gave an ECO final DEF equal byte for byte to the one of the
 build that ``signoff-eco1`` signed off, which this machine kept. Its
 checksum is now committed as ``runs/release_1_1_def.sha256``.
+
+Release run release-2.0
+-----------------------
+
+``signoff run signoff/lowick_lb.toml --release -j 6`` on the build of
+``signoff-9``, started while that run's constraint audit went on and
+ended after it had written ``runs/signoff.csv``, gave SIGNOFF PASS with 29
+checks. It is the same set as ``signoff-9`` with the record check added,
+which compared the 20 main figures with that file. Its constraint audit
+took 45 minutes.
+
+::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  size         2 of 2 items passed, 48 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  structure    7 of 7 items passed, 66 s
+  PASS  placement    4 of 4 items passed, 73 s
+  PASS  crossings    7 of 7 items passed, 106 s
+  PASS  design       14 of 14 items passed, 112 s
+  PASS  grid         7 of 7 items passed, 122 s
+  PASS  lvs          7 of 7 items passed, 235 s
+  PASS  equiv        6 of 6 items passed, 248 s
+  PASS  parasitics   3 of 3 items passed, 636 s
+  PASS  electrical   13 of 13 items passed, 636 s
+  PASS  slack        36 of 36 items passed, 638 s
+  PASS  corners      11 of 11 items passed, 638 s
+  PASS  macros       11 of 11 items passed, 684 s
+  PASS  bench        16 of 16 items passed, 686 s
+  PASS  rtl          6 of 6 items passed, 1029 s
+  PASS  routing      6 of 6 items passed, 1276 s
+  PASS  coverage     3 of 3 items passed, 1295 s
+  PASS  power        4 of 4 items passed, 1501 s
+  PASS  gatesim      24 of 24 items passed, 1604 s
+  PASS  ir           2 of 2 items passed, 1671 s
+  PASS  drc          3 of 3 items passed, 1761 s
+  PASS  mutants      2 of 2 items passed, 1847 s
+  PASS  clocks       16 of 16 items passed, 4526 s
+  PASS  exceptions   3 of 3 items passed, 4526 s
+  PASS  constrained  19 of 19 items passed, 4526 s
+  PASS  sdc          23 of 23 items passed, 4528 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS lowick_lb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

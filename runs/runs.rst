@@ -105,4 +105,5 @@ check failed on the fill cells' supply pins, and its figures are those of
 the flow's report. ``signoff-9`` rebuilt the same layout with that fault
 mended and passed the sign-off command, and its ``runs/signoff.csv`` rows
 (``lowick_lb``) replace those of ``signoff-7``; the ``lowick_lb_eco1``
-rows are release 1.1's.
+rows are release 1.1's. The release run ``release-2.0`` on the build of
+``signoff-9`` passed with 29 checks, the record check among them.

@@ -54,7 +54,7 @@ layout. Release 1.1's column is run `signoff-eco1` at 850 MHz.
 |---|---|---|---|---|
 | 1.0 | `7c65ac7` | `signoff-6`, `release-1.0` (`runs/release_1_0.rst`) | the block to its targets at 850 MHz, hold repair cost, post-route ECO stage, hand-off views | R10 global route overflow; mutants `read_fill` and `chain_hit` |
 | 1.1 | `cba9945` | `signoff-eco1` (`runs/release_1_1.rst`) | register 8 `drops` as an ECO on 1.0's layout; fill unit fuzz with fixed seeds; the model's cancelled write and exact lookup edge; `read_fill` proved equivalent on its unit | R10; `chain_hit` undecided; 645 fuzz seeds where the fill unit and the model differ; setup at SS +6.1 ps |
-| 2.0 | `eaaf2a6` | `signoff-9` (`runs/release_2_0.rst`) | 1 GHz: the fill unit's enable sources and line start cone, the counters, the lookup, path and storage paths restructured with every port event at its cycle; SLVT for setup repair alone; spare cells; routed timing with the hand-off extraction; the release 1.1 patches folded in | R10 (18 tracks over); the bench's two ratio-bound runs at 1.176 ns; 645 fuzz seeds; a new mutant survivor that only the fill unit fuzz catches; the fill unit unproved against 1.1 |
+| 2.0 | `eaaf2a6` | `signoff-9`, `release-2.0` (`runs/release_2_0.rst`) | 1 GHz: the fill unit's enable sources and line start cone, the counters, the lookup, path and storage paths restructured with every port event at its cycle; SLVT for setup repair alone; spare cells; routed timing with the hand-off extraction; the release 1.1 patches folded in | R10 (18 tracks over); the bench's two ratio-bound runs at 1.176 ns; 645 fuzz seeds; a new mutant survivor that only the fill unit fuzz catches; the fill unit unproved against 1.1 |
 
 A release is its commit. Release 2.0 rebuilds from `eaaf2a6` with `make
 final THREADS=8` and an empty build folder, to a final DEF whose checksum
@@ -78,7 +78,9 @@ theirs:
 ## Status
 
 Release 2.0 is signed off: `signoff-9` gave SIGNOFF PASS with 28 checks
-on commit `eaaf2a6`, and the project's own checks passed after it.
+on commit `eaaf2a6`, the project's own checks passed after it, and the
+release run `release-2.0` on the same build gave SIGNOFF PASS with 29
+checks, the record check among them.
 Commits after it change records and documents only. Releases 1.0
 (`signoff-6`, again in `signoff-7`) and 1.1 (`signoff-eco1`) are signed
 off at 850 MHz.
