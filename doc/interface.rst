@@ -434,7 +434,11 @@ exit 3 of the line before it.
 
 Each new start PC, from a miss or a redirect, arms the fill unit, and it
 stays armed until the line that starts at that PC is finished, whether
-the lookup runs or not. When a takeover probe hit starts the lookup
+the lookup runs or not. That includes a line that has ended and waits for
+its finishing group, also when it is then dropped. An instruction of more
+than ``SLOTS`` micro-ops at the start PC ends the armed state in the group
+that holds its first micro-op past the slots, where it drops its line
+(see Line end rules). When a takeover probe hit starts the lookup
 again, the fill unit therefore keeps waiting for its start PC, or
 completes the line that starts there, and then stops. A later line that
 it is building when the lookup starts again is dropped. A miss of the same
@@ -445,7 +449,14 @@ fill enable drops the line being built and ends the armed state. When fill
 is enabled again while the block is stopped, the fill unit waits for the
 start PC of the line that it was building or waiting for when fill was
 disabled. A core reset leaves it idle until the first miss or redirect.
-After invalidate-all the fill unit is armed again for its start PC.
+
+After invalidate-all the fill unit is armed again. From release 2.1 it
+waits for the PC that the last miss or redirect latched, also when a
+dropped rest (see Line end rules) had left it waiting for another PC. No
+line is resident after the walk, and a stopped lookup still stands at
+that PC, so filling from there rebuilds the lines that a takeover probe
+or the next redirect to that address finds first, as after the miss
+itself. Release 2.0 does not say which PC it waits for.
 
 A retire group is the set of valid lanes in one cycle, contiguous from
 lane 0 and in program order. An instruction may span retire groups.
@@ -493,6 +504,16 @@ direct jumps that follow the line end. If the rest holds another line end
 three conditional branches), it is dropped, and the fill unit waits for
 an instruction whose PC is the exit 3 of the finished line, as after a
 miss. Otherwise the rest starts the next line.
+
+From release 2.1, every direct jump, return, indirect branch, serializing
+micro-op and conditional branch of the rest counts, including those of an
+instruction that continues into the next group. For example, a group
+holds a return that ends a line, conditional branches at 0x108 and 0x10C,
+and the first two micro-ops of a three-micro-op instruction at 0x110
+whose second micro-op is a conditional branch. Its rest holds three
+conditional branches, so the rest is dropped and the fill unit waits for
+0x108. Release 2.0 counts only the instructions of the rest that end in
+the finishing group, here two branches, and starts a line at 0x108.
 
 An instruction with more micro-ops than ``SLOTS`` is handled in the group
 that holds its first micro-op past the slots. If it ends in that group,
@@ -613,7 +634,8 @@ the acknowledge is valid after it:
   building, and drops retire groups until the walk ends. No line is
   written during the walk.
 * After the walk, the fill unit is armed again and waits for its start
-  PC, as after a miss.
+  PC, as after a miss. From release 2.1 that is the PC that the last miss
+  or redirect latched (see Fill).
 
 Invalidate-all does not stop the lookup. Lookups during the walk may hit
 lines not yet cleared, and a lookup that reads the tags after its set was
