@@ -30,7 +30,7 @@ from the top of the repository:
    python3 -m pip install pytest
    python3 -m pytest -v model
 
-The 136 tests take about two seconds. Each fill rule, each line end, the
+The 160 tests take about two seconds. Each fill rule, each line end, the
 direction compare at each branch, the packets, the replacement order, the
 mismatch threshold, the armed fill after a takeover, invalidate-all, the
 lookup timing, the dropped-line counter and the recovery of micro-op PCs
@@ -96,7 +96,8 @@ Functions and classes
        ``ClearDrops``, ``CoreReset``, ``RegisterReset``
      - events between retire groups, see below
    * - ``FillUnit``, ``fill``
-     - the fill unit, run over a stream of groups and events
+     - the fill unit, run over a stream of groups and events, with the
+       behaviour of the release that ``release`` names (see Releases)
    * - ``FillResult``
      - lines kept in write order, dropped lines with their reason, the
        cycles where a group was cut, the line that still waits for its
@@ -256,6 +257,37 @@ number of lines written before it. ``replay(cache, result)`` writes the
 lines in order and calls ``invalidate_all`` at each purge, so the cache
 then holds only lines built after the last acknowledge.
 
+Releases
+~~~~~~~~
+
+``FillUnit`` and ``fill`` take ``release="2.0"`` or ``release="2.1"``,
+and 2.1 is the default. The fill unit fuzz passes the release that it
+checks, so that each release is compared with its own behaviour and its
+own known misses. The two differ in two places:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - case
+     - release 2.0
+     - release 2.1
+   * - start PC after invalidate-all
+     - the start PC as the last dropped rest left it
+     - the PC that the last miss or redirect latched
+   * - armed state of a line that an oversize instruction starts
+     - ends at the instruction's first micro-op
+     - ends at its first micro-op past the slots, where the fill unit
+       sees the drop, so a miss of the same PC before then changes
+       nothing
+
+The 2.0 column of the second row is a fault of the model, since the
+interface ends the armed state where the drop is seen in both releases.
+It is kept for release 2.0 so that the known misses of release 2.0 stay
+as they were signed off. Both releases check the whole rest of a finishing
+group, including an instruction that continues into the next group, as
+"Lowick-LB interface" (section Line end rules) gives from release 2.1.
+
 Dropped-line counter
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -377,18 +409,22 @@ below, and a testbench that checks them must take the same ones.
 * The rest of a group, past the jumps that follow the line end, holds
   another line end when it contains a direct jump, a return, an indirect
   branch or a serializing micro-op, or three conditional branch
-  micro-ops. The check is made after each line end in the group. A line
+  micro-ops, counting the micro-ops of an instruction that continues into
+  the next group. The check is made after each line end in the group. A line
   that ends in the rest before a large instruction that does not fit is
   finished as usual.
 * The unit is armed from the latch of a start PC until the line at that
-  PC is finished or dropped (oversize, no slots or buffers full). After a
-  takeover it then stops at once, so a later line is never begun.
+  PC is finished or dropped (oversize, no slots or buffers full). A line
+  that has ended stays armed until its finishing group, also when it is
+  then dropped. After a takeover the unit then stops at once, so a later
+  line is never begun.
 * ``Redirect`` takes the block to be stopped. A redirect whose lookup
   hits is written as ``Redirect`` followed by ``Takeover()``, so that the
   unit completes the line at the redirect PC, as the interface's Fill
   section gives for every start PC.
 * After invalidate-all the unit is armed again and waits for its start
-  PC, whether the block runs or not.
+  PC, whether the block runs or not. Release 2.1 takes the PC of the last
+  miss or redirect (see Releases).
 * ``Halt`` clears fill enable. The model has no event that sets it again,
   so the interface's rule for re-enabling fill is not modelled.
 * A line write has begun when its line finished in a cycle before the

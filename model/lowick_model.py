@@ -24,6 +24,13 @@ COUNTER_MASK = (1 << 32) - 1
 DROP_COUNT_EDGES = 3
 COUNTED_DROPS = ("buffers full", "branch ring")
 
+# Release 2.1 restarts after invalidate-all at the PC that the last miss or
+# redirect latched, and keeps an oversize line armed until the first micro-op
+# past the slots. Release 2.0 restarts at the PC of the last resync and ends
+# the armed state at the oversize instruction's first micro-op.
+RELEASES = ("2.0", "2.1")
+RELEASE = "2.1"
+
 # One tag probe, then the tag, metadata and slot writes on consecutive edges.
 # The next line is presented only after line_done, so writes do not overlap.
 WRITE_CYCLES = 2
@@ -349,12 +356,16 @@ class FillResult:
 class FillUnit:
 
     def __init__(self, start_pc=None, slots=SLOTS, write_cycles=WRITE_CYCLES,
-                 buffers=LINE_BUFFERS, boundary=True):
+                 buffers=LINE_BUFFERS, boundary=True, release=RELEASE):
+        if release not in RELEASES:
+            raise ValueError(f"release {release!r} is not one of {', '.join(RELEASES)}")
+        self.release = release
         self.slot_count = slots
         self.write_cycles = write_cycles
         self.buffers = buffers
         self.boundary = boundary
         self.start_pc = start_pc
+        self.home_pc = start_pc
         self.mode = "idle" if start_pc is None else "wait"
         self.armed = start_pc is not None
         self.stopped = True
@@ -480,6 +491,7 @@ class FillUnit:
         self.drop_log.append((self.cycle, "reset"))
 
         self.start_pc = None
+        self.home_pc = None
         self.mode = "idle"
         self.armed = False
         self.stopped = True
@@ -504,6 +516,7 @@ class FillUnit:
     def _latch(self, pc):
         self._drop_partial("redirect")
         self.start_pc = pc & PC_MASK
+        self.home_pc = self.start_pc
         self.mode = "wait"
         self.armed = True
         self.stopped = True
@@ -520,6 +533,8 @@ class FillUnit:
         self.writes = []
 
         self._drop_partial("invalidate")
+        if self.release != "2.0":
+            self.start_pc = self.home_pc
         self.armed = False
         self.mode = "purge"
         self.purge_until = walk_start + walk
@@ -658,10 +673,12 @@ class FillUnit:
 
         if self.line is None:
             if instruction.slots > self.slot_count:
+                # Release 2.1 ends the armed state where the unit sees the drop
                 self.dropped.append((Line(uop.pc, opened=self.cycle), "oversize"))
-                self.oversize = [instruction, 0, None]
-                if self.overflow is None:
+                self.oversize = [instruction, 0, None, self.overflow is None]
+                if self.overflow is None and self.release == "2.0":
                     self._line_over()
+                    self.oversize[3] = False
                 return self.mode != "build"
             self.line = Line(uop.pc, opened=self.cycle)
         return False
@@ -693,6 +710,11 @@ class FillUnit:
         self.oversize[1] += 1
         if self.oversize[1] == self.slot_count + 1:
             self.oversize[2] = self.cycle
+            if self.oversize[3]:
+                self._line_over()
+                if self.mode != "build":
+                    self.oversize = None
+                    return True
         if not uop.eoi:
             return False
 

@@ -7,7 +7,7 @@ import pytest
 from lowick_model import (
     COND, INDIRECT, JUMP, LANES, PC_MASK, PLAIN, RETURN, SERIAL, SLOTS,
     Branch, ClearDrops, CoreReset, Halt, InvalidateAll, Line, LoopCache, Miss,
-    Program, Purge, RegisterReset, Redirect, Reset, RetiredUop, Takeover,
+    RELEASES, Program, Purge, RegisterReset, Redirect, Reset, RetiredUop, Takeover,
     execute, fill, follow, line_meta_bus, line_uop_bus, match_prefix,
     pack_meta_word, pack_tag_word, packet_count, pc_from, recover_pcs, replay,
     retire_groups, run_lookups, set_index, tag_of, unpack_meta_word,
@@ -499,6 +499,83 @@ def test_line_end_at_group_edge_waits_for_exit():
     assert result.pending.start_pc == 0x200
 
 
+# Open instruction in the rest of a group
+
+@pytest.mark.parametrize("release", RELEASES)
+@pytest.mark.parametrize("kind", [RETURN, INDIRECT, SERIAL])
+def test_line_ender_of_open_instruction_drops_rest(kind, release):
+    stream = [[uop(0x100), uop(0x104, RETURN), uop(0x108),
+               uop(0x10C, eoi=False, number=0), uop(0x10C, kind, eoi=False, number=1)],
+              [uop(0x10C, number=2), uop(0x110, RETURN)],
+              [uop(0x200)]]
+    result = fill(stream, 0x100, release=release)
+    assert [summary(line) for line in result.lines] == [(0x100, 2, 0x108, "return")]
+    assert result.resyncs == [(0, 0x108)]
+    assert (result.pending, result.partial) == (None, None)
+
+
+@pytest.mark.parametrize("release", RELEASES)
+def test_third_branch_inside_open_instruction_drops_rest(release):
+    stream = [[uop(0x100), uop(0x104, RETURN),
+               uop(0x108, COND, alt_pc=0x900), uop(0x10C, COND, alt_pc=0x900),
+               uop(0x110, eoi=False, number=0), uop(0x110, COND, eoi=False, alt_pc=0x900, number=1)],
+              [uop(0x110, number=2), uop(0x114, RETURN)],
+              [uop(0x200)]]
+    result = fill(stream, 0x100, release=release)
+    assert [summary(line) for line in result.lines] == [(0x100, 2, 0x108, "return")]
+    assert result.resyncs == [(0, 0x108)]
+
+    # Two branches up to the group end leave the rest to the next line
+    stream[0][2] = uop(0x108)
+    result = fill(stream, 0x100, release=release)
+    assert [summary(line) for line in result.lines] == [
+        (0x100, 2, 0x108, "return"),
+        (0x108, 6, 0x200, "return"),
+    ]
+    assert result.resyncs == []
+
+
+@pytest.mark.parametrize("release", RELEASES)
+def test_open_instruction_after_oversize_drops_rest(release):
+    big = [uop(0x108, eoi=number == SLOTS, number=number) for number in range(SLOTS + 1)]
+    stream = [[uop(0x100), uop(0x104)] + big[:6], big[6:14],
+              big[14:] + [uop(0x10C), uop(0x110, eoi=False, number=0),
+                          uop(0x110, RETURN, eoi=False, number=1)],
+              [uop(0x110, number=2), uop(0x114, RETURN)],
+              [uop(0x200)]]
+    result = fill(stream, 0x100, release=release)
+    assert [summary(line) for line in result.lines] == [(0x100, 2, 0x108, "full")]
+    assert [(line.start_pc, reason) for line, reason in result.dropped] == [
+        (0x108, "oversize")]
+    assert result.resyncs == [(2, 0x10C)]
+
+    # The same rest with its return one group later starts the next line
+    stream[2:4] = [big[14:] + [uop(0x10C), uop(0x110, eoi=False, number=0)],
+                   [uop(0x110, eoi=False, number=1), uop(0x110, RETURN, number=2)]]
+    result = fill(stream, 0x100, release=release)
+    assert [summary(line) for line in result.lines] == [
+        (0x100, 2, 0x108, "full"),
+        (0x10C, 4, 0x200, "return"),
+    ]
+    assert result.resyncs == []
+
+
+@pytest.mark.parametrize("release", RELEASES)
+def test_open_instruction_after_spanning_instruction_drops_rest(release):
+    spanning = [uop(0x140, COND, eoi=False, alt_pc=0x900, number=0),
+                uop(0x140, eoi=False, number=1), uop(0x140, eoi=False, number=2)]
+    stream = [[uop(0x100 + 4 * k) for k in range(8)],
+              [uop(0x120 + 4 * k) for k in range(5)] + spanning,
+              [uop(0x140, number=3), uop(0x144, COND, alt_pc=0x900),
+               uop(0x148, eoi=False, number=0), uop(0x148, COND, eoi=False, alt_pc=0x900, number=1)],
+              [uop(0x148, number=2), uop(0x14C, RETURN)],
+              [uop(0x200)]]
+
+    # The rest begins at the spanning instruction, whose branch is in the group before
+    result = fill(stream, 0x100, release=release)
+    assert [summary(line) for line in result.lines] == [(0x100, 13, 0x140, "full")]
+    assert result.resyncs == [(2, 0x140)]
+
 # Redirects and halts
 
 def test_redirect_drops_partial_line():
@@ -694,6 +771,52 @@ def test_redirect_replaces_and_invalidate_rearms():
     ]
 
 
+def five_branches_to_jump(pc):
+    # The line at pc holds the fifth branch of its group and ends with the group
+    return [uop(0x1000, COND, alt_pc=0x900), uop(0x1004, COND, alt_pc=0x900),
+            uop(0x1008, COND, alt_pc=0x900), uop(0x100C, COND, alt_pc=0x900),
+            uop(pc, COND, alt_pc=0x900), uop(pc + 4, JUMP)]
+
+
+@pytest.mark.parametrize("release", RELEASES)
+def test_miss_of_armed_pc_before_dropped_line_finishes(release):
+    stream = [Redirect(0x2000), Takeover(), five_branches_to_jump(0x2000), Miss(0x2000),
+              [uop(0x3000), uop(0x3004), uop(0x3008, RETURN)],
+              [uop(0x4000), uop(0x4004, RETURN)], [uop(0x5000)]]
+
+    # The armed line is dropped at its finish, and the stopped unit goes on at its exit
+    result = fill(stream, None, release=release)
+    assert [summary(line) for line in result.lines] == [
+        (0x3000, 3, 0x4000, "return"),
+        (0x4000, 2, 0x5000, "return"),
+    ]
+    assert [(line.start_pc, reason) for line, reason in result.dropped] == [
+        (0x2000, "branch ring")]
+
+    # A miss of another PC latches it and drops the line that waits for its exit
+    stream[3] = Miss(0x2800)
+    result = fill(stream, None, release=release)
+    assert result.lines == []
+    assert [(line.start_pc, reason) for line, reason in result.dropped] == [
+        (0x2000, "redirect")]
+
+
+@pytest.mark.parametrize("release, lines", [
+    ("2.0", []),
+    ("2.1", [(0x30, 3, 0x40, "return")]),
+])
+def test_oversize_armed_line_is_dropped_past_the_slots(release, lines):
+    big = [uop(0x28, eoi=number == SLOTS + 3, number=number) for number in range(SLOTS + 4)]
+    stream = [Redirect(0x28), Takeover(), big[:8], big[8:16], Miss(0x28),
+              big[16:] + [uop(0x30), uop(0x34)], [uop(0x38, RETURN), uop(0x40)]]
+
+    # Release 2.1 keeps the unit armed until the first micro-op past the slots
+    result = fill(stream, None, release=release)
+    assert [summary(line) for line in result.lines] == lines
+    assert [(line.start_pc, reason) for line, reason in result.dropped] == [
+        (0x28, "oversize")]
+
+
 # Invalidate-all and fill
 
 def test_invalidate_all_drops_buffers_and_walks():
@@ -730,6 +853,29 @@ def test_invalidate_all_with_no_write_in_progress():
         (0x1000, 2, 0x2000)]
     assert [(line.start_pc, reason) for line, reason in result.dropped] == [
         (0x1000, "invalidate")]
+
+
+@pytest.mark.parametrize("release, restart", [("2.0", 0x200), ("2.1", 0x100)])
+def test_restart_after_invalidate_all_with_resync(release, restart):
+    stream = [Miss(0x100),
+              [uop(0x100, RETURN), uop(0x200), uop(0x204, RETURN), uop(0x300)],
+              InvalidateAll(walk=2), [], [], [], [],
+              [uop(0x200), uop(0x204, RETURN)], [uop(0x100, RETURN)], [uop(0x400)]]
+    result = fill(stream, None, release=release)
+    assert result.resyncs == [(0, 0x200)]
+    assert result.purges == [Purge(cycle=1, walk_start=2, ack=4, written=1)]
+
+    # Release 2.0 waits for the resync PC after the walk, release 2.1 for the latched one
+    after = [summary(line) for line in result.lines if line.cycle > 4]
+    if restart == 0x200:
+        assert after == [(0x200, 2, 0x100, "return"), (0x100, 1, 0x400, "return")]
+    else:
+        assert after == [(0x100, 1, 0x400, "return")]
+
+
+def test_unknown_release_is_rejected():
+    with pytest.raises(ValueError):
+        fill([], 0x100, release="1.1")
 
 
 # Path match
