@@ -245,6 +245,15 @@ class LatchedRestart(FillUnit):
         self.start_pc = getattr(self, "latched", self.start_pc)
 
 
+class ResyncRestart(FillUnit):
+    # After invalidate-all, wait for the start PC as the last resync left it
+
+    def _invalidate(self, walk):
+        start_pc = self.start_pc
+        super()._invalidate(walk)
+        self.start_pc = start_pc
+
+
 def complete_rest(uops):
     # Count only the instructions that end inside the rest
     last = max([index for index, uop in enumerate(uops) if uop.eoi], default=-1)
@@ -263,11 +272,19 @@ def rest_check(check):
         lowick_model.holds_line_end = REST_CHECK
 
 
-READINGS = {
-    "restart": (LatchedRestart, None),
-    "group-rest": (FillUnit, complete_rest),
-    "restart+group-rest": (LatchedRestart, complete_rest),
-}
+# The restart reading of each release is the other release's restart PC
+RESTART = {"2.0": LatchedRestart, "2.1": ResyncRestart}
+
+
+def readings(release):
+    return {
+        "restart": (RESTART[release], None),
+        "group-rest": (FillUnit, complete_rest),
+        "restart+group-rest": (RESTART[release], complete_rest),
+    }
+
+
+MISSES = {"2.0": HERE / "known_misses.txt", "2.1": HERE / "known_misses_2_1.txt"}
 
 
 # Comparison
@@ -307,7 +324,8 @@ def read_results(path):
     return valid, writes, errors, end
 
 
-def compare(seed, traffic, steps, counts, commands, max_delay, simulator, work, unit=FillUnit):
+def compare(seed, traffic, steps, counts, commands, max_delay, simulator, work, release,
+            unit=FillUnit):
     outcome = Outcome(seed, traffic, events=counts)
     stream = []
     for step in steps:
@@ -332,7 +350,7 @@ def compare(seed, traffic, steps, counts, commands, max_delay, simulator, work, 
     outcome.problems.extend(errors)
 
     # Every finished line of the model
-    result = unit(None, buffers=10 ** 6).run(stream)
+    result = unit(None, buffers=10 ** 6, release=release).run(stream)
     finished = [line for line in result.lines]
     ring = [line for line, reason in result.dropped if reason == "branch ring"]
     finished += [line for line, reason in result.dropped
@@ -416,7 +434,7 @@ def compare(seed, traffic, steps, counts, commands, max_delay, simulator, work, 
     return outcome
 
 
-def run_seed(seed, simulator, work):
+def run_seed(seed, simulator, work, release):
     rnd = random.Random(seed)
     traffic = TRAFFIC[seed % len(TRAFFIC)]
     mix = {
@@ -430,14 +448,14 @@ def run_seed(seed, simulator, work):
     program = make_program(rnd, 0x100000 + 0x10000 * (seed % 4096), mix)
     groups = make_groups(rnd, program, seed, mix)
     steps, counts, commands = schedule(rnd, groups, program, traffic, max_delay)
-    outcome = compare(seed, traffic, steps, counts, commands, max_delay, simulator, work)
+    outcome = compare(seed, traffic, steps, counts, commands, max_delay, simulator, work, release)
 
     # Name a reading of the interface under which a failing seed passes
     if outcome.problems:
-        for name, (unit, check) in READINGS.items():
+        for name, (unit, check) in readings(release).items():
             with rest_check(check):
                 trial = compare(seed, traffic, steps, counts, commands, max_delay, simulator,
-                                work, unit)
+                                work, release, unit)
             if not trial.problems:
                 outcome.reading = name
                 break
@@ -470,7 +488,9 @@ def main():
     parser.add_argument("--seeds", type=int, nargs="*", help="run these seeds instead of the draw")
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--work", type=Path, required=True)
-    parser.add_argument("--misses", type=Path, default=HERE / "known_misses.txt")
+    parser.add_argument("--release", choices=sorted(MISSES), default="2.0",
+                        help="model behaviour and known misses of this release")
+    parser.add_argument("--misses", type=Path, help="known misses, by default the release's list")
     parser.add_argument("--summary", type=Path)
     parser.add_argument("--list-misses", type=Path, help="write the failing seeds to this file")
     args = parser.parse_args()
@@ -479,14 +499,19 @@ def main():
         args.summary.unlink()
     args.work.mkdir(parents=True, exist_ok=True)
     seeds = args.seeds if args.seeds else DRAWS[args.draw]
-    misses = read_misses(args.misses)
+    misses_path = args.misses or MISSES[args.release]
+    if not misses_path.exists():
+        print(f"fill-fuzz: no known-miss list {misses_path}")
+        return 1
+    misses = read_misses(misses_path)
     began = time.time()
-    print(f"fill-fuzz: {len(seeds)} seeds of the {args.draw} draw on {args.jobs} jobs", flush=True)
+    print(f"fill-fuzz: release {args.release}, {len(seeds)} seeds of the {args.draw} draw on "
+          f"{args.jobs} jobs, known misses from {misses_path.name}", flush=True)
 
     # Run the seeds
     outcomes = []
     with ProcessPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run_seed, seed, args.sim, args.work) for seed in seeds]
+        futures = [pool.submit(run_seed, seed, args.sim, args.work, args.release) for seed in seeds]
         for future in futures:
             outcome = future.result()
             outcomes.append(outcome)
@@ -524,7 +549,8 @@ def main():
         print(f"listed miss now passes, remove it from the list: seed {seed}")
     compared = sum(o.compared for o in outcomes)
     failures = len(failed) + len(stale)
-    summary = (f"fill-fuzz {args.draw}: {len(outcomes)} seeds, {compared} lines compared, "
+    summary = (f"fill-fuzz {args.draw}: {len(outcomes)} seeds, release {args.release}, "
+               f"{compared} lines compared, "
                f"{failures} failures, {len(known)} known misses, {time.time() - began:.0f} s")
     print(summary)
     if compared == 0:
