@@ -39,7 +39,17 @@ if {$rc_script ne ""} {
   set_wire_rc -clock -layer $clock_layer
 }
 if {$design_kind ne "verilog"} {
-  if {$extraction_rules ne ""} {
+  if {$given_spef ne ""} {
+    read_spef $given_spef
+
+    # Count the drivers whose nets the SPEF covers in part
+    # A SPEF of another layout leaves the nets that differ partly
+    # annotated, which read_spef only warns about.
+    with_output_to_variable annotation { report_parasitic_annotation }
+    if {[regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> partial]} {
+      puts "PARTIAL $partial"
+    }
+  } elseif {$extraction_rules ne ""} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $extraction_rules
 
@@ -145,6 +155,11 @@ def run_session(args, settings, work):
     rules = settings.get("RCX_RULES", "") if args.extract else ""
     if args.extract and not rules:
         raise CheckError("extraction asked for, but the settings name no RCX_RULES")
+    if args.spef:
+        if kind == "verilog":
+            raise CheckError("a SPEF needs a routed database or DEF, not a netlist")
+        if not os.path.isfile(args.spef):
+            raise CheckError(f"no file {args.spef}")
 
     script = os.path.join(work, "clock_check.tcl")
     with open(script, "w", encoding="utf-8") as handle:
@@ -158,6 +173,7 @@ def run_session(args, settings, work):
         handle.write(f"set clock_layer {args.clock_layer}\n")
         handle.write(f"set extraction_rules {{{rules}}}\n")
         handle.write(f"set spef_file {{{os.path.abspath(os.path.join(work, 'wires.spef'))}}}\n")
+        handle.write(f"set given_spef {{{os.path.abspath(args.spef) if args.spef else ''}}}\n")
         handle.write(f"set clock_name {args.clock}\n")
         handle.write(SESSION)
     log = os.path.join(work, "clock_check.log")
@@ -170,6 +186,13 @@ def run_session(args, settings, work):
     if result.returncode != 0:
         tail = "\n".join(text.splitlines()[-15:])
         raise CheckError(f"the timing session exited {result.returncode}:\n{tail}")
+    if args.spef:
+        partial = re.search(r"^PARTIAL ([0-9]+)$", text, re.MULTILINE)
+        if not partial:
+            raise CheckError(f"the session gave no annotation count for {args.spef}")
+        if int(partial.group(1)) > 0:
+            raise CheckError(f"{partial.group(1)} drivers only partly annotated by {args.spef}, "
+                             "which belongs to another layout")
     return text
 
 
@@ -218,7 +241,9 @@ def main():
     parser.add_argument("--macros", type=int, default=24, help="macro clock pins expected")
     parser.add_argument("--max-insertion", type=float, default=350.0, help="ps")
     parser.add_argument("--max-skew", type=float, default=80.0, help="ps")
-    parser.add_argument("--extract", action="store_true", help="extract routed wires")
+    wires = parser.add_mutually_exclusive_group()
+    wires.add_argument("--extract", action="store_true", help="extract routed wires")
+    wires.add_argument("--spef", help="read the routed wires from this SPEF, such as the hand-off's")
     parser.add_argument("--clock-layer", default="M5", help="layer of clock wire estimates")
     parser.add_argument("--work", help="folder for the session's script and log")
     parser.add_argument("--out", help="also write the report to this file")
@@ -250,6 +275,8 @@ def main():
 
     # Report each group and the whole
     lines.append(f"clock {args.clock}, slow corner, rising edge, late arrival in ps")
+    if args.spef:
+        lines.append(f"wires read from {args.spef}")
     lines.append(f"{'sinks':<8} {'count':>6} {'min':>8} {'mean':>8} {'max':>8} {'spread':>8}")
     for name, group in (("flops", sinks["flop"]), ("macros", sinks["macro"]), ("all", all_sinks)):
         if not group:
