@@ -29,6 +29,9 @@ include tools/unit_proofs.mk
 include flow/flow.mk
 include flow/handoff.mk
 
+# Release 2.1 metal-only ECO
+include eco/eco2.mk
+
 # Continuous integration
 ci:
 	scripts/ci.sh

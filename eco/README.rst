@@ -9,12 +9,154 @@ orientation, the new cells go into free sites, and only the new and
 touched nets are routed again.
 
 Release 1.1 added register 8 (``drops``) to release 1.0 in this way.
-Release 2.0 holds that change in its RTL and testbench and is a new
-layout, so no make target of this tree runs the scripts below. They are
-kept for the next ECO.
+Release 2.1 changes only combinational logic of the fill unit, so its ECO
+is metal-only: spare cells that release 2.0 placed at the floorplan take
+the new gates, and only metal and vias change.
 
-Scripts
--------
+Release 2.1, metal-only
+-----------------------
+
+The ECO starts from release 2.0's final database (``6_final.odb``), which
+holds the filler cells, and rewires pins by a connection list. Every cell
+keeps its name, master, place and orientation, so the filler cells stay
+and the final stage places none. ``make eco2`` runs the layout step, the
+final stage, the cell and spare reports, the timing and the clock check in
+``build/eco2``. It needs release 2.0's build (``make final``), whose
+files it copies and never rebuilds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - target
+     - result
+   * - ``make eco2-src``
+     - the copy of ``rtl/``, ``tb/``, ``sim/`` and ``design.json`` in
+       ``build/eco2/src`` with ``fill_line_end_rtl.patch`` and
+       ``fill_line_end_bench.patch`` applied, and its design file
+       ``build/eco2/design.json``
+   * - ``make eco2-synth``
+     - the copy synthesized with the release's script and settings into
+       ``build/eco2/synth``
+   * - ``make eco2-connections``
+     - the connection list ``build/eco2/connections.tsv``
+   * - ``make eco2-layout``
+     - ``eco/rewire.tcl`` on the released database: the list applied, the
+       hop table, the touched nets routed, the checks, and
+       ``eco2_2_route.odb`` with its DEF and change report
+   * - ``make eco2-final``
+     - the stock flow's final stage and GDS merge in the ECO's folder,
+       ``build/eco2/flow/results/final.def``, ``.gds`` and ``.v``, and the
+       metal-only check of the final DEF against release 2.0's
+   * - ``make eco2-cells``
+     - the cell report after the ECO, and the spare table by region
+       (``build/eco2/flow/spares/use.tsv``)
+   * - ``make eco2-timing``, ``make eco2-clock-check``
+     - both modes at SS and FF with the constraints' derates, and the clock
+       check, on the hand-off SPEF of the ECO's database
+   * - ``make eco2-base``
+     - the same timing and clock check on release 2.0's final database and
+       its own open extraction, for comparison
+   * - ``make eco2-picture``
+     - ``runs/lowick_lb_eco2.png``, with the rewired spares in magenta,
+       the rewired released cells in another colour and the touched nets
+   * - ``make eco2-handoff``, ``make eco2-handoff-check``
+     - release 2.0's hand-off rules on the ECO's database into
+       ``build/eco2/handoff``, with the spare table, and their check against
+       ``signoff/lowick_lb_eco2.toml``
+   * - ``make eco2-cases``
+     - the ECO's checks failing on bad connection lists, on a SPEF of
+       another layout or program, on a changed cell and on a wrong region
+       count
+
+The router and the timing runs take four threads whatever ``THREADS``
+says, and the layout step then repeats exactly.
+
+Connection list
+~~~~~~~~~~~~~~~
+
+The list is a tab-separated file that is applied line by line. Blank lines
+and lines that start with ``#`` are skipped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - line
+     - effect
+   * - ``connect INSTANCE PIN NET``
+     - the pin leaves its net, a spare's tie net included, and joins
+       ``NET``; a net that starts with ``eco2_`` is created by its first
+       line
+   * - ``tie INSTANCE PIN [NET]``
+     - an input of a removed gate joins a spare tie net: ``NET`` if given,
+       else that of the nearest spare group
+
+``ECO2_CONNECTIONS`` names the list, ``ECO2_CONNECT_COMMAND`` is the
+command that writes it and ``ECO2_CONNECT_INPUTS`` what that command
+reads. By default the command copies ``eco/eco2_trial.tsv``, a trial list
+that changes no function: spare group 06 buffers one load of ``_13647_``,
+takes over inverter ``_46019_``, and adds a NAND2 whose output drives
+nothing.
+
+``eco/rewire.tcl`` checks the whole list before it changes anything, and
+stops on an unknown instance, pin or net, a net name without the prefix,
+a spare flop (spare flops are not scan flops), a tie on an output, or a
+tie net that is no spare's. After the edits, a net with two drivers, or
+with loads and no driver, stops it too.
+
+Layout step
+~~~~~~~~~~~
+
+The step runs through the stock flow's ``run`` target and writes into
+``build/eco2/flow/reports/asap7/lowick_lb/base``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - report
+     - contents
+   * - ``eco2.hops.rpt``
+     - each hop of a moved pin, from its net's driver to each load, with
+       the distance, the fanout, the wire delay, the slew at the load and
+       the worst setup slack through driver and load, at SS in the
+       functional mode, wires estimated from the placement; then the worst
+       setup slack through each rewired cell
+   * - ``eco2.changes.rpt``
+     - the counts of moved pins, rewired cells, new, touched and rerouted
+       nets, routing and antenna violations, unrouted nets and changed
+       cells, then the rewired cells, the moved pins and the nets by name
+   * - ``eco2.drc.rpt``, ``eco2.antennas.rpt``
+     - the router's violations and the antenna check
+   * - ``eco2.runtime.rpt``
+     - the time of each part of the step
+
+Only the touched nets lose their wires. The router may still shift the
+wire of a neighbour to make room, which the change report counts as
+``untouched_nets_rerouted``. Antennas are cured with metal bridges alone,
+because a diode or repeater would be a new cell. The step fails on any
+routing or antenna violation, an unrouted net, and any cell added,
+removed, moved or resized, and it leaves no database then.
+
+Timing
+~~~~~~
+
+``eco/timing.tcl`` reads the hand-off SPEF, which the open extractor
+writes from a DEF of the ECO's final database (``flow/handoff_spef.tcl``),
+for both corners. It refuses a SPEF that another program wrote, and one
+that leaves any driver partly annotated, as a SPEF of another layout
+does. The clock check reads the same SPEF (``scripts/clock_check.py
+--spef``) with the same refusal. Release 2.0's own targets keep the
+router's extraction for their clock check.
+
+Release 1.1 scripts
+-------------------
+
+Release 2.0 holds release 1.1's change in its RTL and testbench and is a
+new layout, so no make target of this tree runs the scripts below but
+``eco/timing.tcl`` and ``eco/picture.tcl``, which release 2.1 uses. They
+are kept for the next ECO that adds cells.
 
 .. list-table::
    :header-rows: 1
@@ -187,5 +329,5 @@ restarted the ECO during sign-off and deleted its routed database.
 
 ``scripts/eco_frozen.py`` fails on a change report without a swept gate,
 as an ECO that only adds logic would give. ``scripts/handoff_cells.py``
-knows the stage name ``eco1`` alone, so a next ECO with another name needs
-a row there for its hand-off cell table.
+knows the stage names ``eco1`` and ``eco2`` alone, so a next ECO with
+another name needs a row there for its hand-off cell table.

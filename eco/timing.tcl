@@ -14,20 +14,38 @@ set out $::env(ECO_TIMING_REPORT)
 
 # Read the hand-off extraction for both corners
 # The router's own extraction reads setup 12 to 17 ps worse at SS than the
-# sign-off command, so the open extractor's SPEF of the hand-off is timed.
+# sign-off command, so the open extractor's SPEF of the hand-off is timed,
+# and a SPEF from any other program is refused.
 set spef $::env(ECO_SPEF)
+set handle [open $spef]
+set head [read $handle 2000]
+close $handle
+if {![regexp -line {^\*PROGRAM "OpenROAD"$} $head]} {
+  error "eco: $spef is not the hand-off extraction of the open extractor"
+}
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 
-# Collect the outputs of the new cells
+# Refuse a SPEF of another layout
+# The nets that differ from the database are left partly annotated, which
+# read_spef only warns about.
+with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> partial]} {
+  error "eco: no annotation count for $spef"
+}
+if {$partial > 0} {
+  error "eco: $partial drivers only partly annotated by $spef, which belongs to another layout"
+}
+
+# Collect the outputs of the new and rewired cells
 set through {}
 set handle [open $::env(ECO_CHANGES)]
 while {[gets $handle line] >= 0} {
   lassign [split $line] kind name
-  if {$kind eq "added"} {
+  if {$kind in {added rewired}} {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
-      error "eco: added cell $name is not in the final database"
+      error "eco: $kind cell $name is not in the final database"
     }
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -38,7 +56,7 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 if {[llength $through] == 0} {
-  error "eco: no added cell found in $::env(ECO_CHANGES)"
+  error "eco: no added or rewired cell found in $::env(ECO_CHANGES)"
 }
 
 # Capture a timing report as text
