@@ -31,6 +31,7 @@ include flow/handoff.mk
 
 # Release 2.1 metal-only ECO
 include eco/eco2.mk
+include eco/eco2_signoff.mk
 
 # Continuous integration
 ci:
