@@ -4,6 +4,7 @@
 import argparse
 import json
 import re
+import string
 import sys
 import tomllib
 
@@ -241,13 +242,23 @@ def check_liberty(path, cell_name, lef_ports, die_area, unread, lines):
     return failures
 
 
-def read_configs(path):
+def read_configs(path, variables=None):
     """The configuration and every file it includes, relative to the project root"""
     config = tomllib.load(open(path, "rb"))
+
+    # Fill in the variables of an include, the including file's first
+    variables = {**{name: str(value) for name, value in config.get("vars", {}).items()}, **(variables or {})}
     included = config.get("include", [])
     if isinstance(included, str):
         included = [included]
-    return [config] + [part for name in included for part in read_configs(name)]
+    parts = [config]
+    for name in included:
+        try:
+            name = string.Template(name).substitute(variables)
+        except (KeyError, ValueError) as error:
+            raise CheckError(f"{path}: include {name} names no variable of [vars] ({error})")
+        parts += read_configs(name, variables)
+    return parts
 
 
 def main():
