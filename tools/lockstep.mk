@@ -75,3 +75,77 @@ lockstep-cases: $(LOCKSTEP_REF)/files.f
 	@$(LOCKSTEP_RUN) --name lockstep-case-update --expect fail --sim $(LOCKSTEP_OUT)/case-update/lockstep \
 	  --seeds 1-2 --cycles 20000 --directed 5000 --work $(LOCKSTEP_OUT)/case-update/runs
 	@echo "lockstep-cases: both changed copies failed as they must"
+
+# Release 2.1 against release 2.0
+# The patched copy is the one that the ECO's make include writes (eco2-src).
+LOCKSTEP_21_OUT := $(LOCKSTEP_OUT)/release-2.1
+LOCKSTEP_21_SRC ?= $(BUILD)/eco2/src
+LOCKSTEP_21_REF := $(LOCKSTEP_21_OUT)/reference-2.0
+LOCKSTEP_21_CASES ?= tests/lockstep/fixed_2_1.tsv
+LOCKSTEP_21_INCLUDE := $(LOCKSTEP_21_OUT)/include/lockstep_decisions.svh
+LOCKSTEP_21_SIM := $(LOCKSTEP_21_OUT)/plain/lockstep
+LOCKSTEP_21_SEEDS ?= 1-8
+LOCKSTEP_21_LONG_SEEDS ?= 101-300
+LOCKSTEP_21_RUN = $(LOCKSTEP_RUN) --release-check
+LOCKSTEP_21_FILES = $$($(PYTHON) -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' $(1))
+
+# $(1) build folder, $(2) RTL under test
+lockstep_21_build = mkdir -p $(1) && \
+  $(LOCKSTEP_VERILATE) +define+LOCKSTEP_RELEASE +incdir+$(dir $(LOCKSTEP_21_INCLUDE)) --Mdir $(1)/obj -o ../lockstep \
+    -j $(LOCKSTEP_THREADS) $(LOCKSTEP_TB) $(LOCKSTEP_MODELS) $$(cat $(LOCKSTEP_21_REF)/files.f) $(2) \
+    > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }
+
+.PHONY: lockstep-2.1 lockstep-2.1-long lockstep-2.1-cases lockstep-2.1-sim
+
+# Write the probe and force code of the fixed cases
+$(LOCKSTEP_21_INCLUDE): $(LOCKSTEP_21_CASES) tests/lockstep/make_sources.py
+	@$(PYTHON) tests/lockstep/make_sources.py decisions --table $(LOCKSTEP_21_CASES) --out $@
+
+# Take release 2.0 from the work tree with its modules renamed
+$(LOCKSTEP_21_REF)/files.f: tests/lockstep/make_sources.py $(LOCKSTEP_RTL)
+	@$(PYTHON) tests/lockstep/make_sources.py reference --tree --prefix ref_ --out $(LOCKSTEP_21_REF)
+
+$(LOCKSTEP_21_SIM): $(LOCKSTEP_21_REF)/files.f $(LOCKSTEP_21_INCLUDE) $(addprefix $(LOCKSTEP_21_SRC)/,$(LOCKSTEP_RTL)) \
+                    $(LOCKSTEP_TB) $(LOCKSTEP_MODELS)
+	@echo "lockstep-2.1: compiling release 2.0 beside the patched copy in $(LOCKSTEP_21_SRC)"
+	@$(call lockstep_21_build,$(@D),$(call LOCKSTEP_21_FILES,$(LOCKSTEP_21_SRC)))
+
+# Renew the patched copy first, then the binary
+lockstep-2.1-sim:
+	@$(MAKE) --no-print-directory eco2-src
+	@$(MAKE) --no-print-directory $(LOCKSTEP_21_SIM)
+
+lockstep-2.1: lockstep-2.1-sim
+	@$(LOCKSTEP_21_RUN) --name lockstep-2.1 --sim $(LOCKSTEP_21_SIM) --seeds $(LOCKSTEP_21_SEEDS) \
+	  --cycles $(LOCKSTEP_CYCLES) --directed $(LOCKSTEP_DIRECTED) --work $(LOCKSTEP_21_OUT)/short
+
+lockstep-2.1-long: lockstep-2.1-sim
+	@$(LOCKSTEP_21_RUN) --name lockstep-2.1-long --sim $(LOCKSTEP_21_SIM) --seeds $(LOCKSTEP_21_LONG_SEEDS) \
+	  --cycles $(LOCKSTEP_LONG_CYCLES) --directed $(LOCKSTEP_LONG_DIRECTED) --work $(LOCKSTEP_21_OUT)/long
+
+# Show the release check failing on the patched copy with one more line changed
+# The fill case marks an instruction boundary at every group end, which no
+# fixed case explains. The lookup case is the one of the check against
+# release 1.1. The patched copy itself must pass the same seeds.
+LOCKSTEP_21_CASE_FILL_OLD := at_boundary <= |(last_lane & lane_eoi);
+LOCKSTEP_21_CASE_FILL_NEW := at_boundary <= |last_lane;
+LOCKSTEP_21_CASE_LOOKUP_OLD := request_lookup <= (read_redirect | read_continue | read_probe) & ~exe_redirect_valid & lookup_enable;
+LOCKSTEP_21_CASE_LOOKUP_NEW := request_lookup <= (read_redirect | read_continue | read_probe) & ~exe_redirect_valid;
+LOCKSTEP_21_CASE_DRAW := --seeds 1-2 --cycles 40000 --directed 5000
+
+# $(1) case name, $(2) file, $(3) line, $(4) replacement
+define lockstep_21_case
+	@$(PYTHON) tests/lockstep/make_sources.py mutant --root $(LOCKSTEP_21_SRC) --file $(2) \
+	  --out $(LOCKSTEP_21_OUT)/case-$(1)/rtl --old "$(3)" --new "$(4)"
+	@$(call lockstep_21_build,$(LOCKSTEP_21_OUT)/case-$(1),$$(cat $(LOCKSTEP_21_OUT)/case-$(1)/rtl/files.f))
+	@$(LOCKSTEP_21_RUN) --name lockstep-2.1-case-$(1) --expect fail --sim $(LOCKSTEP_21_OUT)/case-$(1)/lockstep \
+	  $(LOCKSTEP_21_CASE_DRAW) --work $(LOCKSTEP_21_OUT)/case-$(1)/runs
+endef
+
+lockstep-2.1-cases: lockstep-2.1-sim
+	@$(LOCKSTEP_21_RUN) --name lockstep-2.1-case-none --sim $(LOCKSTEP_21_SIM) $(LOCKSTEP_21_CASE_DRAW) \
+	  --work $(LOCKSTEP_21_OUT)/case-none/runs
+	@echo "lockstep-2.1-cases: compiling and running two changed copies of release 2.1"
+	$(call lockstep_21_case,fill,rtl/lb_fill.sv,$(LOCKSTEP_21_CASE_FILL_OLD),$(LOCKSTEP_21_CASE_FILL_NEW))
+	$(call lockstep_21_case,lookup,rtl/lb_lookup.sv,$(LOCKSTEP_21_CASE_LOOKUP_OLD),$(LOCKSTEP_21_CASE_LOOKUP_NEW))
+	@echo "lockstep-2.1-cases: both changed copies failed as they must"
