@@ -179,6 +179,31 @@ module lockstep_tb;
   string mismatch_ports [$];
   bit stop_requested = 0;
   bit failed = 0;
+`ifdef LOCKSTEP_RELEASE
+
+  // Differences between the releases and their cause
+  // The include lists the fixed cases of the newer release, each with the
+  // fill unit nets that decide it, and is written from the release's table.
+`include "lockstep_decisions.svh"
+
+  bit force_decisions = 0;
+  int decision_differences = 0;
+  int case_differences [DECISIONS];
+  longint case_last_cycle [DECISIONS];
+  longint first_decision_cycle = -1;
+  longint last_decision_cycle = -1;
+  int fill_differences = 0;
+  int fill_episodes = 0;
+  longint first_fill_cycle = -1;
+  longint last_fill_cycle = -1;
+  int port_episodes = 0;
+  longint first_port_cycle = -1;
+  longint last_port_cycle = -1;
+  int untraced = 0;
+  int traces_left = 3;
+  string cycle_ports = "";
+  longint cycle_ports_at = -1;
+`endif
 
   // Trace of the last cycles
   typedef struct {
@@ -194,6 +219,9 @@ module lockstep_tb;
     bit       reg_req;
     outputs_t reference;
     outputs_t current;
+`ifdef LOCKSTEP_RELEASE
+    bit [DECISIONS-1:0] decisions;
+`endif
   } trace_t;
 
   trace_t trace [TRACE];
@@ -656,8 +684,13 @@ module lockstep_tb;
   function automatic void count_reference();
     if (u_ref.line_done)
       line_writes = line_writes + 1;
+`ifdef LOCKSTEP_RELEASE
+    if (u_ref.invalidate)
+      invalidations = invalidations + 1;
+`else
     if (u_ref.invalidate_write)
       invalidations = invalidations + 1;
+`endif
     if (u_ref.u_ctrl.s2_hit && pred_rsp_valid && u_ref.u_ctrl.mismatch && u_ref.u_ctrl.count_over
         && u_ref.u_ctrl.rewritten && !exe_redirect_valid)
       invalidations_written_over = invalidations_written_over + 1;
@@ -712,6 +745,117 @@ module lockstep_tb;
 `endif
 
   // Compare and report
+`ifdef LOCKSTEP_RELEASE
+  // Gather the ports that differ in this core cycle
+  function automatic void mismatch_found(string port, string reference_value, string current_value);
+    mismatches = mismatches + 1;
+    if (cycle_ports_at != core_cycle) begin
+      cycle_ports = "";
+      cycle_ports_at = core_cycle;
+    end
+    if (reference_value.len() > 16)
+      cycle_ports = {cycle_ports, " ", port};
+    else
+      cycle_ports = {cycle_ports, " ", port, " (", reference_value, " ", current_value, ")"};
+  endfunction
+
+  // Name the fixed cases of a mask
+  function automatic string case_names(bit [DECISIONS-1:0] mask);
+    string names;
+    names = "";
+    for (int index = 0; index < DECISIONS; index++) begin
+      if (mask[index] && names != "")
+        names = {names, " "};
+      if (mask[index])
+        names = {names, decision_name(index)};
+    end
+    return names;
+  endfunction
+
+  // Say when each fixed case last differed
+  function automatic string case_history();
+    string text;
+    text = "";
+    for (int index = 0; index < DECISIONS; index++)
+      if (case_last_cycle[index] >= 0)
+        text = {text, $sformatf(", %s last at cycle %0d (%0d before)", decision_name(index), case_last_cycle[index],
+                                core_cycle - case_last_cycle[index])};
+    return text;
+  endfunction
+
+  // Fail a difference that no decision difference came before
+  function automatic void untraced_difference(string what);
+    untraced = untraced + 1;
+    $error("lockstep: %s differs at core cycle %0d (reg cycle %0d) with no decision difference of a fixed case before it",
+           what, core_cycle, reg_cycle);
+    if (first_mismatch_cycle < 0) begin
+      first_mismatch_cycle = core_cycle;
+      failed = 1;
+      print_trace();
+    end
+  endfunction
+
+  // Report each run of cycles in which the ports differ
+  function automatic void note_port_difference();
+    if (last_port_cycle == core_cycle)
+      return;
+    if (last_port_cycle < core_cycle - 1) begin
+      port_episodes = port_episodes + 1;
+      if (first_port_cycle < 0)
+        first_port_cycle = core_cycle;
+      if (last_decision_cycle < 0) begin
+        untraced_difference($sformatf("port%s", cycle_ports));
+      end else begin
+        $display("lockstep: difference %0d at core cycle %0d:%s; fill outputs last differed at cycle %0d%s",
+                 port_episodes, core_cycle, cycle_ports, last_fill_cycle, case_history());
+        if (traces_left > 0) begin
+          traces_left = traces_left - 1;
+          print_trace();
+        end
+      end
+    end
+    last_port_cycle = core_cycle;
+  endfunction
+
+  // Compare the decisions of the fixed cases and the line write of both fill units
+  function automatic void probe_fill();
+    bit fill_differs;
+    bit [DECISIONS-1:0] differ;
+    differ = decisions_differ();
+    if (differ != 0) begin
+      decision_differences = decision_differences + 1;
+      for (int index = 0; index < DECISIONS; index++) begin
+        if (differ[index]) begin
+          case_differences[index] = case_differences[index] + 1;
+          case_last_cycle[index] = core_cycle;
+        end
+      end
+      if (first_decision_cycle < 0) begin
+        first_decision_cycle = core_cycle;
+        $display("lockstep: first decision difference at core cycle %0d: %s", core_cycle, case_names(differ));
+      end
+      last_decision_cycle = core_cycle;
+    end
+    fill_differs = u_ref.line_valid !== u_cur.line_valid || u_ref.line_pc !== u_cur.line_pc
+                   || u_ref.line_uop !== u_cur.line_uop || u_ref.line_meta !== u_cur.line_meta
+                   || u_ref.line_drop !== u_cur.line_drop;
+    if (!fill_differs)
+      return;
+    fill_differences = fill_differences + 1;
+    if (last_fill_cycle < core_cycle - 1) begin
+      fill_episodes = fill_episodes + 1;
+      if (first_fill_cycle < 0) begin
+        first_fill_cycle = core_cycle;
+        if (last_decision_cycle >= 0)
+          $display("lockstep: fill outputs first differ at core cycle %0d%s",
+                   core_cycle, case_history());
+      end
+      if (last_decision_cycle < 0)
+        untraced_difference("fill unit line write");
+    end
+    last_fill_cycle = core_cycle;
+  endfunction
+`else
   function automatic void mismatch_found(string port, string reference_value, string current_value);
     bit seen;
     mismatches = mismatches + 1;
@@ -730,6 +874,8 @@ module lockstep_tb;
       print_trace();
     end
   endfunction
+
+`endif
 
   function automatic bit [31:0] fold(bit [511:0] value);
     bit [31:0] result;
@@ -760,6 +906,10 @@ module lockstep_tb;
                entry.fetch, entry.fetch_pc, entry.ret_valid, entry.reg_req);
       $display("    reference %s", side_text(entry.reference));
       $display("    current   %s", side_text(entry.current));
+`ifdef LOCKSTEP_RELEASE
+      if (entry.decisions != 0)
+        $display("    decisions that differ: %s", case_names(entry.decisions));
+`endif
     end
   endfunction
 
@@ -792,6 +942,9 @@ module lockstep_tb;
     end
     if (masked_reference !== masked_current) begin
       compare_ports(masked_reference, masked_current);
+`ifdef LOCKSTEP_RELEASE
+      note_port_difference();
+`endif
     end
   endfunction
 
@@ -829,6 +982,9 @@ module lockstep_tb;
   // The inputs change 1 ps after the rising edge, so the falling edge sees the
   // inputs and outputs of one cycle.
   always @(negedge core_clk) begin
+`ifdef LOCKSTEP_RELEASE
+    probe_fill();
+`endif
     compare_outputs();
     trace[core_cycle % TRACE].cycle = core_cycle;
     trace[core_cycle % TRACE].core_rst_n = core_rst_n;
@@ -842,6 +998,9 @@ module lockstep_tb;
     trace[core_cycle % TRACE].reg_req = reg_req;
     trace[core_cycle % TRACE].reference = reference;
     trace[core_cycle % TRACE].current = current;
+`ifdef LOCKSTEP_RELEASE
+    trace[core_cycle % TRACE].decisions = decisions_differ();
+`endif
     count_reference();
     observe();
   end
@@ -1049,6 +1208,20 @@ module lockstep_tb;
     void'($value$plusargs("directed=%d", directed_cycles));
     void'($value$plusargs("progress=%d", progress_every));
     relaxed = $test$plusargs("relaxed");
+`ifdef LOCKSTEP_RELEASE
+    force_decisions = $test$plusargs("force_decisions");
+    for (int index = 0; index < DECISIONS; index++) begin
+      case_differences[index] = 0;
+      case_last_cycle[index] = -1;
+      if (force_decisions)
+        $display("lockstep: fixed case %s decided by %s, forced to the reference's", decision_name(index),
+                 decision_nets(index));
+      else
+        $display("lockstep: fixed case %s decided by %s", decision_name(index), decision_nets(index));
+    end
+    if (force_decisions)
+      force_all_decisions();
+`endif
     random_state = {32'h1ce4_e5b9, seed};
     reg_half = 2300 + 2 * below(200) + 1;
     masking = relaxed ? ", don't-care values masked" : "";
@@ -1100,6 +1273,24 @@ module lockstep_tb;
              core_cycle, reg_cycle, line_writes, lines_delivered, lines_mismatched, misses, invalidations,
              invalidations_written_over, invalidations_written_late, takeovers, walks, core_resets, reg_resets,
              reg_reads, reg_writes, counter_reads_high, carries.sum(), wraps.sum(), mismatches);
+`ifdef LOCKSTEP_RELEASE
+    for (int index = 0; index < DECISIONS; index++)
+      $display("lockstep: fixed case %s differed in %0d cycles", decision_name(index), case_differences[index]);
+    $display("lockstep: release counts decision_differences=%0d first_decision=%0d fill_differences=%0d fill_episodes=%0d first_fill=%0d port_episodes=%0d first_port=%0d untraced=%0d",
+             decision_differences, first_decision_cycle, fill_differences, fill_episodes, first_fill_cycle,
+             port_episodes, first_port_cycle, untraced);
+    if (failed) begin
+      $display("lockstep: first untraced difference at core cycle %0d", first_mismatch_cycle);
+      $display("LOCKSTEP FAIL");
+    end else if (port_episodes > 0 || fill_episodes > 0) begin
+      $display("lockstep: %0d port and %0d fill output differences, each after a decision difference of a fixed case",
+               port_episodes, fill_episodes);
+      $display("LOCKSTEP TRACED");
+    end else begin
+      $display("lockstep: %0d core cycles and %0d reg cycles, no port differed", core_cycle, reg_cycle);
+      $display("LOCKSTEP PASS");
+    end
+`else
     if (failed) begin
       $display("lockstep: first difference at core cycle %0d, ports that differed: %p", first_mismatch_cycle, mismatch_ports);
       $display("LOCKSTEP FAIL");
@@ -1107,6 +1298,7 @@ module lockstep_tb;
       $display("lockstep: %0d core cycles and %0d reg cycles, no port differed", core_cycle, reg_cycle);
       $display("LOCKSTEP PASS");
     end
+`endif
     $finish;
   end
 

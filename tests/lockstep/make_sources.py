@@ -43,32 +43,40 @@ def write_list(out, files):
 def reference(args):
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    design = json.loads(git_show(args.commit, "design.json"))
-    texts = {path: git_show(args.commit, path) for path in design["files"]}
+    if args.tree:
+        source = "the work tree"
+        design = json.loads((ROOT / "design.json").read_text())
+        texts = {path: (ROOT / path).read_text() for path in design["files"]}
+    else:
+        source = args.commit
+        design = json.loads(git_show(args.commit, "design.json"))
+        texts = {path: git_show(args.commit, path) for path in design["files"]}
     names = module_names(texts.values())
     if design["top"] not in names:
-        sys.exit(f"make_sources: top {design['top']} not found at {args.commit}")
+        sys.exit(f"make_sources: top {design['top']} not found in {source}")
     written = []
     for path, text in texts.items():
         target = out / (args.prefix + Path(path).name)
-        target.write_text(GENERATED.format(origin=f"{path} at {args.commit}") + rename(text, names, args.prefix))
+        origin = f"{path} in the work tree" if args.tree else f"{path} at {args.commit}"
+        target.write_text(GENERATED.format(origin=origin) + rename(text, names, args.prefix))
         written.append(str(target))
     write_list(out, written)
-    print(f"make_sources: {len(names)} modules of {args.commit} renamed with prefix {args.prefix}")
+    print(f"make_sources: {len(names)} modules of {source} renamed with prefix {args.prefix}")
 
 
-# Copy the working RTL with one line changed
+# Copy the working RTL, or a patched copy of it, with one line changed
 def mutant(args):
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    design = json.loads((ROOT / "design.json").read_text())
+    root = Path(args.root) if args.root else ROOT
+    design = json.loads((root / "design.json").read_text())
     if args.file not in design["files"]:
         sys.exit(f"make_sources: {args.file} is not a design file")
     written = []
     changed = 0
     for path in design["files"]:
-        text = (ROOT / path).read_text()
-        origin = f"{path} in the work tree"
+        text = (root / path).read_text()
+        origin = f"{path} in {root}" if args.root else f"{path} in the work tree"
         if path == args.file:
             count = text.count(args.old)
             if count != 1:
@@ -83,20 +91,63 @@ def mutant(args):
     print(f"make_sources: {args.file}: '{args.old.strip()}' -> '{args.new.strip()}'")
 
 
+# Write the probe and force code of the fixed cases from their table
+def decisions(args):
+    cases = []
+    for number, text in enumerate(Path(args.table).read_text().splitlines(), start=1):
+        if not text.strip() or text.startswith("#"):
+            continue
+        fields = text.split("\t")
+        if len(fields) != 4 or not fields[1].split() or not fields[2].strip():
+            sys.exit(f"make_sources: {args.table}:{number}: want case, nets, qualifier and reading, tab separated")
+        cases.append((fields[0], fields[1].split(), fields[2].strip()))
+    if not cases:
+        sys.exit(f"make_sources: {args.table} lists no fixed case")
+    lines = [GENERATED.format(origin=args.table).rstrip("\n"), "",
+             f"localparam int DECISIONS = {len(cases)};", "",
+             "function automatic string decision_name(int index);", "  string text;", '  text = "";']
+    lines += [f'  if (index == {index}) text = "{name}";' for index, (name, _, _) in enumerate(cases)]
+    lines += ["  return text;", "endfunction", "",
+              "function automatic string decision_nets(int index);", "  string text;", '  text = "";']
+    lines += [f'  if (index == {index}) text = "{" ".join(nets)}";' for index, (_, nets, _) in enumerate(cases)]
+    lines += ["  return text;", "endfunction", "",
+              "function automatic bit [DECISIONS-1:0] decisions_differ();",
+              "  bit [DECISIONS-1:0] differ;"]
+    for index, (_, nets, qualifier) in enumerate(cases):
+        terms = " || ".join(f"u_ref.{net} !== u_cur.{net}" for net in nets)
+        if qualifier != "-":
+            terms = f"(u_ref.{qualifier} || u_cur.{qualifier}) && ({terms})"
+        lines.append(f"  differ[{index}] = {terms};")
+    lines += ["  return differ;", "endfunction", "", "task automatic force_all_decisions();"]
+    for _, nets, _ in cases:
+        lines += [f"  force u_cur.{net} = u_ref.{net};" for net in nets]
+    lines += ["endtask", ""]
+    out = Path(args.out)
+    out.parent.mkdir(parents=True, exist_ok=True)
+    out.write_text("\n".join(lines))
+    print(f"make_sources: {len(cases)} fixed cases from {args.table} in {out}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the RTL sources of a lockstep run")
     commands = parser.add_subparsers(dest="command", required=True)
     ref = commands.add_parser("reference", help="reference RTL from a commit, modules prefixed")
     ref.add_argument("--commit", default="f4fdc6a")
     ref.add_argument("--prefix", default="ref_")
+    ref.add_argument("--tree", action="store_true", help="take the work tree instead of the commit")
     ref.add_argument("--out", required=True)
     ref.set_defaults(run=reference)
     bad = commands.add_parser("mutant", help="working RTL with one line replaced")
     bad.add_argument("--file", required=True)
     bad.add_argument("--old", required=True)
     bad.add_argument("--new", required=True)
+    bad.add_argument("--root", help="copy of the checkout to change, by default the work tree")
     bad.add_argument("--out", required=True)
     bad.set_defaults(run=mutant)
+    cases = commands.add_parser("decisions", help="probe and force code of the fixed cases")
+    cases.add_argument("--table", required=True)
+    cases.add_argument("--out", required=True)
+    cases.set_defaults(run=decisions)
     args = parser.parse_args()
     args.run(args)
 
