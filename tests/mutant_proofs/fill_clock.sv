@@ -1,9 +1,12 @@
 // Fill unit miter clock
 
-// Toggle the clock at every prover step. A free clock could hold still
-// through the whole induction window, which hides the reload of the retire
-// lane registers that the proof depends on. The two designs start from any
-// state in which every paired register agrees.
+// Toggle the clock at every prover step from lb_prover_clock. An undriven
+// (* gclk *) wire does not toggle here, because the prover makes it a free
+// input. The two designs are compared from the first clock edge on, from
+// any state in which every paired register then agrees. A start state is
+// arbitrary, and its retire lane registers can hold a direct jump with its
+// end of instruction low, which no edge with legal inputs leaves and which
+// parts the designs at once.
 module lb_fill_miter (
   input  logic         rst,
   input  logic         scan_en,
@@ -25,21 +28,30 @@ module lb_fill_miter (
   output logic         trigger
 );
 
-  (* gclk *) logic global_clock;
-  logic clk = 1'b0;
-  logic first = 1'b1;
+  logic       clk;
+  logic [1:0] step;
 
-  always_ff @(posedge global_clock) begin
-    clk <= !clk;
-    first <= 1'b0;
-  end
+  lb_prover_clock u_clock (
+    .clk  (clk),
+    .step (step)
+  );
 
-  // Pair the start states
+  // Check that the clock toggles
+  lb_clock_watch u_watch (
+    .clk (clk)
+  );
+
+  // Pair the states after the first edge and compare from there
+`ifndef WATCH_ONLY
   always_comb begin
-    if (first) begin
+    if (step == 2'd2) begin
       assume (!trigger);
     end
+    if (step >= 2'd2) begin
+      assert (!trigger);
+    end
   end
+`endif
 
   miter u_miter (
     .in_clk        (clk),

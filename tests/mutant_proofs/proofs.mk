@@ -9,27 +9,77 @@ SBY_EXE            ?= sby
 MUTANT_UNIT_lookup  = $(MUTANT_SRC)/lookup_proof.sv rtl/lb_lookup.sv
 MUTANT_UNIT_fill    = $(MUTANT_SRC)/fill_proof.sv rtl/lb_clock_gate.sv rtl/lb_fill.sv
 
-# Arguments: work folder, mutant patch, prover file, harness
+MUTANT_HARNESS      = $(MUTANT_PROOFS)/icg_model.sv $(MUTANT_PROOFS)/fill_clock.sv $(MUTANT_PROOFS)/lookup_start.sv \
+                      $(MUTANT_PROOFS)/clock_watch.v tests/unit_proofs/prover_clock.v
+
+# Arguments: work folder, mutant patch, prover file, harness, prover task,
+# and a file to use as fill_clock.sv
+# The patch must apply without fuzz, so that it cannot land on another line.
 define mutant_prove
 	@rm -rf $(1) && mkdir -p $(1)/golden $(1)/mutant
 	@cp $(MUTANT_UNIT_$(4)) $(1)/golden/ && cp $(MUTANT_UNIT_$(4)) $(1)/mutant/
-	@patch -s -p2 -d $(1)/mutant < $(2)
-	@cp $(3) $(MUTANT_PROOFS)/icg_model.sv $(MUTANT_PROOFS)/fill_clock.sv $(MUTANT_PROOFS)/lookup_start.sv $(1)/
-	@echo "mutant-proof: $(notdir $(2)) in the $(4) harness, log in $(1)"
-	@cd $(1) && $(SBY_EXE) -f $(notdir $(3)) > run.log 2>&1; status=$$?; \
+	@patch -s -F 0 -p2 -d $(1)/mutant < $(2)
+	@cp $(3) $(MUTANT_HARNESS) $(1)/
+	@$(if $(6),cp $(6) $(1)/fill_clock.sv,true)
+	@echo "mutant-proof: $(notdir $(2)) in the $(4) harness$(if $(5),$(comma) task $(5)), log in $(1)"
+	@cd $(1) && $(SBY_EXE) -f $(notdir $(3)) $(5) > run.log 2>&1; status=$$?; \
 	    grep -E "summary|DONE|Assert|failed|Reached" run.log | tail -n 8; \
 	    echo "mutant-proof: $(notdir $(2)) exit $$status (0 is a proof)"; exit $$status
 endef
+comma := ,
 
-.PHONY: mutant-proofs mutant-proof-read_fill mutant-proof-chain_hit mutant-proof-users mutant-proof-cases \
-        mutant-proof-case-read_fill_low
-mutant-proofs: mutant-proof-users mutant-proof-read_fill mutant-proof-chain_hit
+.PHONY: mutant-proofs mutant-proof-read_fill mutant-proof-chain_hit mutant-proof-chain_hit-miter mutant-proof-users \
+        mutant-proof-cases mutant-proof-case-read_fill_low mutant-proof-case-chain_jump mutant-proof-clock \
+        mutant-proof-case-clock_free
+mutant-proofs: mutant-proof-users mutant-proof-read_fill mutant-proof-clock mutant-proof-chain_hit
 
 mutant-proof-read_fill: $(MUTANT_SRC)/read_fill.patch $(MUTANT_PROOFS)/read_fill.sby
 	$(call mutant_prove,$(MUTANT_OUT)/read_fill_unit,$(MUTANT_SRC)/read_fill.patch,$(MUTANT_PROOFS)/read_fill.sby,lookup)
 
-mutant-proof-chain_hit: $(MUTANT_SRC)/chain_hit.patch $(MUTANT_PROOFS)/chain_hit.sby
-	$(call mutant_prove,$(MUTANT_OUT)/chain_hit_unit,$(MUTANT_SRC)/chain_hit.patch,$(MUTANT_PROOFS)/chain_hit.sby,fill)
+# Prove the changed block of a fill unit mutant equal to the original
+# The mutant's block runs beside the original on the same registers, and
+# every signal of the block that the rest of the unit reads must agree from
+# the first clock edge on. Arguments: work folder, mutant patch
+CHAIN_BLOCK_START := // Tabulate which lanes a match in each lane reaches
+CHAIN_BLOCK_END   := // Combine the compares
+CHAIN_BLOCK_FILES := $(MUTANT_PROOFS)/chain_hit_block.sby $(MUTANT_PROOFS)/fill_block.sv $(MUTANT_PROOFS)/shadow_block.py \
+                     $(MUTANT_PROOFS)/icg_model.sv tests/unit_proofs/prover_clock.v $(MUTANT_SRC)/fill_proof.sv
+define chain_block_prove
+	@rm -rf $(1) && mkdir -p $(1)/mutant $(1)/shadow
+	@cp rtl/lb_fill.sv $(1)/mutant/
+	@patch -s -F 0 -p2 -d $(1)/mutant < $(2)
+	@$(PYTHON) $(MUTANT_PROOFS)/shadow_block.py --gold rtl/lb_fill.sv --mutant $(1)/mutant/lb_fill.sv \
+	    --start "$(CHAIN_BLOCK_START)" --end "$(CHAIN_BLOCK_END)" --out $(1)/shadow/lb_fill.sv
+	@cp $(filter-out %.py,$(CHAIN_BLOCK_FILES)) rtl/lb_clock_gate.sv $(1)/
+	@echo "mutant-proof: $(notdir $(2)) block beside the fill unit, log in $(1)"
+	@cd $(1) && $(SBY_EXE) -f chain_hit_block.sby > run.log 2>&1; status=$$?; \
+	    grep -E "summary|DONE|Assert|failed" run.log | tail -n 8; \
+	    echo "mutant-proof: $(notdir $(2)) exit $$status (0 is a proof)"; exit $$status
+endef
+
+mutant-proof-chain_hit: $(MUTANT_SRC)/chain_hit.patch $(CHAIN_BLOCK_FILES) rtl/lb_fill.sv
+	$(call chain_block_prove,$(MUTANT_OUT)/chain_hit_block,$(MUTANT_SRC)/chain_hit.patch)
+
+# Compare the whole fill units with every register paired
+# This run has given no answer within its time limit, so it is not part of
+# mutant-proofs.
+mutant-proof-chain_hit-miter: $(MUTANT_SRC)/chain_hit.patch $(MUTANT_PROOFS)/chain_hit.sby $(MUTANT_HARNESS)
+	$(call mutant_prove,$(MUTANT_OUT)/chain_hit_unit,$(MUTANT_SRC)/chain_hit.patch,$(MUTANT_PROOFS)/chain_hit.sby,fill,prove)
+
+# Check that the fill harness clock toggles at every prover step
+# The same run on the harness with a free clock must fail at the watch.
+mutant-proof-clock: $(MUTANT_SRC)/chain_hit.patch $(MUTANT_PROOFS)/chain_hit.sby $(MUTANT_HARNESS) \
+                    $(MUTANT_PROOFS)/cases/fill_clock_free.sv
+	$(call mutant_prove,$(MUTANT_OUT)/chain_hit_clock,$(MUTANT_SRC)/chain_hit.patch,$(MUTANT_PROOFS)/chain_hit.sby,fill,clock)
+	@echo "mutant-proof-clock: the harness with a free clock must fail"
+	@! $(MAKE) --no-print-directory -s mutant-proof-case-clock_free
+	@grep -q "DONE (FAIL" $(MUTANT_OUT)/chain_hit_clock_free/run.log \
+	    && grep -q "failed assertion .* at clock_watch.v:" $(MUTANT_OUT)/chain_hit_clock_free/run.log \
+	    || { echo "mutant-proof-clock: the free clock was not found"; exit 1; }
+	@echo "mutant-proof-clock: the prover clock toggles, and the free clock failed as it must"
+
+mutant-proof-case-clock_free:
+	$(call mutant_prove,$(MUTANT_OUT)/chain_hit_clock_free,$(MUTANT_SRC)/chain_hit.patch,$(MUTANT_PROOFS)/chain_hit.sby,fill,clock,$(MUTANT_PROOFS)/cases/fill_clock_free.sv)
 
 # Prove that the storage and the lookup use the tag compare only after a tag
 # read, which the read_fill harness assumes
@@ -41,13 +91,23 @@ mutant-proof-users: $(MUTANT_PROOFS)/read_users.sby $(MUTANT_PROOFS)/read_users.
 	    grep -E "summary|DONE" run.log | tail -n 6; \
 	    echo "mutant-proof-users: exit $$status (0 is a proof)"; exit $$status
 
-# Show a unit proof failing on a mutant that the lookup's ports do show
-mutant-proof-cases: $(MUTANT_PROOFS)/cases/read_fill_low.patch $(MUTANT_PROOFS)/read_fill.sby
+# Show the unit proofs failing on mutants that the ports do show
+# The chain case drops the jump term instead, so a run of jumps no longer
+# leads to the instruction behind it.
+mutant-proof-cases: $(MUTANT_PROOFS)/cases/read_fill_low.patch $(MUTANT_PROOFS)/read_fill.sby \
+                    $(MUTANT_PROOFS)/cases/chain_hit_jump.patch $(CHAIN_BLOCK_FILES)
 	@echo "mutant-proof-cases: read_fill stuck at 0 must be found"
 	@! $(MAKE) --no-print-directory -s mutant-proof-case-read_fill_low
 	@grep -q "DONE (FAIL" $(MUTANT_OUT)/read_fill_low_unit/run.log \
 	    || { echo "mutant-proof-cases: no counterexample"; exit 1; }
-	@echo "mutant-proof-cases: the proof failed as it must"
+	@echo "mutant-proof-cases: the chain block without its jump term must be found"
+	@! $(MAKE) --no-print-directory -s mutant-proof-case-chain_jump
+	@grep -q "DONE (FAIL" $(MUTANT_OUT)/chain_jump_block/run.log \
+	    || { echo "mutant-proof-cases: no counterexample"; exit 1; }
+	@echo "mutant-proof-cases: both proofs failed as they must"
+
+mutant-proof-case-chain_jump:
+	$(call chain_block_prove,$(MUTANT_OUT)/chain_jump_block,$(MUTANT_PROOFS)/cases/chain_hit_jump.patch)
 
 mutant-proof-case-read_fill_low:
 	$(call mutant_prove,$(MUTANT_OUT)/read_fill_low_unit,$(MUTANT_PROOFS)/cases/read_fill_low.patch,$(MUTANT_PROOFS)/read_fill.sby,lookup)
