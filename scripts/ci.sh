@@ -27,6 +27,44 @@ step() {
     fi
 }
 
+# Run a chain of steps in the background
+# Each step of the chain writes its verdict to a file, which the
+# collection below reads once the chain has ended.
+background() {
+    local chain=$1
+    shift
+    echo "ci: $chain: started in the background"
+    ( for name in "$@"; do
+          local start=$SECONDS
+          if "${name//-/_}" > "$out/$name.log" 2>&1; then
+              echo "pass $((SECONDS - start))" > "$out/$name.verdict"
+          else
+              echo "FAIL $((SECONDS - start))" > "$out/$name.verdict"
+          fi
+      done ) &
+    chain_pids="$chain_pids $!"
+    chain_steps="$chain_steps $*"
+}
+
+# Collect the verdicts of the background steps
+collect() {
+    wait $chain_pids
+    local name
+    for name in $chain_steps; do
+        local verdict=FAIL seconds=0
+        [ -f "$out/$name.verdict" ] && read -r verdict seconds < "$out/$name.verdict"
+        if [ "$verdict" = pass ]; then
+            passed=$((passed + 1))
+            echo "ci: $name: pass ($seconds s, in the background)"
+        else
+            failed=$((failed + 1))
+            failures="$failures $name"
+            echo "ci: $name: FAIL ($seconds s, in the background), last lines of $out/$name.log:"
+            tail -n 25 "$out/$name.log" 2>/dev/null | sed 's/^/    /'
+        fi
+    done
+}
+
 # Judge a sign-off run by its verdict line
 signoff_step() {
     local log=$1
@@ -37,7 +75,32 @@ signoff_step() {
     [ $status -eq 0 ] && grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)" "$log"
 }
 
+# Release 2.1 steps: the patched copy's bench, coverage and mutants, its
+# fill unit fuzz and lockstep check, its synthesis and early check
+eco2_function() {
+    make eco2-src && signoff_step "$out/eco2-function.out" \
+        signoff run signoff/lowick_lb_eco2.toml -D build="$build" --only lock,design,bench,coverage,mutants \
+        --out "$out/eco2-function"
+}
+eco2_fill_fuzz() {
+    make fill-fuzz-2.1
+}
+eco2_lockstep() {
+    make lockstep-2.1 && make lockstep-2.1-cases
+}
+eco2_synth() {
+    make eco2-synth
+}
+eco2_early() {
+    signoff_step "$out/eco2-early.out" \
+        signoff run signoff/lowick_lb_eco2.toml -D build="$build" --early "$build/eco2/synth/lowick_lb.v" \
+        --out "$out/eco2-early"
+}
+
 # Model and own checks
+chain_pids=""
+chain_steps=""
+background release-2.1 eco2-function eco2-fill-fuzz eco2-lockstep eco2-synth eco2-early
 step model python3 -m pytest -q -p no:cacheprovider model
 step fill-fuzz make fill-fuzz
 step cell-cases make cell-cases
@@ -65,6 +128,7 @@ step equiv make equiv-placed
 step scan-shift make scan-shift
 step reset-xcheck make reset-xcheck
 
+collect
 echo "ci: failed steps:${failures:- none}"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
