@@ -167,7 +167,148 @@ Open points
 - The control proof uses the prover's model of the clock gate cell, not the
   library cell.
 - Registers that no reset sets start alike in both versions by assumption.
-- The fill unit harness of the mutant proofs drives its clock from an
-  undriven ``(* gclk *)`` wire. In the runs here that construct gave a free
-  clock, not one that toggles at every step, so the ``chain_hit`` unit proof
-  should be checked for the same effect.
+- The fill unit harness of the mutant proofs drove its clock from an
+  undriven ``(* gclk *)`` wire, which gave a free clock. It was checked and
+  replaced, as described in "Mutant proofs on release 2.0" below.
+
+Mutant proofs on release 2.0
+============================
+
+The ``chain_hit`` mutant of release 1.0 drops ``~lane_valid[between]`` from
+the test that the lanes between a direct jump at the start PC and a later
+lane are all jumps or invalid. Its unit proof had stayed undecided since
+release 1.0. These runs used the RTL of release 2.0 (``rtl/`` unchanged
+since ``eaaf2a6``) with the prover files of commit ``0dfb557``, and at most
+three threads. The targets and the proof method are described in
+``tools/eqcheck/mutants/README.rst``.
+
+The harness clock
+-----------------
+
+The fill harness took its clock from a flop on an undriven ``(* gclk *)``
+wire. The prover turns that wire into a free input, so the clock could hold
+still through the whole proof window. A watch that asserts a clock change at
+every prover step (``clock_watch.v``) shows it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - harness
+     - watch, 8 prover steps
+     - run time
+   * - undriven ``(* gclk *)`` wire (``cases/fill_clock_free.sv``)
+     - fails at step 1
+     - 62 s
+   * - ``lb_prover_clock`` of the unit proofs
+     - passes
+     - 149 s
+
+``make mutant-proof-clock`` runs both and requires exactly this. The patch
+itself still applied to release 2.0's fill unit, but only with fuzz 2 and an
+offset of 134 lines, because release 2.0 moved the test into ``jump_reach``.
+It was rewritten to apply there without fuzz, and the proof targets now
+refuse fuzz.
+
+The whole-unit miter
+--------------------
+
+With the clock toggling, the miter of the two whole fill units, every
+register paired by name, gave these results:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - start of the comparison
+     - result
+   * - any paired state (the harness as it was)
+     - base case fails at step 1 after 505 s: the start state holds a
+       direct jump in lane 0 with its end of instruction low, which no
+       edge with legal inputs leaves, and ``first_hit`` differs at once
+   * - any paired state, ``rst`` held through the first clock cycle
+     - base case fails at step 1 after 11 min: the reset edge loads
+       different values into registers that no reset sets (``start_value``
+       and ``first_value`` of line header 1), and ``line_pc``, ``line_uop``
+       and ``line_meta`` differ while ``line_valid`` is low
+   * - any paired state after the first clock edge (committed harness),
+       smtbmc with z3, depth 4
+     - base case passed to step 2 after 23 min; step 3 of the base case
+       and step 2 of the induction still undecided when stopped at 37 min
+   * - as above, ABC PDR
+     - output 0 timed out at frame 3 on every pass; stopped at 30 min
+
+The first two are not faults of the mutant at its ports, because they start
+from states that only power-up can give. The last two are the same kind of
+no-answer as in release 1.0. The miter stays available as ``make
+mutant-proof-chain_hit-miter`` with its 1200 s limit, outside
+``mutant-proofs``.
+
+The block proof
+---------------
+
+The mutant changes one expression, and the rest of the fill unit reads the
+changed blocks only through five signals. ``make mutant-proof-chain_hit``
+therefore proves those five equal on one fill unit. ``shadow_block.py``
+checks that the mutant changes only lines 472 to 523 of ``lb_fill.sv``, adds
+the mutant's copy of those blocks beside the original on the same registers,
+and asserts ``seek_seen``, ``first_hit``, ``matched``, ``via_jump`` and
+``seek_carry`` equal from the first clock edge on::
+
+  shadow_block: the mutant changes lines 472 to 523 only
+  shadow_block: 14 signals renamed, compared where read outside: seek_seen first_hit matched via_jump seek_carry
+  summary: engine_0 (smtbmc yices) returned pass for basecase
+  summary: engine_0 (smtbmc yices) returned pass for induction
+  summary: successful proof by k-induction.
+  DONE (PASS, rc=0)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - run
+     - result
+     - run time
+   * - ``chain_hit`` block, from the first edge
+     - proved, induction at step 3
+     - 14 s
+   * - ``chain_hit`` block, compared from step 0 (by hand)
+     - fails at step 0
+     - 13 s
+   * - a chain without its jump term (``cases/chain_hit_jump.patch``)
+     - fails at step 1, ``seek_carry``
+     - 11 s
+
+Because everything outside the block is the same text, two units that agree
+in every register after a clock edge compute the same next state and outputs,
+and so agree from then on. That step is reasoning from the checked text, not
+part of the prover run. The mutant is therefore equal to the fill unit from
+the first clock edge on. It is not a bench case, because no port difference
+was found.
+
+The read_fill proof
+-------------------
+
+``make mutant-proof-read_fill`` ran as before and failed: the base case
+failed at step 1, in about a second. Release 2.0's lookup added
+``request_tag``, a copy of the tag PC for the request compare, which the
+mutant also loads at every edge. It is used only with ``request_lookup``,
+which follows a tag read, so it is now left unpaired and started at zero
+like ``tag_pc``. The proof then passed in 1 s, the users proof passed, and
+``read_fill`` stuck at 0 still failed at step 1, as ``make
+mutant-proof-cases`` requires. The run on the checkout before this change
+also failed, so the proof had not passed on release 2.0's lookup.
+
+Open
+----
+
+- The first edge after power-up is not covered by the ``chain_hit`` proof.
+  From a power-up state whose lane registers break the retire rules, the
+  two units can load different values into registers that no reset sets,
+  even with ``rst`` held. Whether such a value can reach the block's ports
+  is not proved.
+- The step from the five equal signals to equal units is argued, not run
+  through the prover. The whole-unit miter that would check it gave no
+  answer.
+- The equivalence checker's runs of ``chain_hit`` and ``read_fill`` were not
+  repeated. They still end without an answer and fail.
