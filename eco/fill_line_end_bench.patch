@@ -314,10 +314,10 @@ index bb04ec7..e123d60 100644
    end
 diff --git a/tb/lb_tb_line_ends.svh b/tb/lb_tb_line_ends.svh
 new file mode 100644
-index 0000000..9547c89
+index 0000000..c6bcd4f
 --- /dev/null
 +++ b/tb/lb_tb_line_ends.svh
-@@ -0,0 +1,193 @@
+@@ -0,0 +1,266 @@
 +// Group rest and restart cases
 +
 +localparam bit [47:0] BASE_OVER_REST = 48'h19d4_7b20_9000;
@@ -511,6 +511,79 @@ index 0000000..9547c89
 +  expect_no_line(resync, 79, "after invalidate-all the fill unit waits for the start PC of the last miss, not for the exit it waited for before");
 +  check_counters();
 +endtask
++
++// Keep an ended line armed until its finishing group while its PC misses
++// Four branches and then line A fill one group, so that A holds the fifth branch of the group,
++// ends in the last lane and is always dropped. A redirect to A's start PC arms the fill unit
++// and starts a lookup of A's old copy, which mismatches at threshold 0, so the lookup of the
++// same PC misses after A has ended and before its finishing group. The fill unit is still
++// armed for A, so the miss changes nothing: A is finished and counted as a drop, and the unit
++// goes on at A's exit 3 and writes line B there.
++localparam bit [47:0] BASE_ARMED_MISS = 48'h6e47_d3a0_6100;
++
++task automatic prog_armed_miss();
++  place_at(BASE_ARMED_MISS);
++  for (int k = 0; k < 4; k++)
++    cond(1, NOWHERE + 48'h6a0 + 48'(4 * k), B_NT);
++  cond(1, at(BASE_ARMED_MISS, 4), B_NT);
++  plain(2);
++  serial(1, 0);
++  plain(3);
++  serial(1, 0);
++  plain(4);
++  plain(1);
++endtask
++
++task automatic armed_miss_case();
++  bit [47:0] line;
++  bit [47:0] next;
++  int fills_before;
++  int drops_before;
++  int fills;
++  int drops;
++  int e;
++  max_cycles = max_cycles + 1500;
++  line = at(BASE_ARMED_MISS, 4);
++  next = at(BASE_ARMED_MISS, 7);
++  note("takeover: an armed line that ends with its group stays armed while its PC misses");
++  invalidate_all("before an armed line whose PC misses before its finishing group");
++
++  // Write the line alone, with its branch not taken and exit 0 at its own start
++  enter_miss(line);
++  retire_start(line, 8, 0, 0);
++  retire_stop_at(at(BASE_ARMED_MISS, 10), 1);
++  wait_retire_done(50);
++  wait_cycles(write_bound + 4);
++  expect_line(line, 4, next, 80, "it is finished with no other line waiting");
++
++  // Arm for the line, and let its lookup mismatch until it misses
++  set_control(1, 1, 0);
++  predictor_table[line] = 3'b001;
++  read_line_counters(fills_before, drops_before);
++  e = cycle + 4;
++  redirect_at(e, line);
++  wait_edge(e + 1);
++  retire_start(BASE_ARMED_MISS, 8, 0, 0);
++  retire_stop_at(next, 1);
++  wait_retire_done(20);
++
++  // Retire the finishing group once the miss has come
++  wait_edge(e + 20);
++  if (last_miss_pc != line || last_miss_edge < e)
++    fail($sformatf("bench: the lookup of %h did not miss after its mismatch at threshold 0 before its finishing group", line));
++  retire_start(next, 8, 0, 0);
++  retire_stop_at(at(BASE_ARMED_MISS, 10), 1);
++  wait_retire_done(50);
++  wait_cycles(write_bound + 4);
++  predictor_table.delete(line);
++  set_control(1, 1, 2);
++  read_line_counters(fills, drops);
++  if (fills - fills_before != 1 || drops - drops_before != 1)
++    fail($sformatf("fills rose by %0d and drops by %0d, expected 1 and 1: line %h, dropped as the fifth branch of its group, stays armed until its finishing group although its PC missed, and line %h at its exit is then written (Fill, Line write)",
++                   fills - fills_before, drops - drops_before, line, next));
++  expect_line(next, 4, at(BASE_ARMED_MISS, 9), 81, "the fill unit goes on at the exit of the armed line that its missing PC did not restart");
++  check_counters();
++endtask
 diff --git a/tb/lb_tb_program.svh b/tb/lb_tb_program.svh
 index f257ba4..d7ea97e 100644
 --- a/tb/lb_tb_program.svh
@@ -560,7 +633,7 @@ index f257ba4..d7ea97e 100644
        branch_dir[k] = dir;
        branch_next[k] = next_pc_of(i, dir);
 diff --git a/tb/lb_tb_tests.svh b/tb/lb_tb_tests.svh
-index 378cd16..4a87e37 100644
+index 378cd16..6576cfa 100644
 --- a/tb/lb_tb_tests.svh
 +++ b/tb/lb_tb_tests.svh
 @@ -940,19 +940,41 @@ task automatic purge_waiting();
@@ -613,7 +686,25 @@ index 378cd16..4a87e37 100644
  endtask
  
  // Fill a one-line loop while stopped
-@@ -1533,6 +1555,7 @@ task automatic test_mismatch();
+@@ -1239,6 +1261,7 @@ task automatic test_takeover();
+   for (int k = 0; k < 3; k++)
+     prog_armed(BASE_ARMED + 48'(k * 'h1040));
+   prog_armed_end();
++  prog_armed_miss();
+   start_up();
+   for (int i = 0; i < 5; i++)
+     starts[i] = at(BASE_TAKEOVER, 3 + 2 * i);
+@@ -1319,6 +1342,9 @@ task automatic test_takeover();
+ 
+   // Case: armed line dropped at its group end while the lookup runs
+   armed_end_cases();
++
++  // Case: armed line that ends with its group while its PC misses
++  armed_miss_case();
+ endtask
+ 
+ // Reset from random contents and reset each domain alone
+@@ -1533,6 +1559,7 @@ task automatic test_mismatch();
    prog_count_set(25);
    prog_purge();
    prog_sweep();
@@ -621,7 +712,7 @@ index 378cd16..4a87e37 100644
    start_up();
    one = at(BASE_MISMATCH, 0);
    first = at(BASE_MISMATCH, 4);
-@@ -1931,6 +1954,10 @@ task automatic test_long_instr();
+@@ -1931,6 +1958,10 @@ task automatic test_long_instr();
    max_cycles = 4000;
    prog_long();
    prog_rest();
@@ -632,7 +723,7 @@ index 378cd16..4a87e37 100644
    start_up();
    for (int i = 0; i < 13; i++)
      x[i] = at(BASE_LONG, i);
-@@ -1996,6 +2023,9 @@ task automatic test_long_instr();
+@@ -1996,6 +2027,9 @@ task automatic test_long_instr();
    forbid_miss = 0;
    enter_miss(NOWHERE);
    check_counters();
@@ -642,7 +733,7 @@ index 378cd16..4a87e37 100644
  endtask
  
  // Check the registers and enables
-@@ -2006,6 +2036,7 @@ task automatic test_registers();
+@@ -2006,6 +2040,7 @@ task automatic test_registers();
    int t;
    max_cycles = 9000;
    prog_loop();
@@ -650,7 +741,7 @@ index 378cd16..4a87e37 100644
    start_up();
  
    // Read the reset values
-@@ -2180,6 +2211,9 @@ task automatic test_registers();
+@@ -2180,6 +2215,9 @@ task automatic test_registers();
    forbid_miss = 0;
    enter_miss(NOWHERE);
    clear_counters();
