@@ -434,11 +434,15 @@ exit 3 of the line before it.
 
 Each new start PC, from a miss or a redirect, arms the fill unit, and it
 stays armed until the line that starts at that PC is finished, whether
-the lookup runs or not. That includes a line that has ended and waits for
-its finishing group, also when it is then dropped. An instruction of more
+the lookup runs or not. From release 2.1 that includes a line that has
+ended and waits for its finishing group, also when it is then dropped,
+whether the lookup runs or not. Release 2.0 ends the armed state at the
+line end when such a line is not kept. An instruction of more
 than ``SLOTS`` micro-ops at the start PC ends the armed state in the group
 that holds its first micro-op past the slots, where it drops its line
-(see Line end rules). When a takeover probe hit starts the lookup
+(see Line end rules). A start PC at a direct jump ends the armed state at
+that jump, because the line that starts there holds no slot and is never
+finished. When a takeover probe hit starts the lookup
 again, the fill unit therefore keeps waiting for its start PC, or
 completes the line that starts there, and then stops. A later line that
 it is building when the lookup starts again is dropped. A miss of the same
@@ -499,11 +503,13 @@ finishes, the fill unit looks at the rest of the finishing group. For a
 line that ends before an instruction that does not fit, the rest begins
 at that instruction's first micro-op, even in an earlier group, and runs
 to the end of the finishing group. For any other line it begins past the
-direct jumps that follow the line end. If the rest holds another line end
-(a direct jump, a return, an indirect branch, a serializing micro-op, or
-three conditional branches), it is dropped, and the fill unit waits for
-an instruction whose PC is the exit 3 of the finished line, as after a
-miss. Otherwise the rest starts the next line.
+direct jumps that follow the line end. A line that ends with the last
+micro-op of a group is finished by a later group, which has no rest to
+check: its first micro-op that is not a direct jump starts the next line.
+If the rest holds another line end (a direct jump, a return, an indirect
+branch, a serializing micro-op, or three conditional branches), it is
+dropped, and the fill unit waits for an instruction whose PC is the exit
+3 of the finished line, as after a miss. Otherwise the rest starts the next line.
 
 From release 2.1, every direct jump, return, indirect branch, serializing
 micro-op and conditional branch of the rest counts, including those of an
