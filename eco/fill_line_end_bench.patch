@@ -314,10 +314,10 @@ index bb04ec7..e123d60 100644
    end
 diff --git a/tb/lb_tb_line_ends.svh b/tb/lb_tb_line_ends.svh
 new file mode 100644
-index 0000000..c6bcd4f
+index 0000000..322c5c7
 --- /dev/null
 +++ b/tb/lb_tb_line_ends.svh
-@@ -0,0 +1,266 @@
+@@ -0,0 +1,294 @@
 +// Group rest and restart cases
 +
 +localparam bit [47:0] BASE_OVER_REST = 48'h19d4_7b20_9000;
@@ -385,6 +385,25 @@ index 0000000..c6bcd4f
 +  plain(1);
 +endtask
 +
++// Build a line that ends in lane f-1, then two branches and an instruction whose branch is in lane 7
++// The instruction starts in lane f+1 and ends in the next group, so the rest of the first group,
++// from lane f on, holds three conditional branches, the third in its last lane.
++localparam bit [47:0] BASE_REST_LANES = 48'h19d4_7b20_d000;
++
++task automatic prog_rest_lane(int f);
++  place_at(BASE_REST_LANES + 48'(f * 'h100));
++  if (f > 1)
++    plain(f - 1);
++  serial(1, 0);
++  cond(1, NOWHERE + 48'h690, B_NT);
++  cond(1, NOWHERE + 48'h694, B_NT);
++  cond_at(7 - f, 5 - f, NOWHERE + 48'h698, B_NT);
++  plain(2);
++  serial(1, 0);
++  plain(3);
++  plain(1);
++endtask
++
 +// Build a three-slot line whose group goes on to a return, and the line that the return ends
 +task automatic prog_restart();
 +  place_at(BASE_RESTART);
@@ -439,7 +458,7 @@ index 0000000..c6bcd4f
 +// again, so no later line may be written.
 +task automatic group_rest_cases();
 +  bit [47:0] x;
-+  max_cycles = max_cycles + 2500;
++  max_cycles = max_cycles + 5000;
 +
 +  // Case: the rest begins at an oversize instruction that does not fit the line before it
 +  x = at(BASE_OVER_REST, 3);
@@ -465,6 +484,15 @@ index 0000000..c6bcd4f
 +            "a three-slot line whose finishing group holds two branches and the branch of an unfinished instruction");
 +  expect_line(BASE_OPEN_BRANCH, 3, at(BASE_OPEN_BRANCH, 2), 76, "it ends at its serializing micro-op, with no other line waiting");
 +  expect_no_line(at(BASE_OPEN_BRANCH, 2), 77, "the three conditional branches of the rest, one in an unfinished instruction, are a second line end");
++
++  // Case: the same rest beginning in each lane from 1 to 5
++  for (int f = 1; f <= 5; f++) begin
++    x = BASE_REST_LANES + 48'(f * 'h100);
++    rest_pass(x, at(x, (f > 1) ? 8 : 7), 1,
++              $sformatf("a line ending in lane %0d, whose rest holds two branches and the branch of an unfinished instruction in lane 7", f - 1));
++    expect_line(x, f, at(x, (f > 1) ? 2 : 1), 81 + 2 * f, "it ends at its serializing micro-op, with no other line waiting");
++    expect_no_line(at(x, (f > 1) ? 2 : 1), 82 + 2 * f, $sformatf("the rest from lane %0d holds three conditional branches, one in an unfinished instruction", f));
++  end
 +  check_counters();
 +endtask
 +
@@ -633,7 +661,7 @@ index f257ba4..d7ea97e 100644
        branch_dir[k] = dir;
        branch_next[k] = next_pc_of(i, dir);
 diff --git a/tb/lb_tb_tests.svh b/tb/lb_tb_tests.svh
-index 378cd16..6576cfa 100644
+index 378cd16..3b9bb61 100644
 --- a/tb/lb_tb_tests.svh
 +++ b/tb/lb_tb_tests.svh
 @@ -940,19 +940,41 @@ task automatic purge_waiting();
@@ -712,7 +740,7 @@ index 378cd16..6576cfa 100644
    start_up();
    one = at(BASE_MISMATCH, 0);
    first = at(BASE_MISMATCH, 4);
-@@ -1931,6 +1958,10 @@ task automatic test_long_instr();
+@@ -1931,6 +1958,12 @@ task automatic test_long_instr();
    max_cycles = 4000;
    prog_long();
    prog_rest();
@@ -720,10 +748,12 @@ index 378cd16..6576cfa 100644
 +  prog_past_rest();
 +  prog_open_return();
 +  prog_open_branch();
++  for (int f = 1; f <= 5; f++)
++    prog_rest_lane(f);
    start_up();
    for (int i = 0; i < 13; i++)
      x[i] = at(BASE_LONG, i);
-@@ -1996,6 +2027,9 @@ task automatic test_long_instr();
+@@ -1996,6 +2029,9 @@ task automatic test_long_instr();
    forbid_miss = 0;
    enter_miss(NOWHERE);
    check_counters();
@@ -733,7 +763,7 @@ index 378cd16..6576cfa 100644
  endtask
  
  // Check the registers and enables
-@@ -2006,6 +2040,7 @@ task automatic test_registers();
+@@ -2006,6 +2042,7 @@ task automatic test_registers();
    int t;
    max_cycles = 9000;
    prog_loop();
@@ -741,7 +771,7 @@ index 378cd16..6576cfa 100644
    start_up();
  
    // Read the reset values
-@@ -2180,6 +2215,9 @@ task automatic test_registers();
+@@ -2180,6 +2217,9 @@ task automatic test_registers();
    forbid_miss = 0;
    enter_miss(NOWHERE);
    clear_counters();
