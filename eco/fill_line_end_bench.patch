@@ -21,7 +21,7 @@ index 94a761b..e8f9794 100644
    },
    "spec": "doc/interface.rst",
 diff --git a/tb/lb_tb_directed.svh b/tb/lb_tb_directed.svh
-index 7bf56cc..b5fe9cf 100644
+index 7bf56cc..b85cd6a 100644
 --- a/tb/lb_tb_directed.svh
 +++ b/tb/lb_tb_directed.svh
 @@ -242,13 +242,43 @@ task automatic displaced_trial(bit parity, int offset, int redirect_offset, outp
@@ -125,6 +125,17 @@ index 7bf56cc..b5fe9cf 100644
  int program_origin;
  bit program_dump_on = 0;
  program_event_t program_events [$];
+@@ -416,8 +455,8 @@ endtask
+ task automatic program_record_start(int program_seed, int aligned_at);
+   if (!program_dump_on)
+     return;
+-  program_line($sformatf("# random program of seed %0d, written by the testbench's program dump: build/bench/verilator/bench +test=random +program_dump=%0d +period_ns=1.176 | sed -n 's/^PROGRAM //p'",
+-                         program_seed, program_seed));
++  program_line($sformatf("# random program of seed %0d, written by the testbench's program dump: build/bench/verilator/bench +test=random +program_dump=%0d +period_ns=%0.3f | sed -n 's/^PROGRAM //p'",
++                         program_seed, program_seed, core_period));
+   program_line("# hex fields; c index pc micro-ops kind target behaviour period special; s cycles from the alignment to the window; then by cycle offset in the window:");
+   program_line("# r offset pc (redirect), f offset index or F offset pc (fetch), p offset directions (response), g offset index micro-op lanes taken (retire group), w offset write address data (register request), e offset (end)");
+   for (int i = 0; i < code_count; i++)
 @@ -441,6 +480,7 @@ always @(posedge core_clk) begin
      int j;
      int step_i;
