@@ -11,7 +11,9 @@ touched nets are routed again.
 Release 1.1 added register 8 (``drops``) to release 1.0 in this way.
 Release 2.1 changes only combinational logic of the fill unit, so its ECO
 is metal-only: spare cells that release 2.0 placed at the floorplan take
-the new gates, and only metal and vias change.
+the new gates, and only metal and vias change. Where the change needs more
+gates or other cell types than the spares offer, the same step runs as an
+all-layer ECO that adds new cells in free sites.
 
 Release 2.1, metal-only
 -----------------------
@@ -68,6 +70,10 @@ files it copies and never rebuilds.
      - the ECO's checks failing on bad connection lists, on a SPEF of
        another layout or program, on a changed cell and on a wrong region
        count
+   * - ``make eco2-all-layer-cases``
+     - the checks of the all-layer method failing on bad cell lines, on a
+       new cell with an open input or without free sites, and on a changed
+       released cell
 
 The router and the timing runs take four threads whatever ``THREADS``
 says, and the layout step then repeats exactly.
@@ -91,6 +97,9 @@ and lines that start with ``#`` are skipped.
    * - ``tie INSTANCE PIN [NET]``
      - an input of a removed gate joins a spare tie net: ``NET`` if given,
        else that of the nearest spare group
+   * - ``cell NAME MASTER X_UM Y_UM``
+     - all-layer method only: a new cell ``NAME`` of ``MASTER`` centred
+       near the point, which later ``connect`` lines wire
 
 ``ECO2_CONNECTIONS`` names the list, ``ECO2_CONNECT_COMMAND`` is the
 command that writes it and ``ECO2_CONNECT_INPUTS`` what that command
@@ -149,6 +158,95 @@ that leaves any driver partly annotated, as a SPEF of another layout
 does. The clock check reads the same SPEF (``scripts/clock_check.py
 --spef``) with the same refusal. Release 2.0's own targets keep the
 router's extraction for their clock check.
+
+Release 2.1, all-layer
+----------------------
+
+The all-layer method is the fallback for a change that the spares cannot
+take. You select it with ``ECO2_METHOD=all_layer`` on every ``eco2-*``
+target (the default is ``metal``, which refuses every ``cell`` line). The
+connection list may then hold ``cell`` lines, and the layout step places
+their cells in free sites near the given points while every released cell
+keeps its site, master and orientation. The rest of the step is the same
+as in the metal-only method: the hop table, the route of the touched nets
+and the checks. The method is recorded in ``build/eco2/method.txt``, and a
+change of method writes the connection list and runs the layout step
+again.
+
+A new cell must meet these rules, which the step checks before anything
+changes:
+
+* Its name starts with ``eco2_`` and is not taken.
+* Its master is in the cell subset of the release
+  (``build/cells/allowed.tsv``), and not among the removed cells of the
+  subset, which include every SLVT flop, latch and clock gate.
+* Its master is combinational. Registers and clock gates are refused,
+  because the step neither stitches scan chains nor extends the clock
+  tree, so a new register still needs release 1.1's scripts.
+* Its point lies inside the core.
+
+The cells are placed in these steps:
+
+#. Each new cell is created centred on its point.
+#. The filler cells within ``ECO2_CELL_WINDOW`` (3 um) of a point are
+   taken out, because the legalizer treats a filler as a fixed cell.
+#. Every other cell is locked, the legalizer moves the new cells into free
+   sites of the windows, and every cell gets its own status back.
+#. Each filler that was taken out comes back under its own name, place and
+   orientation unless a new cell covers it.
+#. The gaps beside the new cells are filled again with fillers named
+   ``eco2_FILLER_*``, which must lie where removed fillers were.
+
+The step fails if a point has no free site within its window. Any change
+other than the new cells, the new fillers and the fillers under new cells
+fails it too. The change report then adds these lines:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - line
+     - contents
+   * - ``new_cells``, ``fillers_removed``, ``fillers_added``
+     - the counts of new cells, of fillers under them and of new fillers
+   * - ``added NAME MASTER X Y DISTANCE``
+     - a new cell, its centre after legalization and its distance from
+       the point, in um
+   * - ``filler_removed``, ``filler_added``
+     - each removed and each new filler with its master
+
+``cells_added`` and ``cells_removed`` count every added and removed
+instance, fillers included. In ``make eco2-final``, ``scripts/metal_only.py``
+gives way to ``scripts/all_layer.py``. It fails on a released cell that is
+removed, moved or resized, unless the cell is a filler that the change
+report lists as removed, on an added cell without the prefix, on a changed
+pin, and on any new cell or filler that the change report and the final
+DEF do not both list.
+
+``eco/eco2_all_layer_trial.tsv`` is the default list of the method and
+changes no function. A new buffer takes over the load ``_46020_/B`` of
+``_13647_`` beside it, and a new NAND2 loads ``_13675_`` and ``_24062_``
+and drives nothing.
+
+Sign-off
+~~~~~~~~
+
+``make eco2-signoff-run`` passes the method to the sign-off command
+(``-D method=all_layer``), which then reads the all-layer ``[frozen]``
+table. The frozen check counts neither removed nor new fillers. In run
+``eco2-all-1``, the trial list on release 2.0's build, the layout step
+removed 6 fillers and added 2, and the check gave ``cells_added`` 2,
+``cells_removed`` 0 and ``cells_moved`` 0 with its placement item passed.
+The goal ``cells_removed = 0`` therefore holds for fillers under new cells.
+
+Note that the table's ``except = ["eco2_*"]`` only matches the clock pins
+of new registers, which this method never adds. With no such change the
+frozen check fails its ``listed`` item ("1 frozen.except names that match
+no change"), as it did in ``eco2-all-1``. A probe run on the same build,
+with a copy of the table that left out the ``except`` and allowed 2 added
+cells, passed the frozen check and the three cell goals. The goal
+``cells_added = 0`` fails for any new cell. Both must be settled in the
+table, with the stated cell count, before an all-layer closing run.
 
 Release 1.1 scripts
 -------------------

@@ -11,8 +11,16 @@ ECO2_PATCHES := eco/fill_line_end_rtl.patch eco/fill_line_end_bench.patch
 # so that the layout step repeats exactly
 ECO2_THREADS := 4
 
+# Choose the method
+# metal rewires spare cells alone. all_layer also takes cell lines, whose
+# new cells go into free sites while every released cell stays in place.
+ECO2_METHOD ?= metal
+ifneq ($(ECO2_METHOD),$(filter metal all_layer,$(firstword $(ECO2_METHOD))))
+$(error ECO2_METHOD is $(ECO2_METHOD), and must be metal or all_layer)
+endif
+
 .PHONY: eco2 eco2-src eco2-synth eco2-connections eco2-layout eco2-final eco2-cells eco2-timing eco2-clock-check \
-  eco2-base eco2-picture eco2-handoff eco2-handoff-check eco2-cases
+  eco2-base eco2-picture eco2-handoff eco2-handoff-check eco2-cases eco2-all-layer-cases
 
 # Apply the patches to a copy of the released sources
 eco2-src: $(ECO2_JSON)
@@ -52,20 +60,39 @@ $(ECO2_BASE_COPY)/6_final.odb: FORCE
 $(ECO2_BASE_COPY)/5_route.sdc $(ECO2_BASE_COPY)/final.def $(ECO2_BASE_COPY)/2_floorplan.tsv \
   $(ECO2_BASE_COPY)/6_final_open.spef: $(ECO2_BASE_COPY)/6_final.odb ;
 
+# Copy the released cell subset, which the all-layer method's new cells keep to
+$(ECO2_BASE_COPY)/allowed.tsv: FORCE
+	@mkdir -p $(ECO2_BASE_COPY)
+	@for file in allowed.tsv removed.tsv; do \
+	  test -f $(CELLS_DIR)/$$file || { echo "eco2: no released $(CELLS_DIR)/$$file, run make final first"; exit 1; }; \
+	  cmp -s $(CELLS_DIR)/$$file $(ECO2_BASE_COPY)/$$file || \
+	    { cp $(CELLS_DIR)/$$file $(ECO2_BASE_COPY)/$$file; echo "eco2: copied $(CELLS_DIR)/$$file"; }; \
+	done
+$(ECO2_BASE_COPY)/removed.tsv: $(ECO2_BASE_COPY)/allowed.tsv ;
+
+# Record the method
+# The file changes only with the method, which then writes the list and
+# runs the layout step again.
+ECO2_METHOD_FILE = $(ECO2_DIR)/method.txt
+$(ECO2_METHOD_FILE): FORCE
+	@mkdir -p $(dir $@)
+	@echo $(ECO2_METHOD) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco2: method $(ECO2_METHOD)"; fi
+
 # Write the connection list
-# The trial list changes no function. The list of the real change comes
+# The trial lists change no function. The list of the real change comes
 # from the resynthesized netlist: set ECO2_CONNECT_COMMAND to the command
 # that writes $@, and ECO2_CONNECT_INPUTS to what it reads.
-ECO2_TRIAL           = eco/eco2_trial.tsv
+ECO2_TRIAL           = $(if $(filter all_layer,$(ECO2_METHOD)),eco/eco2_all_layer_trial.tsv,eco/eco2_trial.tsv)
 ECO2_CONNECTIONS    ?= $(ECO2_DIR)/connections.tsv
 ECO2_CONNECT_INPUTS ?= $(ECO2_TRIAL)
 ECO2_CONNECT_COMMAND ?= cp $(ECO2_TRIAL) $@
 eco2-connections: $(ECO2_CONNECTIONS)
 
-$(ECO2_CONNECTIONS): $(ECO2_CONNECT_INPUTS)
+$(ECO2_CONNECTIONS): $(ECO2_CONNECT_INPUTS) $(ECO2_METHOD_FILE)
 	@mkdir -p $(dir $@)
 	$(ECO2_CONNECT_COMMAND)
-	@echo "eco2: $$(grep -c -E '^(connect|tie)	' $@) lines in $@"
+	@echo "eco2: $$(grep -c -E '^(cell|connect|tie)	' $@) lines in $@"
 
 # Run the stock flow in the ECO's own folder
 ECO2_FLOW      = $(ECO2_DIR)/flow
@@ -80,19 +107,25 @@ ECO2_FLOW_MAKE = $(FLOW_MAKE) WORK_HOME=$(abspath $(ECO2_FLOW)) NUM_CORES=$(ECO2
 # Rewire, route and check on the released database
 # The stock flow's make runs the script with the flow's settings, in a
 # flow folder that holds a link to the released database. The
-# connections are timed in the functional mode before the route.
-# Arguments: connection list, flow folder, log stem.
+# connections are timed in the functional mode before the route. A new
+# cell of the all-layer method is placed within ECO2_CELL_WINDOW um of
+# its point, where the fillers are taken out for the legalizer.
+# Arguments: connection list, flow folder, log stem, method if not ECO2_METHOD.
+ECO2_CELL_WINDOW = 3
 eco2_rewire = mkdir -p $(2)/results/asap7/$(DESIGN)/base $(2)/logs/asap7/$(DESIGN)/base && \
   ln -sf $(abspath $(ECO2_BASE_COPY))/6_final.odb $(2)/results/asap7/$(DESIGN)/base/$(ECO2_NAME)_0_base.odb && \
-  ECO_NAME=$(ECO2_NAME) ECO_PREFIX=$(ECO2_PREFIX) ECO_CONNECTIONS=$(abspath $(1)) \
+  ECO_NAME=$(ECO2_NAME) ECO_PREFIX=$(ECO2_PREFIX) ECO_CONNECTIONS=$(abspath $(1)) ECO_METHOD=$(or $(4),$(ECO2_METHOD)) \
+  ECO_CELLS_LIST=$(abspath $(ECO2_BASE_COPY))/allowed.tsv ECO_CELLS_REMOVED=$(abspath $(ECO2_BASE_COPY))/removed.tsv \
+  ECO_CELL_WINDOW_UM=$(ECO2_CELL_WINDOW) \
   ECO_INPUT_ODB=$(ECO2_NAME)_0_base.odb ECO_OUTPUT_ODB=$(ECO2_NAME)_2_route.odb \
   ECO_OUTPUT_DEF=$(abspath $(2))/results/asap7/$(DESIGN)/base/$(ECO2_NAME)_2_route.def \
   ECO_MODE_SDC=$(abspath constraints/$(DESIGN)_func.sdc) ECO_ROUTE_THREADS=$(ECO2_THREADS) \
   $(FLOW_MAKE) WORK_HOME=$(abspath $(2)) NUM_CORES=$(ECO2_THREADS) run RUN_SCRIPT=$(abspath eco/rewire.tcl) \
   RUN_LOG_NAME_STEM=$(3) > /dev/null
 
-$(ECO2_ODB) $(ECO2_CHANGES) &: $(ECO2_CONNECTIONS) $(ECO2_BASE_COPY)/6_final.odb eco/rewire.tcl \
-  constraints/$(DESIGN)_func.sdc $(FLOW_CONFIG)
+$(ECO2_ODB) $(ECO2_CHANGES) &: $(ECO2_CONNECTIONS) $(ECO2_BASE_COPY)/6_final.odb eco/rewire.tcl eco/new_cells.tcl \
+  constraints/$(DESIGN)_func.sdc $(FLOW_CONFIG) $(ECO2_METHOD_FILE) \
+  $(if $(filter all_layer,$(ECO2_METHOD)),$(ECO2_BASE_COPY)/allowed.tsv)
 	@rm -f $(ECO2_ODB)
 	$(call eco2_rewire,$(ECO2_CONNECTIONS),$(ECO2_FLOW),$(ECO2_NAME)_rewire) || \
 	  { grep -E '^eco: |ERROR|Error' $(ECO2_LOGS)/$(ECO2_NAME)_rewire.log | tail -n 30; rm -f $(ECO2_ODB); \
@@ -125,7 +158,17 @@ $(ECO2_FLOW)/metal_only.txt: $(ECO2_FINAL).def $(ECO2_BASE_COPY)/final.def scrip
 	$(PYTHON) scripts/metal_only.py $(ECO2_BASE_COPY)/final.def $(ECO2_FINAL).def --out $@.new
 	@mv $@.new $@
 
-eco2-final: $(ECO2_FINAL).def $(ECO2_FLOW)/metal_only.txt
+# Check that the final DEF keeps every released cell but the fillers
+# under new cells, and every pin, and that it matches the change report
+ECO2_FILLERS = FILLER*
+$(ECO2_FLOW)/all_layer.txt: $(ECO2_FINAL).def $(ECO2_BASE_COPY)/final.def $(ECO2_CHANGES) scripts/all_layer.py \
+  scripts/metal_only.py
+	$(PYTHON) scripts/all_layer.py $(ECO2_BASE_COPY)/final.def $(ECO2_FINAL).def --prefix $(ECO2_PREFIX) \
+	  --fillers '$(ECO2_FILLERS)' --changes $(ECO2_CHANGES) --out $@.new
+	@mv $@.new $@
+
+ECO2_KEPT = $(ECO2_FLOW)/$(if $(filter all_layer,$(ECO2_METHOD)),all_layer,metal_only).txt
+eco2-final: $(ECO2_FINAL).def $(ECO2_KEPT)
 
 # Check the cells after the ECO
 # The report fails on an off-list cell, an SLVT share over the cap, or a
@@ -304,3 +347,59 @@ eco2-cases: $(ECO2_BASE_COPY)/6_final.odb $(ECO2_BASE_COPY)/6_final_open.spef $(
 	@grep -q 'FAIL 48 spare groups in .*, 49 in the regions' $(ECO2_CASE_DIR)/spare_use.log || \
 	  { echo "eco2-cases: missing failure: the region count"; exit 1; }
 	@echo "eco2-cases: every check failed as it must, logs in $(ECO2_CASE_DIR)"
+
+# Show the all-layer checks failing on bad inputs
+# Faulty cell lines must stop the layout step before anything changes, and
+# the metal method must refuse a cell line. A new cell with an open input,
+# and one on a point without free sites, must stop it before the route. A
+# removed, moved, resized or unprefixed cell, and a filler removed outside
+# the change report, must each fail the all-layer check of the final DEF.
+ECO2_ALL_CASE_DIR = $(ECO2_DIR)/all_layer_cases
+ECO2_ALL_CASE_LOG = $(ECO2_ALL_CASE_DIR)/flow/logs/asap7/$(DESIGN)/base
+eco2-all-layer-cases: $(ECO2_BASE_COPY)/6_final.odb $(ECO2_BASE_COPY)/final.def $(ECO2_BASE_COPY)/allowed.tsv \
+  $(ECO2_FINAL).def $(ECO2_CHANGES)
+	@rm -rf $(ECO2_ALL_CASE_DIR) && mkdir -p $(ECO2_ALL_CASE_DIR)
+	@echo "eco2-all-layer-cases: faulty cell lines must stop the layout step"
+	@if $(call eco2_rewire,$(ECO2_CASES)/bad_cells.tsv,$(ECO2_ALL_CASE_DIR)/flow,bad_cells,all_layer); then \
+	  echo "eco2-all-layer-cases: bad_cells.tsv not caught"; exit 1; fi
+	@for expected in 'line 4: new cell trial_nand does not start with eco2_' 'line 6: cell eco2_case_nand exists already' \
+	    'line 7: A2O1A1Ixp33_ASAP7_75t_R is banned by rule xp33_drive' \
+	    'line 8: DFFHQNx1_ASAP7_75t_SL is banned by rule slvt_sequential' \
+	    'line 9: NO_SUCH_CELL is not in the allowed cell list' 'line 10: SDFHx1_ASAP7_75t_R is a sequential cell' \
+	    'line 11: DECAPx1_ASAP7_75t_R is a physical cell' 'line 12: point 500 15.5 lies outside the core' \
+	    'line 13: x 15.5 is not a point in um' 'line 14 is not cell NAME MASTER X_UM Y_UM' \
+	    'line 15: eco2_case_nand has no signal pin Z' 'line 16: no instance eco2_case_late' 'eco: 12 faults in'; do \
+	  grep -q "$$expected" $(ECO2_ALL_CASE_LOG)/bad_cells.log || \
+	    { echo "eco2-all-layer-cases: missing failure: $$expected"; exit 1; }; done
+	@echo "eco2-all-layer-cases: the metal method must refuse a cell line"
+	@if $(call eco2_rewire,$(ECO2_CASES)/bad_cells.tsv,$(ECO2_ALL_CASE_DIR)/flow,bad_cells_metal,metal); then \
+	  echo "eco2-all-layer-cases: bad_cells.tsv not caught by the metal method"; exit 1; fi
+	@grep -q 'line 4: new cells need the all-layer method' $(ECO2_ALL_CASE_LOG)/bad_cells_metal.log || \
+	  { echo "eco2-all-layer-cases: missing failure: a cell line in the metal method"; exit 1; }
+	@echo "eco2-all-layer-cases: an open input and a point without free sites must stop the layout step"
+	@if $(call eco2_rewire,$(ECO2_CASES)/bad_cell_nets.tsv,$(ECO2_ALL_CASE_DIR)/flow,bad_cell_nets,all_layer); then \
+	  echo "eco2-all-layer-cases: bad_cell_nets.tsv not caught"; exit 1; fi
+	@for expected in 'FAIL input eco2_case_open/B is open' 'the connection list leaves 1 faults'; do \
+	  grep -q "$$expected" $(ECO2_ALL_CASE_LOG)/bad_cell_nets.log || \
+	    { echo "eco2-all-layer-cases: missing failure: $$expected"; exit 1; }; done
+	@if $(call eco2_rewire,$(ECO2_CASES)/bad_cell_place.tsv,$(ECO2_ALL_CASE_DIR)/flow,bad_cell_place,all_layer); then \
+	  echo "eco2-all-layer-cases: bad_cell_place.tsv not caught"; exit 1; fi
+	@grep -q 'the new cells found no legal sites within $(ECO2_CELL_WINDOW) um of their points' \
+	  $(ECO2_ALL_CASE_LOG)/bad_cell_place.log || { echo "eco2-all-layer-cases: missing failure: no free sites"; exit 1; }
+	@test ! -e $(ECO2_ALL_CASE_DIR)/flow/results/asap7/$(DESIGN)/base/$(ECO2_NAME)_2_route.odb
+	@echo "eco2-all-layer-cases: a changed released cell must fail the all-layer check"
+	@awk '$$1 == "-" && $$2 == "spare_07_xor" { skip = 1 } skip { if (/;[[:space:]]*$$/) skip = 0; next } \
+	  $$1 == "-" && $$2 == "FILLER_0_10" { next } \
+	  $$1 == "-" && $$2 == "spare_07_buf_1" { sub(/\( [0-9]+/, "( " $$7 + 54) } \
+	  $$1 == "-" && $$2 == "spare_07_nor_0" { sub(/NOR2x1_/, "NOR2x2_") } \
+	  /^COMPONENTS [0-9]+ ;/ { print; print "    - case_cell INVx1_ASAP7_75t_R + PLACED ( 1080 1080 ) N ;"; next } \
+	  { print }' $(ECO2_FINAL).def > $(ECO2_ALL_CASE_DIR)/changed.def
+	@$(PYTHON) scripts/all_layer.py $(ECO2_BASE_COPY)/final.def $(ECO2_ALL_CASE_DIR)/changed.def --prefix $(ECO2_PREFIX) \
+	  --fillers '$(ECO2_FILLERS)' --changes $(ECO2_CHANGES) > $(ECO2_ALL_CASE_DIR)/all_layer.log; test $$? -eq 1
+	@for expected in 'cell spare_07_xor removed' 'cell spare_07_buf_1 moved from FIXED' \
+	    'cell spare_07_nor_0 resized from NOR2x1_ASAP7_75t_R to NOR2x2_ASAP7_75t_R' \
+	    'cell case_cell added without the prefix eco2_' \
+	    'removed fillers: FILLER_0_10 is in the DEF but not in the change report' 'all_layer: FAIL 5 differences'; do \
+	  grep -q "$$expected" $(ECO2_ALL_CASE_DIR)/all_layer.log || \
+	    { echo "eco2-all-layer-cases: missing failure: $$expected"; exit 1; }; done
+	@echo "eco2-all-layer-cases: every check failed as it must, logs in $(ECO2_ALL_CASE_DIR)"

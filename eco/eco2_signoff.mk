@@ -5,7 +5,7 @@ ECO2_SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)_$(ECO2_NAME)
 .PHONY: eco2-signoff-run eco2-own-checks eco2-scan-shift eco2-reset-xcheck
 
 # Shift through every chain of the ECO's netlist
-# The ECO adds no flop, so the released chain report still holds.
+# Neither method adds a flop, so the released chain report still holds.
 eco2-scan-shift: $(ECO2_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory scan-shift NETSIM_DIR=$(ECO2_DIR)/netsim NETSIM_RESULTS=$(ECO2_RESULTS) \
 	  NETSIM_ODB=$(ECO2_RESULTS)/6_final.odb NETSIM_CHAINS=$(FLOW_REPORTS)/scan_chains.rpt
@@ -19,7 +19,8 @@ eco2-reset-xcheck: $(ECO2_FINAL).v $(ECO2_JSON)
 eco2-signoff-run: eco2-final eco2-cells
 	@mkdir -p $(dir $(ECO2_SIGNOFF_OUT))
 	@echo "signoff: $(ECO2_CONFIG), log in $(ECO2_SIGNOFF_OUT).log"
-	@$(SIGNOFF) run $(ECO2_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF_OUT) \
+	@$(SIGNOFF) run $(ECO2_CONFIG) -D build=$(BUILD) -D method=$(ECO2_METHOD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  --out $(ECO2_SIGNOFF_OUT) \
 	  > $(ECO2_SIGNOFF_OUT).log 2>&1; status=$$?; tail -n 1 $(ECO2_SIGNOFF_OUT).log; exit $$status
 
 # Run the project's own checks of release 2.1, each even when one before it fails

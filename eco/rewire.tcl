@@ -11,6 +11,10 @@ source $::env(SET_RC_TCL)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set prefix $::env(ECO_PREFIX)
+set method [expr {[info exists ::env(ECO_METHOD)] ? $::env(ECO_METHOD) : "metal"}]
+if {$method ni {metal all_layer}} {
+  error "eco: method $method is neither metal nor all_layer"
+}
 set reports $::env(REPORTS_DIR)/$::env(ECO_NAME)
 set started [clock seconds]
 set step_started $started
@@ -55,6 +59,23 @@ foreach net [$block getNets] {
 puts "eco: [dict size $cells] cells and [dict size $wires] signal nets recorded ([elapsed])"
 step_done record
 
+# Read the allowed and banned cells
+# The all-layer method takes new cells from the product's subset alone.
+set allowed [dict create]
+set banned [dict create]
+if {$method eq "all_layer"} {
+  foreach {variable table} {ECO_CELLS_LIST allowed ECO_CELLS_REMOVED banned} {
+    set handle [open $::env($variable)]
+    gets $handle
+    while {[gets $handle line] >= 0} {
+      set fields [split $line "\t"]
+      dict set $table [lindex $fields 0] [lrange $fields 1 end]
+    }
+    close $handle
+  }
+  puts "eco: all-layer method, [dict size $allowed] allowed and [dict size $banned] banned cells read"
+}
+
 # Read the connection list
 # Every line is checked before anything changes, and all faults are listed.
 proc is_input {iterm} {
@@ -63,6 +84,11 @@ proc is_input {iterm} {
 set edits {}
 set faults {}
 set new_nets [dict create]
+set new_cells [dict create]
+set new_places [dict create]
+set new_fillers [dict create]
+set removed_fillers [dict create]
+set core [$block getCoreArea]
 set handle [open $::env(ECO_CONNECTIONS)]
 set number 0
 while {[gets $handle line] >= 0} {
@@ -72,18 +98,60 @@ while {[gets $handle line] >= 0} {
   }
   set fields [split $line "\t"]
   set kind [lindex $fields 0]
+
+  # Check a new cell
+  # Registers and clock gates are refused, because this step neither
+  # stitches scan chains nor extends the clock tree.
+  if {$kind eq "cell" && $method ne "all_layer"} {
+    lappend faults "line $number: new cells need the all-layer method: $line"
+    continue
+  }
+  if {$kind eq "cell"} {
+    if {[llength $fields] != 5} {
+      lappend faults "line $number is not cell NAME MASTER X_UM Y_UM: $line"
+      continue
+    }
+    lassign $fields kind inst_name master_name x_um y_um
+    if {![string match $prefix* $inst_name]} {
+      lappend faults "line $number: new cell $inst_name does not start with $prefix"
+    } elseif {[$block findInst $inst_name] ne "NULL" || [dict exists $new_cells $inst_name]} {
+      lappend faults "line $number: cell $inst_name exists already"
+    } elseif {[dict exists $banned $master_name]} {
+      lappend faults "line $number: $master_name is banned by rule [lindex [dict get $banned $master_name] 2]"
+    } elseif {![dict exists $allowed $master_name]} {
+      lappend faults "line $number: $master_name is not in the allowed cell list"
+    } elseif {[lindex [dict get $allowed $master_name] 1] ne "combinational"} {
+      lappend faults "line $number: $master_name is a [lindex [dict get $allowed $master_name] 1] cell,\
+        and only combinational cells are added"
+    } elseif {[[ord::get_db] findMaster $master_name] eq "NULL"} {
+      lappend faults "line $number: no master $master_name in the database"
+    } elseif {![string is double -strict $x_um] || ![string is double -strict $y_um]} {
+      lappend faults "line $number: $x_um $y_um is not a point in um"
+    } elseif {$x_um * $dbu < [$core xMin] || $x_um * $dbu > [$core xMax] || $y_um * $dbu < [$core yMin] ||
+        $y_um * $dbu > [$core yMax]} {
+      lappend faults "line $number: point $x_um $y_um lies outside the core"
+    } else {
+      dict set new_cells $inst_name [list $number $master_name $x_um $y_um]
+    }
+    continue
+  }
+
   if {!($kind eq "connect" && [llength $fields] == 4) && !($kind eq "tie" && [llength $fields] in {3 4})} {
     lappend faults "line $number is neither connect INSTANCE PIN NET nor tie INSTANCE PIN: $line"
     continue
   }
   lassign $fields kind inst_name pin_name net_name
   set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
+  if {$inst ne "NULL"} {
+    set master [$inst getMaster]
+  } elseif {[dict exists $new_cells $inst_name]} {
+    set master [[ord::get_db] findMaster [lindex [dict get $new_cells $inst_name] 1]]
+  } else {
     lappend faults "line $number: no instance $inst_name"
     continue
   }
-  set iterm [$inst findITerm $pin_name]
-  if {$iterm eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+  set mterm [$master findMTerm $pin_name]
+  if {$mterm eq "NULL" || [$mterm getSigType] in {POWER GROUND}} {
     lappend faults "line $number: $inst_name has no signal pin $pin_name"
     continue
   }
@@ -91,7 +159,7 @@ while {[gets $handle line] >= 0} {
     lappend faults "line $number: spare flop $inst_name is not a scan flop and stays unused"
     continue
   }
-  if {$kind eq "tie" && ![is_input $iterm]} {
+  if {$kind eq "tie" && [$mterm getIoType] ne "INPUT"} {
     lappend faults "line $number: $inst_name/$pin_name is not an input and cannot be tied"
     continue
   }
@@ -126,6 +194,12 @@ if {[llength $edits] == 0} {
   error "eco: $::env(ECO_CONNECTIONS) holds no connection"
 }
 puts "eco: [llength $edits] lines read from $::env(ECO_CONNECTIONS), [dict size $new_nets] new nets"
+
+# Place the new cells in free sites
+if {[dict size $new_cells] > 0} {
+  source [file join [file dirname [file normalize [info script]]] new_cells.tcl]
+  step_done placement
+}
 
 # Find the tie net of the nearest spare group
 set ties {}
@@ -355,7 +429,7 @@ puts $table "# worst setup slack at SS through the outputs of each rewired cell"
 puts $table [join {cell master kind output net slack_ps} "\t"]
 dict for {inst_name master} $rewired {
   set inst [$block findInst $inst_name]
-  set kind [expr {[string match spare_* $inst_name] ? "spare" : "released"}]
+  set kind [expr {[dict exists $new_cells $inst_name] ? "new" : [string match spare_* $inst_name] ? "spare" : "released"}]
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
       set net [$iterm getNet]
@@ -435,6 +509,22 @@ dict for {name state} $cells {
   }
 }
 
+# Keep apart the new cells and the fillers that the method allows
+# A new cell of the list, a new filler and a filler under a new cell are
+# the only changes of the all-layer method.
+set stray_added {}
+foreach name $added {
+  if {!([dict exists $new_cells $name] || ($method eq "all_layer" && [dict exists $new_fillers $name]))} {
+    lappend stray_added $name
+  }
+}
+set stray_removed {}
+foreach name $removed {
+  if {!($method eq "all_layer" && [dict exists $removed_fillers $name])} {
+    lappend stray_removed $name
+  }
+}
+
 # Sort the nets into new, touched and rerouted
 set rerouted {}
 set untouched_rerouted {}
@@ -474,6 +564,15 @@ puts $changes "cells_added [llength $added]"
 puts $changes "cells_removed [llength $removed]"
 puts $changes "cells_moved [llength $moved]"
 puts $changes "cells_resized [llength $resized]"
+if {$method eq "all_layer"} {
+  puts $changes "method all_layer"
+  puts $changes "new_cells [dict size $new_cells]"
+  puts $changes "fillers_removed [dict size $removed_fillers]"
+  puts $changes "fillers_added [dict size $new_fillers]"
+}
+dict for {name place} $new_places {
+  puts $changes "added $name [[[$block findInst $name] getMaster] getName] [join $place { }]"
+}
 dict for {inst_name master} $rewired {
   puts $changes "rewired $inst_name $master"
 }
@@ -492,7 +591,13 @@ foreach name $dangling {
 foreach name $unrouted {
   puts $changes "unrouted $name"
 }
-foreach entry [concat $added $removed $moved $resized] {
+dict for {name master_name} $removed_fillers {
+  puts $changes "filler_removed $name $master_name"
+}
+dict for {name master_name} $new_fillers {
+  puts $changes "filler_added $name $master_name"
+}
+foreach entry [concat $stray_added $stray_removed $moved $resized] {
   puts $changes "cell_changed $entry"
 }
 close $changes
@@ -507,7 +612,7 @@ close $times
 
 # Fail on any change of a cell or a route left unclean
 set problems {}
-foreach {count label} [list [llength $added] "cells added" [llength $removed] "cells removed" \
+foreach {count label} [list [llength $stray_added] "cells added" [llength $stray_removed] "cells removed" \
     [llength $moved] "cells moved" [llength $resized] "cells resized" $violations "routing violations" \
     $antennas "antenna violations" [llength $unrouted] "unrouted nets"] {
   if {$count > 0} {
@@ -520,4 +625,9 @@ if {!$routed} {
 if {[llength $problems] > 0} {
   error "eco: FAIL [join $problems {, }], see $reports.changes.rpt"
 }
-puts "eco: PASS [llength $rerouted] nets rerouted, no cell changed, wrote $::env(ECO_OUTPUT_ODB) ([elapsed])"
+if {$method eq "all_layer"} {
+  puts "eco: PASS [llength $rerouted] nets rerouted, [dict size $new_cells] new cells, [dict size $removed_fillers]\
+    fillers removed and [dict size $new_fillers] added, no released cell changed, wrote $::env(ECO_OUTPUT_ODB) ([elapsed])"
+} else {
+  puts "eco: PASS [llength $rerouted] nets rerouted, no cell changed, wrote $::env(ECO_OUTPUT_ODB) ([elapsed])"
+}
