@@ -17,7 +17,11 @@ The cases join existing runs, so the bench still has twelve. Each group
 rest case retires one pass at eight micro-ops a cycle from a missed start
 PC and then looks every line up alone. The pass never returns to the PC
 that the fill unit is left waiting for, so a line written after a dropped
-rest shows at once as a hit, and as one fill too many.
+rest shows at once as a hit, and as one fill too many. The last case
+follows the Fill section's rule that a line which has ended stays armed
+until its finishing group, also when it is dropped. Its line holds the
+fifth branch of its group, so rule (b) of Line write drops it whatever the
+buffers hold.
 
 .. list-table::
    :header-rows: 1
@@ -49,11 +53,22 @@ rest shows at once as a hit, and as one fill too many.
        instruction, three in all
      - 1 fill, the line at the first branch misses
      - fills and drops, lookups
+   * - ``long_instr``
+     - the same rest, beginning in each lane from 1 to 5 with the third
+       branch in lane 7
+     - 1 fill each, the line at the first branch misses
+     - fills and drops, lookups
    * - ``registers``
      - invalidate-all comes while the fill unit waits for the exit 3 of a
        line whose finishing group held a return in its rest; passes from
        that exit and then from the missed start PC follow
      - no fill from the exit, 1 fill from the start PC
+     - fills and drops, lookups
+   * - ``takeover``
+     - a redirect arms the fill unit for a line and starts its lookup; the
+       line ends with its group holding the group's fifth branch, and its
+       PC misses (a mismatch at threshold 0) before its finishing group
+     - 1 drop for the line, 1 fill for the line at its exit
      - fills and drops, lookups
 
 The program model places a branch or a return at any micro-op of an
@@ -69,14 +84,14 @@ invalidate-all as 8 core cycles after its alignment, which holds only at
 the 4.25:1 ratio of 1.176 ns (record "Testbench runs at a 1.0 ns core
 clock"). Two changes remove the fixed count:
 
-* A step now starts where the first ``core_clk`` edge after the
-  ``reg_clk`` edge that samples its request comes exactly 7 edges after
-  the start, and where neither ``reg_clk`` edge lies within a tenth of a
+* A step now starts where the first ``core_clk`` edge after the ``reg_clk``
+  edge that samples its request comes exactly 7 edges after the start, and
+  where neither ``reg_clk`` edge lies within a tenth of a
   cycle of a ``core_clk`` edge. Every step then meets the command at the
   same cycle, whatever the ratio, and no step depends on two edges at one
   instant.
-* Before its sweep, each parity finds the acceptance edge from the ports:
-  a read of ``drops`` is swept over a dropped line, whose count is added at
+* Before its sweep, each parity finds the acceptance edge from the ports: a
+  read of ``drops`` is swept over a dropped line, whose count is added at
   edge *E+3*, until the read returns the old count. The redirect sweep then
   covers the five edges from the acceptance edge on, and only the redirect
   sampled at the acceptance edge may cancel the write.
@@ -126,7 +141,11 @@ Both faults show at 1.0 ns on the same lines as at 1.176 ns, for example::
 At 1.0 ns the windows start 6 cycles later than recorded, and register
 requests rise up to 99 cycles (program 10) and 49 cycles (program 40) after
 their recorded cycles, because back-to-back accesses take 5 core cycles per
-``reg_clk`` cycle instead of 4.25. Both ``+period_ns=1.176`` are gone from
+``reg_clk`` cycle instead of 4.25. The programs were not regenerated. The
+program dump of release 2.0's bench no longer writes the committed files
+at 1.176 ns (seed 10's code differs from the file's line 14 on), and the
+dumps of seeds 10 and 40 at 1.0 ns pass on the RTL before ``01f4e99``, so
+they would lose both faults. Both ``+period_ns=1.176`` are gone from
 the plusargs, and the bench's own default period is now 1.0 ns. Release
 2.0's locked bench keeps both runs at 1.176 ns, as its pending row
 ``bench_ratio_checks`` says.
@@ -135,40 +154,45 @@ Results
 -------
 
 Runs ``bench21-20`` and ``bench21-21`` are ``make bench-verilator``
-(Verilator 5.046, 4 threads) in a copy of the checkout at commit
-``a9ebe7d`` with the patch applied, the second with
-``eco/fill_line_end_rtl.patch`` applied to ``rtl/`` as well. That RTL patch
-was not committed yet, and its SHA-256 began with ``6209eed15a260d7c``.
-Every run went at 1.0 ns. Cycles are the runs' ``FIGURE cycles``, and the
-time is the wall time of each run, measured again on the same binaries.
+(Verilator 5.046, 4 threads) in a copy of ``rtl/``, ``sim/``, ``tb/``,
+``design.json`` and ``tests/cases`` with the patch of commit ``0694518``
+applied, the second with ``eco/fill_line_end_rtl.patch`` of commit
+``029a30b`` applied to ``rtl/`` as well. Every run went at 1.0 ns. Cycles
+are the ``FIGURE cycles`` of release 2.1's runs, and the time is the wall
+time of each run, measured again on the same binaries. A failing run gives
+its count of failed checks in brackets.
 
 ============  ========  ===========================  ===========================
 run           cycles    ``bench21-20``, release 2.0  ``bench21-21``, release 2.1
 ============  ========  ===========================  ===========================
-workload      2,164     pass (0.08 s)                pass (0.05 s)
-takeover      30,719    pass (0.60 s)                pass (0.61 s)
-reset         3,699     pass (0.08 s)                pass (0.07 s)
-mismatch      31,629    pass (0.58 s)                pass (0.53 s)
-fill_race     2,339     pass (0.05 s)                pass (0.06 s)
-fill_rate     18,774    pass (0.34 s)                pass (0.40 s)
-branches      2,119     pass (0.05 s)                pass (0.04 s)
-predictor     2,024     pass (0.05 s)                pass (0.04 s)
-long_instr    3,859     fail (12) (0.06 s)           pass (0.07 s)
-registers     5,879     pass (0.12 s)                pass (0.12 s)
+workload      2,164     pass (0.07 s)                pass (0.06 s)
+takeover      31,284    fail (2) (0.55 s)            pass (0.57 s)
+reset         3,699     pass (0.09 s)                pass (0.07 s)
+mismatch      31,629    pass (0.67 s)                pass (0.61 s)
+fill_race     2,339     pass (0.07 s)                pass (0.07 s)
+fill_rate     18,774    pass (0.42 s)                pass (0.39 s)
+branches      2,119     pass (0.05 s)                pass (0.05 s)
+predictor     2,024     pass (0.05 s)                pass (0.05 s)
+long_instr    6,059     fail (25) (0.12 s)           pass (0.13 s)
+registers     5,879     pass (0.09 s)                pass (0.13 s)
 redirects     1,414     pass (0.04 s)                pass (0.04 s)
-random        162,994   pass (4.28 s)                pass (4.07 s)
-total                   6.33 s                       6.10 s
+random        162,994   pass (4.10 s)                pass (4.30 s)
+total                   6.32 s                       6.47 s
 ============  ========  ===========================  ===========================
 
-The make target took 7.56 s and 6.70 s for all twelve runs, its own
-overhead included, against the limit of 40 s. On release 2.0 each of the
-four group rest cases fails with three checks, as it must::
+The make target took 6.84 s and 6.72 s for all twelve runs, its own
+overhead included, against the limit of 40 s. On release 2.0 ``long_instr``
+stops at the bench's limit of 25 failed checks, in the sweep's lane 5,
+after three failed checks for each earlier case. The armed case fails with
+two checks. Some of the lines::
 
   cycle 2346: fills counter reads 2, expected 1 lines finished by a 12-slot line finished by the group of an oversize instruction's fifth micro-op, whose rest holds its serializing micro-op (Fill, Line write)
   cycle 2413: a line at 19d47b209010 was written, but the fill unit waits for the exit of the line before the oversize instruction once the rest of its finishing group is dropped (Line end rules)
   cycle 2838: a line at 19d47b20a004 was written, but the rest past the oversize instruction holds a serializing micro-op, so it is dropped (Line end rules)
   cycle 3303: a line at 19d47b20b008 was written, but the return of the unfinished instruction is a second line end in the rest of the group (Line end rules)
   cycle 3743: a line at 19d47b20c008 was written, but the three conditional branches of the rest, one in an unfinished instruction, are a second line end (Line end rules)
+  cycle 5503: a line at 19d47b20d408 was written, but the rest from lane 4 holds three conditional branches, one in an unfinished instruction (Line end rules)
+  cycle 31156: fills rose by 0 and drops by 0, expected 1 and 1: line 6e47d3a06110, dropped as the fifth branch of its group, stays armed until its finishing group although its PC missed, and line 6e47d3a0611c at its exit is then written (Fill, Line write)
 
 The restart case passes on release 2.0 as well, because release 2.0's RTL
 already waits for the PC that the last miss latched. On a copy of the
@@ -180,6 +204,10 @@ waiting for (``start`` instead of ``home_pc`` in the start mux of
   cycle 5696: fills counter reads 0, expected 1 lines finished by a pass from the start PC of the last miss after invalidate-all (Fill, Line write)
   cycle 5763: a line at 3a6b5c002208 was written, but after invalidate-all the fill unit waits for the start PC of the last miss, not for the exit it waited for before (Line end rules)
 
+On that copy ``mismatch`` fails too, with lines that hit after
+invalidate-all (``lookup of 48e6b2f00008 hit while no line can be
+resident``).
+
 The new acceptance check was seen to fail once as well: with the measured
 acceptance edge moved one edge early in a scratch copy, ``mismatch`` fails
 at the redirect that legally cancels the write.
@@ -187,38 +215,78 @@ at the redirect that legally cancels the write.
 ``mismatch`` and ``random`` also pass on release 2.0 at 1.176 ns and
 1.1 ns, where every parity found its acceptance at edge +9, as at 1.0 ns.
 
+Coverage and mutants
+--------------------
+
+The sign-off command's bench, coverage and mutant checks ran on release
+2.1's configuration (``signoff/lowick_lb_eco2.toml`` with
+``--only design,bench,coverage,mutants``) in a clone of commit ``ae1499f``,
+after ``make eco2-src``, pinned to three cores. Run ``so21-patched`` used
+the patched bench, and run ``so21-locked`` the same sources with the
+bench entry of release 2.0's ``design.json``. Both see the same draw, since
+the draw follows the RTL.
+
+==========================  ==========================  ==========================
+figure                      ``so21-locked``             ``so21-patched``
+==========================  ==========================  ==========================
+bench                       16 of 16, 7.59 s            16 of 16, 9.98 s
+lines covered               1,183 of 1,185 (99.831%)    1,183 of 1,185 (99.831%)
+branches covered            349 of 351 (99.430%)        349 of 351 (99.430%)
+mutants, all                28 of 30                    28 of 30
+mutants, control            19 of 20                    19 of 20
+survivors                   2, 24, 91                   2, 24, 97
+==========================  ==========================  ==========================
+
+The times are the command's own simulation figure, on three shared cores.
+Survivor 2 is ``read_fill``, whose unit proof passes, and 24 is the end
+place mutant below. Mutant 91 inverts ``next_lane[4]`` in the fill unit's
+rest check for three branches. It survived a patched bench whose only
+three-branch rest began in lane 3, and the sweep over lanes 1 to 5 now
+catches it (``long_instr`` fails three checks on a copy with that one
+change). Mutant 97 inverts ``free_buffer[~head_buffer]`` in the choice of
+the buffer for the next line. The locked bench caught it in ``random`` at
+1.176 ns, where the replay of program 40 saw a register request rise 4
+cycles after its recorded cycle, behind an invalidate-all whose walk had
+taken one ``reg_clk`` cycle longer. That comparison is exact only at the
+period of the recording, and the walk's length follows the fill unit's
+writes, which Line write leaves free under rule (a). Twelve seeds of
+``random`` at 1.0 ns and the patched bench found nothing on a copy with
+mutant 97. On a copy of release 2.0 with it, the lockstep check against
+release 1.1 (``--relaxed``) finds packets that differ within the first
+thousand cycles. Whether one of those packets breaks a rule was not
+analysed, so mutant 97 stays a survivor that the patched bench lost.
+
 The end place survivor
 ----------------------
 
-The sign-off draw of release 2.0 left the mutant that inverts bit 2 of
-the read address in ``end_place[place] = slot_ahead[place-1]`` of
+The sign-off draw of release 2.0 left the mutant that inverts bit 2 of the
+read address in ``end_place[place] = slot_ahead[place-1]`` of
 ``lb_fill.sv``. The draw's netlist places it at place 7, so the mutant
-reads ``slot_ahead[2]`` instead of ``slot_ahead[6]`` for ``end_place[7]``.
-A copy of each RTL with that one change passes every run of the patched
-bench (release 2.0's copy fails only the four group rest cases, as release
-2.0 does), so the mutant survives this bench too. No check at the ports
-was added for it, because none that keeps to the specification can catch
-it:
+reads ``slot_ahead[2]`` instead of ``slot_ahead[6]`` for ``end_place[7]``,
+and release 2.1's draw holds the same mutant as number 24. A copy of each
+RTL with that one change passes every run of the patched bench (release
+2.0's copy fails only the cases that release 2.0 fails), so the mutant
+survives this bench too. No check at the ports was added for it, because
+none that keeps to the specification can catch it:
 
-* The changed cover matters only when the head line ends in lane 6 and
-  the next line, starting in lane 7, cannot go to the other buffer. A trace
-  of the mutant's fill unit over 40 seeds of the lockstep stimulus found
-  194 such groups. In every one the other buffer held a finished line that
-  waited, and the head line itself was finished by that group. Both wait
-  while the next line is built, so Line write rule (a) lets the fill unit
-  drop it, which the mutant does and release 2.0 does not.
-* In the lockstep check against release 1.1 with don't-care outputs
-  masked (``--relaxed``), the mutant differed at no port in 40 seeds and
-  5.0 million cycles. Unmasked, seed 6 differs first in ``pred_req_pc``
-  while ``pred_req_valid`` is low and then in ``dec_uop`` lanes whose
-  valid bit is low. The line that the mutant drops is written on the next
-  pass of the same loop, so fills, drops and residency agree again.
+* The changed cover matters only when the head line ends in lane 6 and the
+  next line, starting in lane 7, cannot go to the other buffer. A trace of
+  the mutant's fill unit on release 2.0 over 40 seeds of the lockstep
+  stimulus found 194 such groups. In every one the other buffer held a
+  finished line that waited, and the head line itself was finished by that
+  group. Both wait while the next line is built, so Line write rule (a) lets
+  the fill unit drop it, which the mutant does and release 2.0 does not.
+* In the lockstep check of release 2.0 with the mutant against release 1.1,
+  with don't-care outputs masked (``--relaxed``), the mutant differed at no
+  port in 40 seeds and 5.0 million cycles. Unmasked, seed 6 differs first in
+  ``pred_req_pc`` while ``pred_req_valid`` is low and then in ``dec_uop``
+  lanes whose valid bit is low. The line that the mutant drops is written on
+  the next pass of the same loop, so fills, drops and residency agree again.
 * The fill unit fuzz does not catch it either. The long draw (5,000 seeds,
-  579 known misses) gave the same output line for line with and without
-  the mutation, both with the committed harness and with its version for
-  release 2.1, which was being changed at the time. The README of release
-  2.0 says that the fuzz catches this mutant, and these runs do not bear
-  that out.
+  579 known misses) gave the same output line for line with and without the
+  mutation, both with the committed harness and with its version for release
+  2.1, which was being changed at the time. The README of release 2.0 says
+  that the fuzz catches this mutant, and these runs do not bear that out.
 
 A check could only catch the mutant by fixing which line rule (a) drops,
 which the specification leaves free. That choice belongs to the
@@ -227,23 +295,23 @@ specification, and the mutant stays a survivor of the bench.
 Not checked
 -----------
 
-* The sign-off command's coverage and mutant draw were not run on the
-  patched bench, so its figures for release 2.1 are not known. The patch
-  removes no check. It moves the aligned steps of ``mismatch`` and
-  ``fill_rate`` to other ticks at 1.0 ns, and ``mismatch`` and ``random``
-  now run at 1.0 ns instead of 1.176 ns, so their traffic differs.
+* ``mismatch`` ran at 1.0, 1.1 and 1.176 ns only. At a whole even ratio such
+  as 4:1 every register request would cross on the same lookup parity, so
+  the alignment of the other parity would fail the run after 1,000 cycles
+  rather than sweep at a wrong cycle. This follows from the alignment and
+  was not run.
 * The four-state simulator was not run. Only ``bench21-20`` and
-  ``bench21-21`` used Verilator. The mutant copies, the replays of the
-  pre-fix RTL, the runs at 1.176, 1.1 and 0.9 ns and the internal checks
-  were built with the simulator's two-state compile, which takes
-  Verilator's options.
+  ``bench21-21`` used Verilator. The mutant copies, the replays of the pre-
+  fix RTL, the runs at 1.176, 1.1 and 0.9 ns and the internal checks were
+  built with the simulator's two-state compile, which takes Verilator's
+  options.
 * With the fill unit's internal checks (``bench-probes``, same compile),
-  release 2.0 passes every run but ``long_instr``. Release 2.1 fails one
-  check in ``random`` at 1.0 ns (``line a2c53e105014 finished at edge 97140
-  and its tag write came 12 edges later, beyond the bound of 11``). Its
-  cause was not analysed.
-* The armed state of an oversize instruction at the start PC, which the
-  interface specification gives for release 2.1 in section Fill, has no
+  release 2.0 passes every run but ``takeover`` and ``long_instr``, which
+  fail in the new cases only. Release 2.1 fails one check in ``random`` at
+  1.0 ns (``line a2c53e105014 finished at edge 97140 and its tag write came
+  12 edges later, beyond the bound of 11``). Its cause was not analysed.
+* The rule of section Fill that an oversize instruction at the start PC ends
+  the armed state in the group of its first micro-op past the slots has no
   directed case.
 * At 0.9 ns, faster than the specified clock, ``random`` on release 2.0
   failed twice in its fill under probes (fills and drops above the lines
