@@ -47,6 +47,7 @@ ghz-2       2.0      GDS            +41.2      0         +6.1       8         0 
 spare-2     2.0      GDS            +29.6      0         +10.8      22        0    6,417       spare_cells.rst
 signoff-8   2.0      sign-off       +33.8      0         +11.9      18        0    6,391       release_2_0.rst
 signoff-9   2.0      sign-off       +33.9 so   0         +10.8 so   18        0    6,395       release_2_0.rst
+eco2-all-1  2.0      ECO GDS        +30.8      0         +12.4      --        0    --          eco2_all_layer_trial.rst
 ==========  =======  =============  =========  ========  =========  ========  ===  ==========  ===========================
 
 The timing of ``grt-stock`` is that of its clock tree stage. The netlists
@@ -107,3 +108,8 @@ mended and passed the sign-off command, and its ``runs/signoff.csv`` rows
 (``lowick_lb``) replace those of ``signoff-7``; the ``lowick_lb_eco1``
 rows are release 1.1's. The release run ``release-2.0`` on the build of
 ``signoff-9`` passed with 29 checks, the record check among them.
+
+``eco2-all-1`` tries the all-layer method of release 2.1's ECO with its
+trial list on a copy of the build of ``signoff-9``. Its timing is the ECO's
+own report on the hand-off SPEF, not the flow's, and it reads the same
++30.8 ps of setup at SS for the metal-only trial list.
