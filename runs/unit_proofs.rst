@@ -310,5 +310,7 @@ Open
 - The step from the five equal signals to equal units is argued, not run
   through the prover. The whole-unit miter that would check it gave no
   answer.
+- ``make mutant-proof-chain_hit-miter`` itself, with its 1200 s limit, was
+  not run. The miter runs above used the same files with a 3000 s limit.
 - The equivalence checker's runs of ``chain_hit`` and ``read_fill`` were not
   repeated. They still end without an answer and fail.
