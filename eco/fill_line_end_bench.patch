@@ -278,10 +278,48 @@ index 7bf56cc..b85cd6a 100644
    enter_miss(NOWHERE);
    check_counters();
 diff --git a/tb/lb_tb_drive.svh b/tb/lb_tb_drive.svh
-index bebc845..99cbe86 100644
+index bebc845..e62e53e 100644
 --- a/tb/lb_tb_drive.svh
 +++ b/tb/lb_tb_drive.svh
-@@ -323,7 +323,7 @@ task automatic drive_retire();
+@@ -64,6 +64,7 @@ task automatic init_drive();
+   retired_uops = 0;
+   retire_last_cycle = 0;
+   retire_pause = 0;
++  retire_plan.delete();
+   pause_left = 0;
+   paused_lines = 0;
+   for (int i = 0; i < MAX_CODE; i++) begin
+@@ -136,6 +137,7 @@ task automatic retire_start(bit [47:0] pc, int rate, bit whole, int gap_percent)
+   retire_budget = -1;
+   retire_stop_visits = 0;
+   retire_pause = 0;
++  retire_plan.delete();
+   pause_left = 0;
+   paused_lines = model_lines;
+   forbid_hit = 0;
+@@ -286,6 +288,7 @@ int retire_conds;
+ 
+ task automatic drive_retire();
+   int lanes;
++  int limit;
+   int i;
+   int n;
+   bit [47:0] next;
+@@ -302,7 +305,12 @@ task automatic drive_retire();
+   if (pause_left > 0) begin
+     pause_left = pause_left - 1;
+   end else if (retire_on && !(retire_gap > 0 && chance(retire_gap))) begin
+-    while (retire_on && lanes < LANES && (lanes < retire_rate || (retire_whole && retire_uop != 0))) begin
++
++    // Take the size of this group from the plan, where a case gives one
++    limit = LANES;
++    if (retire_plan.size() > 0)
++      limit = retire_plan.pop_front();
++    while (retire_on && lanes < limit && (lanes < retire_rate || (retire_whole && retire_uop != 0))) begin
+ 
+       // Move or stop at an instruction boundary
+       if (retire_uop == 0 && restart_pending)
+@@ -323,7 +331,7 @@ task automatic drive_retire();
        ret_pc[48 * lanes +: 48] = code_pc[i];
        ret_kind[3 * lanes +: 3] = uop_kind(i, retire_uop);
        ret_eoi[lanes] = (retire_uop == n - 1);
@@ -323,12 +361,32 @@ index bb04ec7..e123d60 100644
      note($sformatf("offset %0d: drop counted at edge +%0d, read returned %0d; with a clear, counted at edge +%0d, drops then read %0d",
                     offset, read_at[offset], read_value[offset], clear_at[offset], clear_value[offset]));
    end
+diff --git a/tb/lb_tb_fill_rules.svh b/tb/lb_tb_fill_rules.svh
+index ca246c7..bbd1b13 100644
+--- a/tb/lb_tb_fill_rules.svh
++++ b/tb/lb_tb_fill_rules.svh
+@@ -506,6 +506,7 @@ endtask
+ // must be resident and whole as well, and the lines in looked are looked up so that the
+ // scoreboard judges whatever is delivered for them.
+ int case_pause;
++int case_plan [$];
+ int case_fifth_lines;
+ int case_finished;
+ int case_written;
+@@ -534,6 +535,7 @@ task automatic line_write_case(string what, bit [47:0] start, bit [47:0] from, i
+   rules_start(start);
+   retire_start(from, rate, 0, 0);
+   retire_pause = case_pause;
++  retire_plan = case_plan;
+ 
+   // Pause before pause_pc until every finished line has been written
+   if (pause_pc != '0) begin
 diff --git a/tb/lb_tb_line_ends.svh b/tb/lb_tb_line_ends.svh
 new file mode 100644
-index 0000000..322c5c7
+index 0000000..97f3263
 --- /dev/null
 +++ b/tb/lb_tb_line_ends.svh
-@@ -0,0 +1,294 @@
+@@ -0,0 +1,467 @@
 +// Group rest and restart cases
 +
 +localparam bit [47:0] BASE_OVER_REST = 48'h19d4_7b20_9000;
@@ -623,6 +681,179 @@ index 0000000..322c5c7
 +  expect_line(next, 4, at(BASE_ARMED_MISS, 9), 81, "the fill unit goes on at the exit of the armed line that its missing PC did not restart");
 +  check_counters();
 +endtask
++
++// Write a carried line whose first slots stay in the head line's buffer
++// Line A holds a 13-micro-op instruction and the instruction after it, and ends at the direct
++// jump in the last lane of its second group. The third group therefore finishes A with no rest
++// to check, finishes the one-slot line B at the two jumps after it, and begins line C and the
++// 15-micro-op instruction that does not fit after C. That instruction starts line D, which is
++// carried while A and B wait. The last group finishes C at the instruction's thirteenth
++// micro-op and D at the second micro-op of the instruction after it. Rules (a) and (c) let the
++// fill unit drop C and D, but a line that is written must hold its own micro-ops, so D is looked
++// up whatever the counters say.
++localparam bit [47:0] BASE_SPLIT_OVER = 48'h6e47_d3a0_6400;
++localparam int SPLIT_OVER_IDLE = 3;
++
++task automatic prog_split_over();
++  place_at(BASE_SPLIT_OVER + 48'hd4);
++  plain(13);
++  plain(2);
++  jump(BASE_SPLIT_OVER);
++  place_at(BASE_SPLIT_OVER);
++  plain(1);
++  jump(BASE_SPLIT_OVER + 48'hc);
++  place_at(BASE_SPLIT_OVER + 48'hc);
++  jump(BASE_SPLIT_OVER + 48'h10);
++  plain(3);
++  plain(1);
++  plain(15);
++  plain(2);
++  plain(1);
++endtask
++
++// Retire the groups 8, 8, 8, idle, 8, 1 and 7 micro-ops wide, with more idle cycles in turn
++task automatic split_over_cases();
++  bit [47:0] kept [$];
++  bit [47:0] looked [$];
++  bit [47:0] expected [$];
++  bit [47:0] start;
++  bit [47:0] carried;
++  start = BASE_SPLIT_OVER + 48'hd4;
++  carried = BASE_SPLIT_OVER + 48'h18;
++  kept = '{start, BASE_SPLIT_OVER};
++  looked = '{carried};
++  expected = '{start, BASE_SPLIT_OVER, BASE_SPLIT_OVER + 48'h10, carried};
++  for (int idle = 0; idle <= SPLIT_OVER_IDLE; idle++) begin
++    case_plan = '{8, 8, 8};
++    for (int k = 0; k < idle; k++)
++      case_plan.push_back(0);
++    case_plan.push_back(8);
++    case_plan.push_back(1);
++    case_plan.push_back(7);
++    line_write_case($sformatf("carried line %h overflows in its turn while lines A and B wait, %0d idle cycles after its first micro-op", carried, idle),
++                    start, start, 8, '0, BASE_SPLIT_OVER + 48'h20, 1, kept, looked);
++    case_plan.delete();
++    if (rule_line_pc.size() != expected.size())
++      fail($sformatf("bench: the carried line case finished %0d lines, not %0d", rule_line_pc.size(), expected.size()));
++    else
++      foreach (expected[n])
++        if (rule_line_pc[n] != expected[n])
++          fail($sformatf("bench: line %0d of the carried line case starts at %h, not %h", n, rule_line_pc[n], expected[n]));
++  end
++endtask
++
++// Keep a line armed through a takeover when it ended while the block was stopped
++// A miss arms the fill unit for line L, which one group begins with its group's fifth branch
++// and ends with a return in the last lane, so rule (b) drops it and its finishing group is
++// the next one. A takeover hit starts the lookup before that group. When the probe hits the
++// loop line, the lookup runs on, and L must be finished and counted as a drop, after which the
++// fill unit stops. When it hits the entry line, whose exit is L, the lookup misses L again,
++// which the armed unit ignores, so it goes on at L's exit and writes line M.
++localparam bit [47:0] BASE_ARMED_STOP = 48'h6e47_d3a0_6600;
++localparam bit [47:0] ARMED_STOP_ENTRY = 48'h6e47_d3a0_6800;
++
++task automatic prog_armed_stop();
++  place_at(BASE_ARMED_STOP + 48'hf0);
++  for (int k = 0; k < 5; k++)
++    cond(1, NOWHERE + 48'h720 + 48'(4 * k), B_NT);
++  plain(1);
++  plain(1);
++  ret(1, BASE_ARMED_STOP + 48'h110);
++  plain(1);
++  plain(1);
++  ret(1, BASE_ARMED_STOP + 48'h11c);
++  plain(1);
++  plain(1);
++  place_at(ARMED_STOP_ENTRY);
++  plain(3);
++  ret(1, BASE_ARMED_STOP + 48'h100);
++endtask
++
++task automatic armed_stop_trial(bit miss_again, int delay);
++  bit [47:0] line;
++  bit [47:0] after;
++  bit [47:0] entry;
++  int fills_before;
++  int drops_before;
++  int fills;
++  int drops;
++  int t;
++  int stop;
++  string what;
++  string outcome;
++  max_cycles = max_cycles + 900;
++  line = BASE_ARMED_STOP + 48'h100;
++  after = BASE_ARMED_STOP + 48'h110;
++  entry = miss_again ? ARMED_STOP_ENTRY : ARMED_END_LOOP;
++  stop = 96 + 2 * delay + 12 * int'(miss_again);
++  what = $sformatf("armed line %h ended while stopped, takeover at %h %0d cycles later", line, entry, delay);
++  outcome = "and the fill unit then stops";
++  if (miss_again) begin
++    what = {what, " and a miss of the line after it"};
++    outcome = "and the miss of its own PC changes nothing, so line M at its exit is written";
++  end
++  note($sformatf("takeover: %s", what));
++  invalidate_all("before an armed line that ends while the block is stopped");
++
++  // Write the line that the takeover hits
++  // The entry line ends in lane 3, and the return in the rest of its group drops the rest, so
++  // L is not built.
++  enter_miss(entry);
++  if (miss_again) begin
++    retire_start(entry, 8, 0, 0);
++    retire_stop_at(after, 1);
++    wait_retire_done(20);
++  end else begin
++    retire_loop_passes(entry, 0);
++  end
++  wait_cycles(write_bound + 4);
++  expect_line(entry, miss_again ? 4 : 8, miss_again ? line : entry, stop, "it is finished with no other line waiting");
++
++  // Arm for L and end it with its group while stopped
++  read_line_counters(fills_before, drops_before);
++  enter_miss(line);
++  retire_start(BASE_ARMED_STOP + 48'hf0, 8, 0, 0);
++  retire_stop_at(after, 1);
++  wait_retire_done(20);
++
++  // Take over, and with the entry line wait for the miss of L
++  wait_cycles(delay);
++  t = lookup_edge_from(cycle + 5);
++  fetch_at(t - 1, entry);
++  wait_edge(t + 8);
++  if (last_takeover_edge != t)
++    fail($sformatf("bench: the probe of %h at edge %0d did not take over (%s)", entry, t, what));
++  if (miss_again && (last_miss_pc != line || last_miss_edge <= t))
++    fail($sformatf("bench: the lookup of %h did not miss after the takeover (%s)", line, what));
++
++  // Retire the finishing group, then stop the loop
++  retire_start(after, 8, 0, 0);
++  retire_stop_at(BASE_ARMED_STOP + 48'h120, 1);
++  wait_retire_done(20);
++  wait_cycles(write_bound + CANCEL_EDGES + 4);
++  if (!miss_again) begin
++    enter_miss(NOWHERE + 48'h7c0 + 48'(4 * delay));
++    wait_cycles(write_bound);
++  end
++  read_line_counters(fills, drops);
++  fills = fills - fills_before;
++  drops = drops - drops_before;
++  if (fills != int'(miss_again) || drops != 1)
++    fail($sformatf("fills rose by %0d and drops by %0d, expected %0d and 1: %s, stays armed until its finishing group, where it is dropped as the fifth branch of its group, %s (Fill, Line write)",
++                   fills, drops, int'(miss_again), what, outcome));
++  if (miss_again)
++    expect_line(after, 3, BASE_ARMED_STOP + 48'h11c, stop + 1, "the armed fill unit ignores the miss of its own start PC and goes on at the exit of the dropped line");
++  else
++    expect_no_line(after, stop + 1, "the fill unit stops once the armed line is finished while the lookup runs");
++  check_counters();
++endtask
++
++task automatic armed_stop_cases();
++  for (int delay = 0; delay <= 5; delay += 5) begin
++    armed_stop_trial(0, delay);
++    armed_stop_trial(1, delay);
++  end
++endtask
 diff --git a/tb/lb_tb_program.svh b/tb/lb_tb_program.svh
 index f257ba4..d7ea97e 100644
 --- a/tb/lb_tb_program.svh
@@ -671,8 +902,20 @@ index f257ba4..d7ea97e 100644
        branch_static[k] = static_dir(i);
        branch_dir[k] = dir;
        branch_next[k] = next_pc_of(i, dir);
+diff --git a/tb/lb_tb_state.svh b/tb/lb_tb_state.svh
+index a496cab..a54c0e2 100644
+--- a/tb/lb_tb_state.svh
++++ b/tb/lb_tb_state.svh
+@@ -103,6 +103,7 @@ int retire_count [MAX_CODE];
+ int retired_uops;
+ int retire_last_cycle;
+ int retire_pause;
++int retire_plan [$];
+ bit restart_pending;
+ int restart_index;
+ int restart_rate;
 diff --git a/tb/lb_tb_tests.svh b/tb/lb_tb_tests.svh
-index 378cd16..3b9bb61 100644
+index 378cd16..84353df 100644
 --- a/tb/lb_tb_tests.svh
 +++ b/tb/lb_tb_tests.svh
 @@ -940,19 +940,41 @@ task automatic purge_waiting();
@@ -725,25 +968,29 @@ index 378cd16..3b9bb61 100644
  endtask
  
  // Fill a one-line loop while stopped
-@@ -1239,6 +1261,7 @@ task automatic test_takeover();
+@@ -1239,6 +1261,8 @@ task automatic test_takeover();
    for (int k = 0; k < 3; k++)
      prog_armed(BASE_ARMED + 48'(k * 'h1040));
    prog_armed_end();
 +  prog_armed_miss();
++  prog_armed_stop();
    start_up();
    for (int i = 0; i < 5; i++)
      starts[i] = at(BASE_TAKEOVER, 3 + 2 * i);
-@@ -1319,6 +1342,9 @@ task automatic test_takeover();
+@@ -1319,6 +1343,12 @@ task automatic test_takeover();
  
    // Case: armed line dropped at its group end while the lookup runs
    armed_end_cases();
 +
 +  // Case: armed line that ends with its group while its PC misses
 +  armed_miss_case();
++
++  // Case: armed line that ends with its group while stopped, then a takeover
++  armed_stop_cases();
  endtask
  
  // Reset from random contents and reset each domain alone
-@@ -1533,6 +1559,7 @@ task automatic test_mismatch();
+@@ -1533,6 +1563,7 @@ task automatic test_mismatch();
    prog_count_set(25);
    prog_purge();
    prog_sweep();
@@ -751,7 +998,25 @@ index 378cd16..3b9bb61 100644
    start_up();
    one = at(BASE_MISMATCH, 0);
    first = at(BASE_MISMATCH, 4);
-@@ -1931,6 +1958,12 @@ task automatic test_long_instr();
+@@ -1736,6 +1767,7 @@ task automatic test_fill_rate();
+   prog_pair(BASE_PAIR_SLOW, 2);
+   prog_pair(BASE_PAIR_LATE, 3);
+   prog_lane_six();
++  prog_split_over();
+   start_up();
+ 
+   note("fill rate: three passes of a seven-line loop at eight micro-ops a cycle");
+@@ -1794,6 +1826,9 @@ task automatic test_fill_rate();
+ 
+   // Case: a carried line's branch in lane 6
+   lane_six_case();
++
++  // Case: a carried line that overflows in its turn while two lines wait
++  split_over_cases();
+ endtask
+ 
+ // Check predictor updates for every branch count and mismatch
+@@ -1931,6 +1966,12 @@ task automatic test_long_instr();
    max_cycles = 4000;
    prog_long();
    prog_rest();
@@ -764,7 +1029,7 @@ index 378cd16..3b9bb61 100644
    start_up();
    for (int i = 0; i < 13; i++)
      x[i] = at(BASE_LONG, i);
-@@ -1996,6 +2029,9 @@ task automatic test_long_instr();
+@@ -1996,6 +2037,9 @@ task automatic test_long_instr();
    forbid_miss = 0;
    enter_miss(NOWHERE);
    check_counters();
@@ -774,7 +1039,7 @@ index 378cd16..3b9bb61 100644
  endtask
  
  // Check the registers and enables
-@@ -2006,6 +2042,7 @@ task automatic test_registers();
+@@ -2006,6 +2050,7 @@ task automatic test_registers();
    int t;
    max_cycles = 9000;
    prog_loop();
@@ -782,7 +1047,7 @@ index 378cd16..3b9bb61 100644
    start_up();
  
    // Read the reset values
-@@ -2180,6 +2217,9 @@ task automatic test_registers();
+@@ -2180,6 +2225,9 @@ task automatic test_registers();
    forbid_miss = 0;
    enter_miss(NOWHERE);
    clear_counters();
