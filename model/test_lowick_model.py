@@ -499,6 +499,24 @@ def test_line_end_at_group_edge_waits_for_exit():
     assert result.pending.start_pc == 0x200
 
 
+@pytest.mark.parametrize("release", RELEASES)
+def test_line_ended_by_last_uop_of_group_leaves_no_rest(release):
+    stream = [[uop(0x100), uop(0x104, RETURN)],
+              [uop(0x108), uop(0x10C, RETURN), uop(0x110)],
+              [uop(0x114), uop(0x118, RETURN)]]
+    result = fill(stream, 0x100, release=release)
+
+    # The return in the finishing group starts no rest check for the line before it
+    assert [summary(line) for line in result.lines] == [
+        (0x100, 2, 0x108, "return"),
+        (0x108, 2, 0x110, "return"),
+    ]
+    assert [line.cycle for line in result.lines] == [1, 1]
+    assert (result.resyncs, result.dropped) == ([], [])
+    assert result.pending.start_pc == 0x110
+    assert result.partial is None
+
+
 # Open instruction in the rest of a group
 
 @pytest.mark.parametrize("release", RELEASES)
@@ -711,6 +729,30 @@ def test_armed_line_dropped_as_oversize_stops_fill():
     assert [(line.start_pc, reason) for line, reason in result.dropped] == [
         (0x3000, "oversize")]
     assert result.partial is None
+
+
+@pytest.mark.parametrize("release", RELEASES)
+def test_start_pc_at_jump_ends_armed_state(release):
+    group = [uop(0x100, JUMP), uop(0x200), uop(0x204, RETURN), uop(0x208)]
+    stream = [Miss(0x100), Takeover(), group]
+    result = fill(stream, None, release=release)
+
+    # The line at the jump holds no slot, so the running lookup leaves nothing to build
+    assert (result.lines, result.pending, result.partial) == ([], None, None)
+    assert [(line.start_pc, reason) for line, reason in result.dropped] == [
+        (0x100, "no slots")]
+    assert result.drops == 0
+
+    # Miss the jump again, which is a new start PC once the armed state has ended
+    result = fill(stream + [Miss(0x100), group, [uop(0x20C, RETURN)], [uop(0x300)]],
+                  None, release=release)
+    assert [summary(line) for line in result.lines] == [
+        (0x200, 2, 0x208, "return"),
+        (0x208, 2, 0x300, "return"),
+    ]
+    assert [(line.start_pc, reason) for line, reason in result.dropped] == [
+        (0x100, "no slots"), (0x100, "no slots")]
+    assert result.drops == 0
 
 
 def test_miss_of_armed_pc_changes_nothing():
