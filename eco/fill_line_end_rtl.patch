@@ -44,19 +44,7 @@
    end
  
    // End a carried line that overflows in its turn
-@@ -878,8 +890,9 @@
-     for (int buffer = 0; buffer < 2; buffer++) begin
-       for (int lane = 0; lane < LANES; lane++) begin
-         // Guard the head line only while it is kept. A head line that loses
--        // lanes is dropped, and the next line may then take its slots here.
--        if (guarded[buffer] & ~head_lost) begin
-+        // lanes is dropped, and the next line may then take its slots here,
-+        // unless a carried line still borrows them.
-+        if (guarded[buffer] & (~head_lost | use_split)) begin
-           base_ok = (5'(slots_before[lane]) < room) | ~(use_split ? place_covered[0][lane] : head_covered[lane]);
-           base_branch_ok = (branches_before[lane] < third_room) | (~ring_lost[lane] & ~(use_split ? entry_covered[0][lane] : head_ring_covered[lane]));
-         end else if (next_carried & (head_buffer != 1'(buffer))) begin
-@@ -1420,7 +1433,9 @@
+@@ -1420,7 +1432,9 @@
        spare_ok <= 1'b0;
      end else if (load_taken | ((~enable | flush | (~build & (~armed | armed_left))) & (mode != MODE_IDLE))) begin
        mode <= MODE_SEEK;
@@ -67,7 +55,7 @@
        if (load_taken) begin
          start <= start_pc;
        end
-@@ -1538,7 +1553,6 @@
+@@ -1538,7 +1552,6 @@
    logic       second_done;
    logic       fresh_done;
    logic       armed_done;
@@ -75,7 +63,7 @@
    logic [3:0] finished;
    logic [1:0] finish_count;
    logic [1:0] newly_full;
-@@ -1548,15 +1562,17 @@
+@@ -1548,15 +1561,17 @@
    logic       drop_pending;
  
    // A line that ends with its group is finished by the next group holding a
@@ -96,7 +84,7 @@
      newly_full = full & ~held_before;
      kept_count = 2'(newly_full[0]) + 2'(newly_full[1]);
    end
-@@ -1570,7 +1586,7 @@
+@@ -1570,7 +1585,7 @@
      end else begin
        finished <= {armed_done, fresh_done, second_done, head_done};
        held_before <= held;
