@@ -32,6 +32,8 @@ include flow/handoff.mk
 # Release 2.1 metal-only ECO
 include eco/eco2.mk
 include eco/eco2_signoff.mk
+include tools/eco2_logic.mk
+include eco/eco2_logic.mk
 
 # Continuous integration
 ci:

@@ -429,3 +429,75 @@ restarted the ECO during sign-off and deleted its routed database.
 as an ECO that only adds logic would give. ``scripts/handoff_cells.py``
 knows the stage names ``eco1`` and ``eco2`` alone, so a next ECO with
 another name needs a row there for its hand-off cell table.
+
+Release 2.1: patch points and spares
+------------------------------------
+
+Release 2.1 is made on release 2.0's routed layout with metal only. The
+logic side finds where the released netlist must change, maps the change
+onto the spare cells and writes the connection list that the layout side
+applies. Synthesis kept only register names, so the combinational nets of
+the released netlist are found by function.
+
+You run it from a released build folder, given as ``ECO2_RELEASE`` (by
+default the build folder itself), which must hold ``synth/``, ``handoff/``,
+``flow/`` and ``cells/`` of release 2.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - command
+     - result in ``$(BUILD)/eco2_logic``
+   * - ``make eco2-logic-matches``
+     - ``matches.tsv``: the released nets equal to RTL signals of the fill
+       unit or to their complements, each tree of buffers and inverters
+       proved at its root
+   * - ``make eco2-logic-patch``
+     - ``patch/connections.tsv`` and its tables ``points.tsv`` and
+       ``gates.tsv``, and ``patch/patch_mapped.v``
+   * - ``make eco2-logic-equiv``
+     - ``patched.v``, the released netlist with the list applied as text,
+       and its proof against the new RTL in ``equiv/``
+   * - ``make eco2-logic-equiv-case``
+     - the same proof on the released netlist, which must fail
+
+The search compares two references of the RTL, both written with the probe
+wires of ``eco/fill_line_end_probes.patch``, which name values that the RTL
+computes inside a loop. Registers and ports are free inputs on both sides,
+and ``scan_en`` is held at 0. Random patterns give each net a signature,
+the SAT solver adds patterns for rare events, and every candidate is proved
+before it is used. An undecided proof is no match.
+
+A patch point is a released net whose function changes. The points are the
+fewest roots of buffer trees that give every register and output its new
+function on all patterns, and each point's released function is proved
+first. A point is patched at its net, where its driver moves to a new net
+``eco2_<net>_old``, or at an input pin on the way to it. The new value is
+read from the old one, from at most three released nets, and from the
+terms in ``eco/fill_line_end_term.v`` and ``eco/fill_seek_any_term.v``
+(the ``.tsv`` beside each names the RTL signal of every port). Every point
+of the patched netlist is then proved against its new function. A
+counterexample joins the patterns and the sites are chosen again.
+
+The patch is mapped onto the spare cell types alone (INV, BUF, NAND2, NOR2,
+AO22, XOR2), and each gate takes the nearest free spare of its type to the
+mean place of its inputs and loads. ``gates.tsv`` gives the group of each
+spare, the rank of that group by distance, and the longest hop from a
+driver to the spare (``in_um``) and from the spare to a load (``out_um``),
+in um between cell centres.
+
+The connection list is applied line by line, in order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - line
+     - meaning
+   * - ``connect INSTANCE PIN NET``
+     - the pin leaves its net, a spare's tie net included, and joins
+       ``NET``; a net whose name begins with ``eco2_`` is created
+   * - ``tie INSTANCE PIN``
+     - the pin of a removed gate is tied like a spare, to the net of the
+       nearest spare tie cell
