@@ -17,11 +17,13 @@ The cases join existing runs, so the bench still has twelve. Each group
 rest case retires one pass at eight micro-ops a cycle from a missed start
 PC and then looks every line up alone. The pass never returns to the PC
 that the fill unit is left waiting for, so a line written after a dropped
-rest shows at once as a hit, and as one fill too many. The last case
-follows the Fill section's rule that a line which has ended stays armed
-until its finishing group, also when it is dropped. Its line holds the
-fifth branch of its group, so rule (b) of Line write drops it whatever the
-buffers hold.
+rest shows at once as a hit, and as one fill too many. The armed cases
+follow the Fill section's rule that a line which has ended stays armed
+until its finishing group, also when it is dropped, whether the lookup
+runs or not. Their line holds the fifth branch of its group, so rule (b)
+of Line write drops it whatever the buffers hold. The carried line case
+checks the micro-ops of a line that is written while two finished lines
+wait.
 
 .. list-table::
    :header-rows: 1
@@ -70,11 +72,56 @@ buffers hold.
        PC misses (a mismatch at threshold 0) before its finishing group
      - 1 drop for the line, 1 fill for the line at its exit
      - fills and drops, lookups
+   * - ``takeover``
+     - a miss arms the fill unit for a line that ends with its group,
+       holding the group's fifth branch, while the block is stopped; a
+       takeover hit on a one-line loop starts the lookup 4 or 5 edges
+       after the edge that samples that group, and in a second trial 5
+       edges later, before the finishing group
+     - 1 drop, no fill, the line at its exit misses
+     - fills and drops, lookups
+   * - ``takeover``
+     - the same, with the takeover hit on a line whose exit is the armed
+       line, so the lookup misses the armed PC again before the finishing
+       group
+     - 1 drop, 1 fill for the 3-slot line at its exit, whose exit 3 is
+       the micro-op after its return
+     - fills and drops, lookups
+   * - ``fill_rate``
+     - line A (a 13-micro-op and a 2-micro-op instruction) ends at a
+       direct jump in the last lane of its second group; the third group
+       finishes A and the one-slot line B, and begins the 4-slot line C
+       and the 15-micro-op instruction that starts line D; groups of 8,
+       8, 8, 0 to 3 idle cycles, 8, 1 and 7 micro-ops follow, and the last
+       finishes C and D
+     - 4 lines finished, A and B written, C and D written or dropped
+       (rules (a) and (c)), D delivered with its own 15 micro-ops if it
+       hits
+     - fills and drops, lookups, micro-ops
 
 The program model places a branch or a return at any micro-op of an
 instruction (``cond_at``, ``ret_at``), and the retire driver, the replay
 and the expected line follow that position. Programs made before keep the
-last micro-op, so their stimulus is unchanged.
+last micro-op, so their stimulus is unchanged. A case can also give the
+retire driver the width of each group, one a cycle, with 0 for an idle
+cycle (``retire_plan``, and ``case_plan`` in a line write case). Cases
+that give none are driven as before.
+
+The carried line case retires its stream at such fixed widths. Line D
+starts at the 15-micro-op instruction that does not fit after line C, so
+its first slots lie in C's buffer while A and B wait, and D overflows in
+its turn at the second micro-op of the next instruction. When C is
+dropped, release 2.0 lets that next instruction overwrite D's first
+slots, so D is written with the wrong micro-ops and fails at its packets.
+At the ports this shows in release 2.0 only with no idle cycle after the
+third group. The fill unit's trace under the internal checks
+(``+fill_trace``) shows why. With no idle cycle, B's tag write comes a
+cycle after the last group, and in the cycle of the last group C loses
+its lanes (``head_lost``) while D borrows C's first slots
+(``use_split``). With one idle cycle or more, B's write ends in the cycle
+of the last group and C does not lose its lanes. The case keeps all four
+widths. On both releases the passes with no idle cycle and with one drop
+C, and those with two and three write all four lines.
 
 Runs at any clock ratio
 -----------------------
@@ -153,38 +200,50 @@ the plusargs, and the bench's own default period is now 1.0 ns. Release
 Results
 -------
 
-Runs ``bench21-20`` and ``bench21-21`` are ``make bench-verilator``
-(Verilator 5.046, 4 threads) in a copy of ``rtl/``, ``sim/``, ``tb/``,
-``design.json`` and ``tests/cases`` with the patch of commit ``0694518``
-applied, the second with ``eco/fill_line_end_rtl.patch`` of commit
-``029a30b`` applied to ``rtl/`` as well. Every run went at 1.0 ns. Cycles
-are the ``FIGURE cycles`` of release 2.1's runs, and the time is the wall
-time of each run, measured again on the same binaries. A failing run gives
-its count of failed checks in brackets.
+Runs ``bench21-22`` and ``bench21-23`` are ``make bench-verilator``
+(Verilator 5.046) in a copy of ``rtl/``, ``sim/``, ``tb/`` and
+``design.json`` with the patch of commit ``3d94e02`` applied, the second
+made by ``make eco2-src`` and so with ``eco/fill_line_end_rtl.patch`` of
+commit ``029a30b`` applied to ``rtl/`` as well. The two benches were built
+side by side on two threads each. Every run went at 1.0 ns. Cycles are the
+``FIGURE cycles`` of release 2.1's runs, and the time is the wall time
+that each run's log gives. A failing run gives its count of failed checks
+in brackets. They follow runs ``bench21-20`` and ``bench21-21`` on the
+patch of commit ``0694518``, which had neither the carried line case nor
+the armed case of a stopped block. Apart from those cases, the verdicts
+are the same.
 
 ============  ========  ===========================  ===========================
-run           cycles    ``bench21-20``, release 2.0  ``bench21-21``, release 2.1
+run           cycles    ``bench21-22``, release 2.0  ``bench21-23``, release 2.1
 ============  ========  ===========================  ===========================
-workload      2,164     pass (0.07 s)                pass (0.06 s)
-takeover      31,284    fail (2) (0.55 s)            pass (0.57 s)
-reset         3,699     pass (0.09 s)                pass (0.07 s)
-mismatch      31,629    pass (0.67 s)                pass (0.61 s)
-fill_race     2,339     pass (0.07 s)                pass (0.07 s)
-fill_rate     18,774    pass (0.42 s)                pass (0.39 s)
-branches      2,119     pass (0.05 s)                pass (0.05 s)
-predictor     2,024     pass (0.05 s)                pass (0.05 s)
-long_instr    6,059     fail (25) (0.12 s)           pass (0.13 s)
-registers     5,879     pass (0.09 s)                pass (0.13 s)
-redirects     1,414     pass (0.04 s)                pass (0.04 s)
-random        162,994   pass (4.10 s)                pass (4.30 s)
-total                   6.32 s                       6.47 s
+workload      2,164     pass (0.08 s)                pass (0.05 s)
+takeover      33,274    fail (8) (0.59 s)            pass (0.75 s)
+reset         3,699     pass (0.08 s)                pass (0.07 s)
+mismatch      31,629    pass (0.65 s)                pass (0.50 s)
+fill_race     2,339     pass (0.05 s)                pass (0.05 s)
+fill_rate     21,534    fail (4) (0.35 s)            pass (0.41 s)
+branches      2,119     pass (0.04 s)                pass (0.04 s)
+predictor     2,024     pass (0.04 s)                pass (0.04 s)
+long_instr    6,059     fail (25) (0.11 s)           pass (0.12 s)
+registers     5,879     pass (0.10 s)                pass (0.08 s)
+redirects     1,414     pass (0.03 s)                pass (0.03 s)
+random        162,994   pass (3.78 s)                pass (3.79 s)
+total                   5.90 s                       5.93 s
 ============  ========  ===========================  ===========================
 
-The make target took 6.84 s and 6.72 s for all twelve runs, its own
-overhead included, against the limit of 40 s. On release 2.0 ``long_instr``
-stops at the bench's limit of 25 failed checks, in the sweep's lane 5,
-after three failed checks for each earlier case. The armed case fails with
-two checks. Some of the lines::
+The make target took 8.70 s and 8.54 s for all twelve runs, its own
+overhead included, against the limit of 40 s, on a machine shared with
+other work. The two new cases add 2,760 cycles to ``fill_rate`` and 1,990
+to ``takeover``. On release 2.0 ``long_instr`` stops at the bench's limit
+of 25 failed checks, in the sweep's lane 5, after three failed checks for
+each earlier case. In ``takeover`` the armed miss case fails with two
+checks and the armed case of a stopped block with six, one for each loop
+trial and two for each trial into the entry line. In ``fill_rate`` the
+carried line case fails in the pass with no idle cycle, where line D is
+delivered with micro-op 1 of the next instruction in slot 0, once at the
+lookup of every line and once at the lookup of D alone. Each lookup fails
+the micro-op check and the micro-op PC check, four checks in all. Some of
+the lines::
 
   cycle 2346: fills counter reads 2, expected 1 lines finished by a 12-slot line finished by the group of an oversize instruction's fifth micro-op, whose rest holds its serializing micro-op (Fill, Line write)
   cycle 2413: a line at 19d47b209010 was written, but the fill unit waits for the exit of the line before the oversize instruction once the rest of its finishing group is dropped (Line end rules)
@@ -193,6 +252,11 @@ two checks. Some of the lines::
   cycle 3743: a line at 19d47b20c008 was written, but the three conditional branches of the rest, one in an unfinished instruction, are a second line end (Line end rules)
   cycle 5503: a line at 19d47b20d408 was written, but the rest from lane 4 holds three conditional branches, one in an unfinished instruction (Line end rules)
   cycle 31156: fills rose by 0 and drops by 0, expected 1 and 1: line 6e47d3a06110, dropped as the fifth branch of its group, stays armed until its finishing group although its PC missed, and line 6e47d3a0611c at its exit is then written (Fill, Line write)
+  cycle 31666: fills rose by 0 and drops by 0, expected 0 and 1: armed line 6e47d3a06700 ended while stopped, takeover at 6e47d3a05d00 0 cycles later, stays armed until its finishing group, where it is dropped as the fifth branch of its group, and the fill unit then stops (Fill, Line write)
+  cycle 32151: fills rose by 0 and drops by 0, expected 1 and 1: armed line 6e47d3a06700 ended while stopped, takeover at 6e47d3a06800 0 cycles later and a miss of the line after it, stays armed until its finishing group, where it is dropped as the fifth branch of its group, and the miss of its own PC changes nothing, so line M at its exit is written (Fill, Line write)
+  cycle 32170: line 6e47d3a06710 was not written whole, but the armed fill unit ignores the miss of its own start PC and goes on at the exit of the dropped line (Line end rules, Line write)
+  cycle 19262: line 6e47d3a06418 slot 0 (packet 0 lane 0): micro-op 0e07532076801601 (micro-op 1 of 6e47d3a0641c), expected c216021ac944b7c0 (Lookup)
+  cycle 19262: line 6e47d3a06418 slot 0, directions 000: recovered PC 6e47d3a06418 micro-op 0, but the micro-op retired at 6e47d3a0641c as micro-op 1 (Micro-op PCs)
 
 The restart case passes on release 2.0 as well, because release 2.0's RTL
 already waits for the PC that the last miss latched. On a copy of the
@@ -224,7 +288,9 @@ The sign-off command's bench, coverage and mutant checks ran on release
 after ``make eco2-src``, pinned to three cores. Run ``so21-patched`` used
 the patched bench, and run ``so21-locked`` the same sources with the
 bench entry of release 2.0's ``design.json``. Both see the same draw, since
-the draw follows the RTL.
+the draw follows the RTL. These figures predate the carried line case and
+the armed case of a stopped block (commit ``3d94e02``), and the checks were
+not run again with them.
 
 ==========================  ==========================  ==========================
 figure                      ``so21-locked``             ``so21-patched``
@@ -292,6 +358,43 @@ A check could only catch the mutant by fixing which line rule (a) drops,
 which the specification leaves free. That choice belongs to the
 specification, and the mutant stays a survivor of the bench.
 
+The internal check in random
+----------------------------
+
+With the fill unit's internal checks, release 2.1 failed one check in
+``random`` at 1.0 ns::
+
+  cycle 97151: line a2c53e105014 finished at edge 97140 and its tag write came 12 edges later, beyond the bound of 11 (Line write)
+
+The fault lies in the check's bound, not in the RTL. The failure shows
+when the internal checks are built with the simulator's two-state
+compile, which gives the message above on the RTL of commit ``029a30b``
+(8,477 tag writes timed). ``make bench-probes``, which builds them with
+Verilator, passes ``random`` on both releases with the longest write at
+11 edges (8,172 writes timed on release 2.1 and 8,011 on release 2.0). The
+two compiles do not drive the same traffic. Their first random choice
+after start-up (cycle 108) differs already, as it does in Verilator when
+the run starts from other initial values (``+verilator+rand+reset+1``), so
+that run of ``random`` is a different test of the same rules rather than
+the same stimulus seen two ways.
+
+The bench trace (``+trace +fill_trace``) of the failing build shows the
+line finish at edge 97140 in one buffer while the other buffer's line
+waits, with the front end offering a probe address at every edge. A
+redirect is sampled at edge 97142 and starts the lookup, a takeover hit
+follows at edge 97147, the other line is written first, and the tag write
+of a2c53e105014 comes at edge 97152. Line write adds 8 edges to the bound
+for each redirect or takeover hit in that time, so the specification
+allows 27 edges here. The check adds them only when it sees a write pair
+cancelled (the storage unit in its pair state without ``pair_write``),
+and neither event cancelled one, so the message gives the bound as 11. A
+scratch copy whose check adds 8 edges for every redirect and takeover hit
+that the bench counts passed ``random`` in the same two-state build, where
+no write came later than 11 edges plus its allowances. The bound of 11 is
+the specification's, in edges, so the clock ratio plays no part. The check
+itself was left as it is, so the two-state build of the internal checks
+still fails ``random``.
+
 Not checked
 -----------
 
@@ -300,16 +403,20 @@ Not checked
   the alignment of the other parity would fail the run after 1,000 cycles
   rather than sweep at a wrong cycle. This follows from the alignment and
   was not run.
-* The four-state simulator was not run. Only ``bench21-20`` and
-  ``bench21-21`` used Verilator. The mutant copies, the replays of the pre-
-  fix RTL, the runs at 1.176, 1.1 and 0.9 ns and the internal checks were
-  built with the simulator's two-state compile, which takes Verilator's
-  options.
-* With the fill unit's internal checks (``bench-probes``, same compile),
-  release 2.0 passes every run but ``takeover`` and ``long_instr``, which
-  fail in the new cases only. Release 2.1 fails one check in ``random`` at
-  1.0 ns (``line a2c53e105014 finished at edge 97140 and its tag write came
-  12 edges later, beyond the bound of 11``). Its cause was not analysed.
+* The four-state simulator was not run. Only ``bench21-22`` and
+  ``bench21-23``, and ``bench21-20`` and ``bench21-21`` before them, used
+  Verilator. The mutant copies, the replays of the pre-fix RTL and the
+  runs at 1.176, 1.1 and 0.9 ns were built with the simulator's two-state
+  compile, which takes Verilator's options.
+* With the fill unit's internal checks built by Verilator (``make
+  bench-probes`` on the copies of ``bench21-22`` and ``bench21-23``),
+  release 2.1 passes every run, and release 2.0 passes every run but
+  ``takeover``, ``fill_rate`` and ``long_instr``, which fail in the new
+  cases only, with the same checks as at the ports. Built with the
+  simulator's two-state compile, release 2.1 fails one internal check in
+  ``random``, whose cause is in the check's bound (section above).
+* The carried line case and the armed case of a stopped block ran on the
+  committed RTL of each release only, and on no mutant.
 * The rule of section Fill that an oversize instruction at the start PC ends
   the armed state in the group of its first micro-op past the slots has no
   directed case.
