@@ -7,11 +7,12 @@ patience = 3
 
 # Method of the ECO
 # "metal" keeps every cell of release 2.0 in place and rewires spares only.
-# "all_layer" is the fallback that adds cells in free sites, as release 1.1
-# did. The run record of release 2.1 says which one signed off and why.
+# "all_layer" adds cells in free sites, as release 1.1 did. The rewired
+# spares missed setup at SS by 509 ps, so release 2.1 takes the all-layer
+# method, and its run record says why.
 [vars]
 build = "build"
-method = "metal"
+method = "all_layer"
 
 # The patched sources, their synthesis and the ECO on release 2.0's layout
 [files]

@@ -9,11 +9,12 @@
 start = "$build/flow/results/final.def"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 
-# Size of the ECO, set to the connection list's new cells before a closing
-# run on this table
+# Size of the ECO
+# The connection list of release 2.1 holds 48 new cells, one for each
+# spare cell of the metal-only list (run eco2-4).
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 48
 
 [[goal]]
 figure = "cells_removed"
