@@ -545,3 +545,149 @@ four-state simulator and scan shift. The plain ``make bench-verilator``
 build was stopped to keep within the thread limit, so its twelve runs
 were taken from the lock-step build, which holds the locked testbench
 unchanged.
+
+Release 2.1 plan review
+-----------------------
+
+The plan for release 2.1 (the group rest and restart fix as a metal-only
+ECO on release 2.0's layout) was reviewed against the requirements and
+release 2.0 as landed, by a reader who had no part in it. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 26 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - With one frozen table for metal-only, a new register or a rewired
+       spare that misses setup at SS (spares are fixed and cannot be
+       sized) falls back to release 1.1's all-layer method, whose new
+       cells fail ``base_layers``, ``clock_tree`` and ``cells_added = 0``.
+     - serious
+     - Two frozen tables, ``signoff/lowick_lb_eco2_metal.toml`` and
+       ``signoff/lowick_lb_eco2_all_layer.toml``, chosen by the variable
+       ``method`` of the ECO's configuration, with the reason in the run
+       record.
+     - the ECO's sign-off run (``signoff-eco2``) with the table that
+       "Release 2.1" in ``runs/`` names, its ``frozen`` check and goals
+   * - F2
+     - A restart PC chosen "for function" may need a new 48-bit input to
+       the start mux (about 48 AO22 and wires across the block, against
+       48 spare AO22 in all).
+     - serious
+     - The restart PC is the one that the last miss or redirect latched
+       (``home_pc``), which release 2.0's start mux already loads, so
+       the fix changes the specification and the model only.
+     - the patched bench's restart case in ``registers`` (passes on both
+       releases, and fails on a copy that restarts from ``start``); the
+       ``restart`` class of the fuzz, empty on release 2.1
+   * - F3
+     - ``make signoff`` ran the fuzz once, on release 2.0's fill unit with
+       one list, so either release's run failed and 2.1's unit was never
+       fuzzed.
+     - serious
+     - Release 2.0 keeps its model reading and list, release 2.1 has its
+       own (``--release 2.1``, ``known_misses_2_1.txt``), and the fuzz and
+       the lockstep check run once per release.
+     - ``make signoff``'s own checks (``fill-fuzz-long``, ``lockstep``,
+       ``fill-fuzz-2.1-long``, ``lockstep-2.1-long``) and CI's short
+       forms
+   * - F4
+     - The k-th gate of a type comes from the k-th nearest spare group, so
+       a cone of several gates of one type reaches 25 um or more, and an
+       RVT x1 stage on that wire can take the fill unit's +34 ps.
+     - medium
+     - Spares are assigned by type from their real positions, and every
+       hop is timed at SS with its estimated wire before routing.
+     - the pre-route hop tables of runs ``eco2-1`` (rewired spares,
+       longest hop 43.5 um) and ``eco2-4``, then the ECO's timing at SS
+       and FF on the hand-off extraction and the sign-off run. The
+       finding held: ``eco2-1`` missed setup at SS by 509.3 ps, which
+       sent the ECO to the all-layer method
+   * - F5
+     - Three new directed runs would make fifteen, over the twelve that
+       the sign-off command takes.
+     - minor
+     - The new cases join ``long_instr``, ``registers`` and
+       ``takeover``. The bench keeps twelve runs, all at 1.0 ns.
+     - the ECO's ``design`` and ``bench`` checks; 6.1 s for all twelve
+       runs (``runs/bench_2_1.rst``)
+
+Release 2.1 review
+------------------
+
+The changed interface specification and the RTL patch were then given
+with the requirements to a reviewer with no part in either, who worked
+cases through both fill units and the model in simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 26 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R21-1
+     - A carried 15-slot line that overflows in its turn keeps its first
+       slots in the head line's buffer. When the head line loses lanes
+       and is dropped, that buffer takes the group's lanes without a
+       guard, and the line is written with the next line's micro-ops in
+       slots 0 and 1. Release 2.0 has the fault too (fuzz seeds 22110,
+       27494 and 61987, outside both draws).
+     - high
+     - None in release 2.1. The one-gate RTL fix (the guard holds while
+       the carried line borrows the slots) passed the long fuzz draw, but
+       synthesis merged the guard into every lane's slot and branch checks
+       of both buffers, and the ECO's patch point search found about 190
+       points for it. It waits for a release with a new layout.
+     - the three seeds, listed as ``split-overwrite`` for both releases; the patched testbench's split-overwrite case in ``fill_rate``, which fails on release 2.1 and is listed in ``signoff/pending``
+   * - R21-2
+     - An armed line that ends with its group while the block is stopped,
+       and is not kept, leaves the armed state at once. A takeover before
+       its finishing group then loses its drop count, and a miss of its
+       PC re-arms the unit.
+     - medium
+     - The armed state holds until the finishing group whether the lookup
+       runs or not, and a line still in the mode then counts once.
+     - the two stopped-block cases in the patched testbench's ``takeover``, which fail on release 2.0 and pass on 2.1
+   * - R21-3
+     - The new rest term costs 23 cells if the routed netlist still holds
+       the eight "three branches to the group end" comparisons, and 216
+       (99 NAND2 against 96 spares) if they must be built again.
+     - minor
+     - The patch points and their inputs are found in the routed netlist
+       and proved before the layout ECO.
+     - the patch point search of run ``eco2-4``: 7 points and 48 gates
+       for the group rest and both armed-line parts, every point proved,
+       and about 190 points for R21-1's guard
+   * - R21-4
+     - A line that follows a split line finished by the same group is
+       dropped although no line waits and its group finishes only one
+       other line (seeds 27973 and 39303), which Line write rule (a) does
+       not allow.
+     - minor
+     - None in release 2.1. Either rule (a) or the buffer choice after a
+       split line must change, and neither was worked out for this ECO.
+       The seeds stay listed as ``split-lend`` for both releases.
+     - ``known_misses_2_1.txt``
+   * - R21-5
+     - The rest rule did not say that a line which ends with its group
+       leaves no rest in its finishing group, so a bench that follows the
+       text would flag a line that both units write.
+     - minor
+     - The Line end rules say so.
+     - model tests of the rest after a line that ends with its group,
+       for both releases
+   * - R21-6
+     - The Fill section named the oversize instruction as the only
+       exception to "armed until finished", but a start PC at a direct
+       jump ends the armed state too.
+     - minor
+     - The Fill section says so.
+     - model tests of a start PC at a direct jump, for both releases
