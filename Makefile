@@ -30,10 +30,10 @@ include flow/flow.mk
 include flow/handoff.mk
 
 # Release 2.1 metal-only ECO
-include eco/eco2.mk
-include eco/eco2_signoff.mk
 include tools/eco2_logic.mk
 include eco/eco2_logic.mk
+include eco/eco2.mk
+include eco/eco2_signoff.mk
 
 # Continuous integration
 ci:

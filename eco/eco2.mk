@@ -14,7 +14,7 @@ ECO2_THREADS := 4
 # Choose the method
 # metal rewires spare cells alone. all_layer also takes cell lines, whose
 # new cells go into free sites while every released cell stays in place.
-ECO2_METHOD ?= metal
+ECO2_METHOD ?= all_layer
 ifneq ($(ECO2_METHOD),$(filter metal all_layer,$(firstword $(ECO2_METHOD))))
 $(error ECO2_METHOD is $(ECO2_METHOD), and must be metal or all_layer)
 endif
@@ -80,13 +80,17 @@ $(ECO2_METHOD_FILE): FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco2: method $(ECO2_METHOD)"; fi
 
 # Write the connection list
-# The trial lists change no function. The list of the real change comes
-# from the resynthesized netlist: set ECO2_CONNECT_COMMAND to the command
-# that writes $@, and ECO2_CONNECT_INPUTS to what it reads.
+# The patch point search writes the list of rewired spares. The all-layer
+# method turns each spare into a new SLVT cell, because the rewired spares
+# missed setup at SS by 509 ps (run eco2-1). The trial lists change no
+# function: set ECO2_CONNECT_COMMAND to the command that writes $@, and
+# ECO2_CONNECT_INPUTS to what it reads, to run one.
 ECO2_TRIAL           = $(if $(filter all_layer,$(ECO2_METHOD)),eco/eco2_all_layer_trial.tsv,eco/eco2_trial.tsv)
 ECO2_CONNECTIONS    ?= $(ECO2_DIR)/connections.tsv
-ECO2_CONNECT_INPUTS ?= $(ECO2_TRIAL)
-ECO2_CONNECT_COMMAND ?= cp $(ECO2_TRIAL) $@
+ECO2_SPARE_LIST     ?= $(ECO2_LOGIC_DIR)/patch/connections.tsv
+ECO2_CONNECT_INPUTS ?= $(if $(filter all_layer,$(ECO2_METHOD)),$(ECO2_SPARE_LIST) scripts/eco_new_cells.py,$(ECO2_SPARE_LIST))
+ECO2_CONNECT_COMMAND ?= $(if $(filter all_layer,$(ECO2_METHOD)),$(PYTHON) scripts/eco_new_cells.py $(ECO2_SPARE_LIST) \
+  --def $(ECO2_BASE)/results/final.def --vt SL --out $@,cp $(ECO2_SPARE_LIST) $@)
 eco2-connections: $(ECO2_CONNECTIONS)
 
 $(ECO2_CONNECTIONS): $(ECO2_CONNECT_INPUTS) $(ECO2_METHOD_FILE)

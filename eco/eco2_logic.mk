@@ -16,7 +16,7 @@ ECO2_LOGIC_SIGNALS ?= u_fill.kind_end u_fill.second_end u_fill.double_end u_fill
   u_fill.open_end_at_end u_fill.next_carried 'u_fill.open_branches[*]' 'u_fill.branches_before[8][*]' \
   'u_fill.next_lane[*]' 'u_fill.third_last[*]' u_fill.load_taken u_fill.armed u_fill.armed_waits u_fill.fill_on \
   u_fill.leave_cause core_reset 'u_fill.mode[*]' build
-ECO2_LOGIC_CHANGED ?= u_fill.kind_end u_fill.load_taken reg:u_fill.seek_any
+ECO2_LOGIC_CHANGED ?= u_fill.kind_end u_fill.load_taken reg:u_fill.seek_any reg:u_fill.armed_end 'reg:u_fill.finished[3]'
 ECO2_LOGIC_TARGETS ?= u_fill.second_end u_fill.double_end
 ECO2_LOGIC_TERMS   ?= eco/fill_line_end_term.v:fill_rest_end:eco/fill_line_end_term.tsv \
   eco/fill_seek_any_term.v:fill_seek_any_set:eco/fill_seek_any_term.tsv
@@ -27,7 +27,8 @@ eco2-logic: eco2-logic-patch eco2-logic-equiv
 # Find and prove the released nets of the RTL signals
 eco2-logic-matches: $(ECO2_LOGIC_DIR)/matches.tsv
 
-$(ECO2_LOGIC_DIR)/matches.tsv: $(ECO2_LOGIC_DIR)/ref20/ref.json scripts/eco_match.py scripts/eco_logic.py
+$(ECO2_LOGIC_DIR)/matches.tsv: $(ECO2_LOGIC_DIR)/ref20/ref.json $(ECO2_RELEASE)/handoff/$(DESIGN).v scripts/eco_match.py \
+    scripts/eco_logic.py
 	$(PYTHON) scripts/eco_match.py $(ECO2_LOGIC_DESIGN) --work $(ECO2_LOGIC_DIR)/match \
 	    --signal $(ECO2_LOGIC_SIGNALS) --out $@.new > $(ECO2_LOGIC_DIR)/match.log 2>&1 \
 	    || { tail -n 20 $(ECO2_LOGIC_DIR)/match.log; exit 1; }
