@@ -48,6 +48,11 @@ spare-2     2.0      GDS            +29.6      0         +10.8      22        0 
 signoff-8   2.0      sign-off       +33.8      0         +11.9      18        0    6,391       release_2_0.rst
 signoff-9   2.0      sign-off       +33.9 so   0         +10.8 so   18        0    6,395       release_2_0.rst
 eco2-all-1  2.0      ECO GDS        +30.8      0         +12.4      --        0    --          eco2_all_layer_trial.rst
+signoff-10  2.0      sign-off       +33.9 so   0         +10.8 so   18        0    6,395       release_2_1.rst
+eco2-1      2.1      ECO GDS        -509.3     -109,705  +12.4      --        0    --          release_2_1.rst
+eco2-2      2.1      ECO GDS        -270.6     -33,625   +12.4      --        0    --          release_2_1.rst
+eco2-3      2.1      ECO GDS        -228.8     -22,263   +12.4      --        0    --          release_2_1.rst
+eco2-4      2.1      ECO GDS        -242.5     -26,281   +12.5      --        0    --          release_2_1.rst
 ==========  =======  =============  =========  ========  =========  ========  ===  ==========  ===========================
 
 The timing of ``grt-stock`` is that of its clock tree stage. The netlists
@@ -113,3 +118,14 @@ rows are release 1.1's. The release run ``release-2.0`` on the build of
 trial list on a copy of the build of ``signoff-9``. Its timing is the ECO's
 own report on the hand-off SPEF, not the flow's, and it reads the same
 +30.8 ps of setup at SS for the metal-only trial list.
+
+``signoff-10`` is release 2.0's configuration run again, with the
+sign-off command alone, on a build of release 2.0 whose final DEF matches
+``runs/release_2_0_def.sha256``, while release 2.1 was under way. It
+passed with 29 checks and the same figures as ``signoff-9``. Runs
+``eco2-1`` to ``eco2-4`` are release 2.1's ECO on that build, timed by the
+ECO's own report on the hand-off SPEF: ``eco2-1`` with rewired spares,
+the others with new cells by the all-layer method. ``eco2-1`` to
+``eco2-3`` carry the group rest and the armed-line rule while the lookup
+runs, and ``eco2-4`` adds the rule for a stopped block. Area is left out
+for them, because the ECO adds at most 48 cells.
