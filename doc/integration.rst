@@ -52,6 +52,59 @@ its run.
    * - flops
      - 6,676, of which 6,628 are scan flops and 48 are spare flops
 
+Release 2.1
+-----------
+
+Release 2.1 changes the fill unit's function, as a functional ECO on
+release 2.0's layout. It is not signed off: its layout misses setup in
+functional mode at SS (see Timing below), and its testbench still shows
+one fill unit fault that release 2.0 has too. Unless you need its line end
+rules, stay with release 2.0.
+
+What changes for the core is which lines the fill unit builds. The rest of
+a finishing group now counts the line ends of an instruction that
+continues into the next group, an armed line that ends with its group
+stays armed until its finishing group whether the lookup runs or not, and
+after invalidate-all the fill unit waits for the PC of the last miss or
+redirect ("Lowick-LB interface", sections Fill and Line end rules). The
+ports, the register map, the cycle timing at every port, the reset
+behaviour and the scan chains are those of release 2.0. The values of
+``fills`` and ``drops`` follow the new rules, so they can differ from
+release 2.0's for the same retire stream.
+
+The ECO adds 48 combinational SLVT cells (``eco2_cell_0`` to
+``eco2_cell_47``) in free sites of the fill unit's west band and line
+buffers (x from 15 to 49 um), takes out 212 fillers under them and adds
+16, and reroutes 98 nets. Every other cell
+of release 2.0 keeps its master and place, and the outline, pins, pin
+order, macros, clock tree and power grid are unchanged. No spare cell is
+used: the rewired spares missed setup by 509 ps, so all 576 remain for a
+later ECO, and ``lowick_lb_spare_use.tsv`` in the hand-off lists them by
+region.
+
+.. list-table:: Release 2.1 against release 2.0, the ECO's own timing on the hand-off extraction
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1 (run ``eco2-4``)
+   * - setup, functional mode, SS
+     - +30.7 ps
+     - -242.5 ps, 407 endpoints in the fill unit
+   * - hold, functional mode, FF
+     - +12.4 ps
+     - +12.5 ps
+   * - setup, shift mode, SS
+     - +285.9 ps
+     - +285.9 ps
+   * - clock insertion delay and skew, SS
+     - 256.5 ps, 40.1 ps
+     - 256.5 ps, 40.1 ps
+
+You build release 2.1 with ``make final`` followed by ``make eco2``, and
+its views with ``make eco2-handoff``. Its sign-off configuration is
+``signoff/lowick_lb_eco2.toml``.
+
 Earlier releases
 ----------------
 
