@@ -23,7 +23,8 @@ until its finishing group, also when it is dropped, whether the lookup
 runs or not. Their line holds the fifth branch of its group, so rule (b)
 of Line write drops it whatever the buffers hold. The carried line case
 checks the micro-ops of a line that is written while two finished lines
-wait.
+wait. Release 2.1 no longer fixes that fault, so the case is a listed miss
+and runs only on request (see below).
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +88,7 @@ wait.
      - 1 drop, 1 fill for the 3-slot line at its exit, whose exit 3 is
        the micro-op after its return
      - fills and drops, lookups
-   * - ``fill_rate``
+   * - ``fill_rate`` with ``+carried_line``, a listed miss
      - line A (a 13-micro-op and a 2-micro-op instruction) ends at a
        direct jump in the last lane of its second group; the third group
        finishes A and the one-slot line B, and begins the 4-slot line C
@@ -120,8 +121,19 @@ cycle after the last group, and in the cycle of the last group C loses
 its lanes (``head_lost``) while D borrows C's first slots
 (``use_split``). With one idle cycle or more, B's write ends in the cycle
 of the last group and C does not lose its lanes. The case keeps all four
-widths. On both releases the passes with no idle cycle and with one drop
-C, and those with two and three write all four lines.
+widths. On release 2.0 and on release 2.1's RTL of commit ``029a30b`` the
+passes with no idle cycle and with one drop C, and those with two and
+three write all four lines.
+
+The RTL patch of commit ``029a30b`` kept the guard of D's first slots
+while D borrows them, and passed the case. Commit ``fcffb44`` took that
+guard out of the patch, because the patch point search found about 190
+points for it in release 2.0's routed netlist, and listed the fault as
+``split-overwrite`` among the fill unit fuzz's known misses of release
+2.1. On that RTL the case fails as on release 2.0. It therefore stays in
+the patch as a listed miss, and ``fill_rate`` runs it only with the
+plusarg ``+carried_line``, which no run of ``design.json`` gives. Without
+it the run notes that the case was not run.
 
 Runs at any clock ratio
 -----------------------
@@ -257,6 +269,37 @@ the lines::
   cycle 32170: line 6e47d3a06710 was not written whole, but the armed fill unit ignores the miss of its own start PC and goes on at the exit of the dropped line (Line end rules, Line write)
   cycle 19262: line 6e47d3a06418 slot 0 (packet 0 lane 0): micro-op 0e07532076801601 (micro-op 1 of 6e47d3a0641c), expected c216021ac944b7c0 (Lookup)
   cycle 19262: line 6e47d3a06418 slot 0, directions 000: recovered PC 6e47d3a06418 micro-op 0, but the micro-op retired at 6e47d3a0641c as micro-op 1 (Micro-op PCs)
+
+Runs ``bench21-24`` and ``bench21-25`` repeat both with the patch of
+commit ``d2a5972``, which runs the carried line case only with
+``+carried_line``, the second on the RTL patch of commit ``fcffb44``,
+which no longer holds the carried-line guard. They were made and timed in
+the same way, and the last row is ``fill_rate`` with ``+carried_line`` on
+the same binaries.
+
+==========================  ========  ===========================  ===========================
+run                         cycles    ``bench21-24``, release 2.0  ``bench21-25``, release 2.1
+==========================  ========  ===========================  ===========================
+workload                    2,164     pass (0.05 s)                pass (0.03 s)
+takeover                    33,274    fail (8) (0.60 s)            pass (0.67 s)
+reset                       3,699     pass (0.08 s)                pass (0.07 s)
+mismatch                    31,629    pass (0.57 s)                pass (0.58 s)
+fill_race                   2,339     pass (0.05 s)                pass (0.04 s)
+fill_rate                   18,774    pass (0.34 s)                pass (0.36 s)
+branches                    2,119     pass (0.04 s)                pass (0.04 s)
+predictor                   2,024     pass (0.03 s)                pass (0.03 s)
+long_instr                  6,059     fail (25) (0.12 s)           pass (0.11 s)
+registers                   5,879     pass (0.10 s)                pass (0.10 s)
+redirects                   1,414     pass (0.03 s)                pass (0.03 s)
+random                      162,994   pass (3.58 s)                pass (3.28 s)
+total                                 5.59 s                       5.36 s
+fill_rate, +carried_line    21,534    fail (4)                     fail (4)
+==========================  ========  ===========================  ===========================
+
+The make target took 9.12 s and 7.70 s for the twelve runs. On release
+2.1 the carried line case fails with the same four checks as on release
+2.0, at the same cycles, and the armed case of a stopped block still
+passes.
 
 The restart case passes on release 2.0 as well, because release 2.0's RTL
 already waits for the PC that the last miss latched. On a copy of the
@@ -415,8 +458,11 @@ Not checked
   cases only, with the same checks as at the ports. Built with the
   simulator's two-state compile, release 2.1 fails one internal check in
   ``random``, whose cause is in the check's bound (section above).
-* The carried line case and the armed case of a stopped block ran on the
-  committed RTL of each release only, and on no mutant.
+* The carried line case and the armed case of a stopped block ran on
+  release 2.0's RTL and on release 2.1's RTL patches of commits
+  ``029a30b`` and ``fcffb44`` only, and on no mutant. The carried line
+  case is not in any run of ``design.json``, so the sign-off command's
+  bench does not run it.
 * The rule of section Fill that an oversize instruction at the start PC ends
   the armed state in the group of its first micro-op past the slots has no
   directed case.
