@@ -915,7 +915,7 @@ index a496cab..a54c0e2 100644
  int restart_index;
  int restart_rate;
 diff --git a/tb/lb_tb_tests.svh b/tb/lb_tb_tests.svh
-index 378cd16..e1021aa 100644
+index 378cd16..84353df 100644
 --- a/tb/lb_tb_tests.svh
 +++ b/tb/lb_tb_tests.svh
 @@ -940,19 +940,41 @@ task automatic purge_waiting();
@@ -1006,22 +1006,17 @@ index 378cd16..e1021aa 100644
    start_up();
  
    note("fill rate: three passes of a seven-line loop at eight micro-ops a cycle");
-@@ -1794,6 +1826,14 @@ task automatic test_fill_rate();
+@@ -1794,6 +1826,9 @@ task automatic test_fill_rate();
  
    // Case: a carried line's branch in lane 6
    lane_six_case();
 +
 +  // Case: a carried line that overflows in its turn while two lines wait
-+  // Run it only on request, because the patched fill unit still overwrites the carried line's
-+  // first slots, a listed miss that would fail every run of fill_rate.
-+  if ($test$plusargs("carried_line"))
-+    split_over_cases();
-+  else
-+    note("fill rate: carried line case not run, a listed miss (+carried_line runs it)");
++  split_over_cases();
  endtask
  
  // Check predictor updates for every branch count and mismatch
-@@ -1931,6 +1971,12 @@ task automatic test_long_instr();
+@@ -1931,6 +1966,12 @@ task automatic test_long_instr();
    max_cycles = 4000;
    prog_long();
    prog_rest();
@@ -1034,7 +1029,7 @@ index 378cd16..e1021aa 100644
    start_up();
    for (int i = 0; i < 13; i++)
      x[i] = at(BASE_LONG, i);
-@@ -1996,6 +2042,9 @@ task automatic test_long_instr();
+@@ -1996,6 +2037,9 @@ task automatic test_long_instr();
    forbid_miss = 0;
    enter_miss(NOWHERE);
    check_counters();
@@ -1044,7 +1039,7 @@ index 378cd16..e1021aa 100644
  endtask
  
  // Check the registers and enables
-@@ -2006,6 +2055,7 @@ task automatic test_registers();
+@@ -2006,6 +2050,7 @@ task automatic test_registers();
    int t;
    max_cycles = 9000;
    prog_loop();
@@ -1052,7 +1047,7 @@ index 378cd16..e1021aa 100644
    start_up();
  
    // Read the reset values
-@@ -2180,6 +2230,9 @@ task automatic test_registers();
+@@ -2180,6 +2225,9 @@ task automatic test_registers();
    forbid_miss = 0;
    enter_miss(NOWHERE);
    clear_counters();
