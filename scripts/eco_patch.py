@@ -521,12 +521,21 @@ def choose_site(args, netlist, rectifier, net, want, values, mask, pool, genlib,
         variables = ["old"] + [f"d{place}" for place in range(len(divisors))]
         for bits in range(2 ** len(variables)):
             entries.setdefault(bits, bits & 1)
-        try:
-            trial = map_patch(work / "sites", None, {name: None for name in variables},
-                              {"y": table_code(entries, variables)}, None, genlib, None)
-        except logic.LogicError as error:
-            logic.say(f"patch: point {net} skips a site: {error}")
-            continue
+        same = [place for place in range(1, len(variables))
+                if all(value == (bits >> place) & 1 for bits, value in entries.items())]
+        if same and site["kind"] == "pin" and not divisors[same[0] - 1].startswith("term:"):
+            # Rewire the pin to a released net that already holds its new value
+            divisors = [divisors[same[0] - 1]]
+            entries = {bits: (bits >> 1) & 1 for bits in range(4)}
+            trial = []
+            site = dict(site, rewire=divisors[0])
+        else:
+            try:
+                trial = map_patch(work / "sites", None, {name: None for name in variables},
+                                  {"y": table_code(entries, variables)}, None, genlib, None)
+            except logic.LogicError as error:
+                logic.say(f"patch: point {net} skips a site: {error}")
+                continue
         cost = (len(trial), site["depth"], len(divisors))
         where = f"pin {site['cell']}.{site['pin']}" if site["kind"] == "pin" else f"net {net}"
         logic.say(f"patch: point {net} at {where} reads {', '.join(divisors) or 'nothing more'}, {len(trial)} gates")
@@ -960,6 +969,8 @@ def main():
         instances.append(f"{term['top']} u_{term['name']} ({connections}, .{term['output']}({term['name']}));")
     outputs, site_of = {}, {}
     for number, site in enumerate(sites):
+        if "rewire" in site:
+            continue
         old_net = f"{args.prefix}{site['net']}_old" if site["kind"] == "net" else site["net"]
         variables = [input_for(old_net)] + [name[5:] if name.startswith("term:") else input_for(name)
                                             for name in site["divisors"]]
@@ -1088,6 +1099,9 @@ def write_patch_results(args, out, netlist, places, spares, gates, inputs, site_
     for name, site in site_of.items():
         if site["kind"] == "pin":
             lines.append(f"connect\t{site['cell']}\t{site['pin']}\t{net_name[name]}")
+    for site in sites:
+        if "rewire" in site:
+            lines.append(f"connect\t{site['cell']}\t{site['pin']}\t{site['rewire']}")
     (out / "connections.tsv").write_text("\n".join(lines) + "\n")
 
     # Gate, point and site tables
