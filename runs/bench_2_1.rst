@@ -23,8 +23,8 @@ until its finishing group, also when it is dropped, whether the lookup
 runs or not. Their line holds the fifth branch of its group, so rule (b)
 of Line write drops it whatever the buffers hold. The carried line case
 checks the micro-ops of a line that is written while two finished lines
-wait. Release 2.1 no longer fixes that fault, so the case is a listed miss
-and runs only on request (see below).
+wait. Release 2.1 no longer fixes that fault, so the case fails on it
+and is a listed miss (see below).
 
 .. list-table::
    :header-rows: 1
@@ -130,10 +130,12 @@ while D borrows them, and passed the case. Commit ``fcffb44`` took that
 guard out of the patch, because the patch point search found about 190
 points for it in release 2.0's routed netlist, and listed the fault as
 ``split-overwrite`` among the fill unit fuzz's known misses of release
-2.1. On that RTL the case fails as on release 2.0. It therefore stays in
-the patch as a listed miss, and ``fill_rate`` runs it only with the
-plusarg ``+carried_line``, which no run of ``design.json`` gives. Without
-it the run notes that the case was not run.
+2.1. On that RTL the case fails as on release 2.0. It stays in
+``fill_rate`` and fails there, and ``signoff/pending`` lists that run, the
+gate-level runs of it and the mutant draw that its failure stops. Commit
+``d2a5972`` had made the case run only with the plusarg
+``+carried_line``, and commit ``4dce12a`` runs it in every ``fill_rate``
+again, because a failing case stays in the runs.
 
 Runs at any clock ratio
 -----------------------
@@ -271,7 +273,7 @@ the lines::
   cycle 19262: line 6e47d3a06418 slot 0, directions 000: recovered PC 6e47d3a06418 micro-op 0, but the micro-op retired at 6e47d3a0641c as micro-op 1 (Micro-op PCs)
 
 Runs ``bench21-24`` and ``bench21-25`` repeat both with the patch of
-commit ``d2a5972``, which runs the carried line case only with
+commit ``d2a5972``, which ran the carried line case only with
 ``+carried_line``, the second on the RTL patch of commit ``fcffb44``,
 which no longer holds the carried-line guard. They were made and timed in
 the same way, and the last row is ``fill_rate`` with ``+carried_line`` on
