@@ -80,14 +80,17 @@ $(ECO2_METHOD_FILE): FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco2: method $(ECO2_METHOD)"; fi
 
 # Write the connection list
-# The patch point search writes the list of rewired spares. The all-layer
+# The list of rewired spares that release 2.1 signed off is committed as
+# eco/fill_line_end_spares.tsv, because the patch point search
+# (make eco2-logic-patch) does not repeat it exactly: a search from the
+# matches of eco/eco2_logic.mk ended unproved in a repeat. The all-layer
 # method turns each spare into a new SLVT cell, because the rewired spares
 # missed setup at SS by 509 ps (run eco2-1). The trial lists change no
 # function: set ECO2_CONNECT_COMMAND to the command that writes $@, and
 # ECO2_CONNECT_INPUTS to what it reads, to run one.
 ECO2_TRIAL           = $(if $(filter all_layer,$(ECO2_METHOD)),eco/eco2_all_layer_trial.tsv,eco/eco2_trial.tsv)
 ECO2_CONNECTIONS    ?= $(ECO2_DIR)/connections.tsv
-ECO2_SPARE_LIST     ?= $(ECO2_LOGIC_DIR)/patch/connections.tsv
+ECO2_SPARE_LIST     ?= eco/fill_line_end_spares.tsv
 ECO2_CONNECT_INPUTS ?= $(if $(filter all_layer,$(ECO2_METHOD)),$(ECO2_SPARE_LIST) scripts/eco_new_cells.py,$(ECO2_SPARE_LIST))
 ECO2_CONNECT_COMMAND ?= $(if $(filter all_layer,$(ECO2_METHOD)),$(PYTHON) scripts/eco_new_cells.py $(ECO2_SPARE_LIST) \
   --def $(ECO2_BASE)/results/final.def --vt SL --out $@,cp $(ECO2_SPARE_LIST) $@)
