@@ -10,10 +10,15 @@ touched nets are routed again.
 
 Release 1.1 added register 8 (``drops``) to release 1.0 in this way.
 Release 2.1 changes only combinational logic of the fill unit, so its ECO
-is metal-only: spare cells that release 2.0 placed at the floorplan take
-the new gates, and only metal and vias change. Where the change needs more
-gates or other cell types than the spares offer, the same step runs as an
-all-layer ECO that adds new cells in free sites.
+was planned as metal-only: spare cells that release 2.0 placed at the
+floorplan take the new gates, and only metal and vias change. Where the
+change needs more gates or other cell types than the spares offer, or
+misses timing on them, the same step runs as an all-layer ECO that adds
+new cells in free sites. Release 2.1 took that method: its rewired spares
+missed setup at SS by 509 ps (run ``eco2-1``), and ``make eco2-final``
+turns each spare of the committed list ``eco/fill_line_end_spares.tsv``
+into a new SLVT cell (``scripts/eco_new_cells.py``), as the run record
+"Release 2.1" in ``runs/`` describes.
 
 Release 2.1, metal-only
 -----------------------
@@ -239,14 +244,11 @@ removed 6 fillers and added 2, and the check gave ``cells_added`` 2,
 ``cells_removed`` 0 and ``cells_moved`` 0 with its placement item passed.
 The goal ``cells_removed = 0`` therefore holds for fillers under new cells.
 
-Note that the table's ``except = ["eco2_*"]`` only matches the clock pins
-of new registers, which this method never adds. With no such change the
-frozen check fails its ``listed`` item ("1 frozen.except names that match
-no change"), as it did in ``eco2-all-1``. A probe run on the same build,
-with a copy of the table that left out the ``except`` and allowed 2 added
-cells, passed the frozen check and the three cell goals. The goal
-``cells_added = 0`` fails for any new cell. Both must be settled in the
-table, with the stated cell count, before an all-layer closing run.
+An ``except = ["eco2_*"]`` in the table would only match the clock pins
+of new registers, which this method never adds, and the frozen check
+fails such an unmatched entry ("1 frozen.except names that match no
+change"), as it did in ``eco2-all-1``. The table therefore has none, and
+its goal ``cells_added`` holds the connection list's 48 new cells.
 
 Release 1.1 scripts
 -------------------
