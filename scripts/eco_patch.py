@@ -506,6 +506,10 @@ def choose_site(args, netlist, rectifier, net, want, values, mask, pool, genlib,
     """
     options = [{"kind": "net", "net": net, "output": net, "want": want, "care": mask, "depth": 0}]
     options += pin_sites(rectifier, netlist, net, want, mask, 2, values)
+
+    def pool_loop(site):
+        return rectifier.downstream([f"net:{site['output']}"]) | {f"net:{site['output']}"}
+
     best = None
     for site in options:
         if site["kind"] == "net":
@@ -515,7 +519,18 @@ def choose_site(args, netlist, rectifier, net, want, values, mask, pool, genlib,
             cell = site["cell"]
             old = values[f"net:{site['net']}"]
         candidates = [item for item in pool(cell, site["net"], site["output"])]
-        divisors, entries = resubstitute(old, site["want"], site["care"], candidates, mask, limit=args.divisors)
+        divisors, entries = None, None
+        if site["kind"] == "pin" and site["want"] & site["care"] in (0, site["care"]):
+            # Tie a pin whose value no longer matters to another input of its
+            # own cell that holds the wanted value wherever the pin counts.
+            constant = site["care"] if site["want"] & site["care"] else 0
+            for pin, source in sorted(netlist.cells[site["cell"]][1].items()):
+                if pin != site["pin"] and f"net:{source}" in values and f"net:{source}" not in pool_loop(site) \
+                        and values[f"net:{source}"] & site["care"] == constant:
+                    divisors, entries = [source], {bits: (bits >> 1) & 1 for bits in range(4)}
+                    break
+        if entries is None:
+            divisors, entries = resubstitute(old, site["want"], site["care"], candidates, mask, limit=args.divisors)
         if entries is None:
             continue
         variables = ["old"] + [f"d{place}" for place in range(len(divisors))]
