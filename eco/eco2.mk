@@ -80,10 +80,11 @@ $(ECO2_METHOD_FILE): FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco2: method $(ECO2_METHOD)"; fi
 
 # Write the connection list
-# The list of rewired spares that release 2.1 signed off is committed as
-# eco/fill_line_end_spares.tsv, because the patch point search
-# (make eco2-logic-patch) does not repeat it exactly: a search from the
-# matches of eco/eco2_logic.mk ended unproved in a repeat. The all-layer
+# The list of rewired spares of run eco2-4 is committed as
+# eco/fill_line_end_spares.tsv, written by the patch point search of that
+# time. The search has changed since (make eco2-logic-patch now rewires the
+# armed_end point without a gate and gives 45 gates), so the committed list
+# keeps the layout that the sign-off read. The all-layer
 # method turns each spare into a new SLVT cell, because the rewired spares
 # missed setup at SS by 509 ps (run eco2-1). The trial lists change no
 # function: set ECO2_CONNECT_COMMAND to the command that writes $@, and
