@@ -298,6 +298,17 @@ control. They are placed with the floorplan and kept through the flow, and
 their count is given in the integration notes ("Lowick-LB integration
 notes").
 
+Release 2.1 changes the fill unit's line end rules as a functional ECO on
+release 2.0's layout. The change is combinational and lies on the fill
+unit's control cone, which keeps 30 to 40 ps of setup at SS in release
+2.0. The patch adds six to eight gate levels after that cone's latest
+signals, which the spare cells (RVT, smallest drive, fixed places) cannot
+carry: rewired spares miss the period by about 510 ps, and new SLVT cells
+in free sites by about 240 ps. Release 2.1 therefore uses new cells, as
+the all-layer method of the ECO allows, and still misses setup. A
+timing-closed version of the change needs the fill unit's control cone
+synthesized again with the new terms inside it, in a new layout.
+
 Power
 -----
 
