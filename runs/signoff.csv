@@ -35,3 +35,21 @@ lowick_lb_eco1,setup_slack_ns,0.006116
 lowick_lb_eco1,synth_cells,37163
 lowick_lb_eco1,timed_endpoints,30194
 lowick_lb_eco1,wire_length_um,622944
+lowick_lb_eco2,bench_cycles,2164
+lowick_lb_eco2,bench_first_packet_cycles,6
+lowick_lb_eco2,bench_line_slots,16
+lowick_lb_eco2,bench_loop_uops_per_cycle,8
+lowick_lb_eco2,cell_area_um2,6400.68
+lowick_lb_eco2,core_area_um2,25471.4
+lowick_lb_eco2,die_area_um2,27188.2
+lowick_lb_eco2,excepted_endpoints,976
+lowick_lb_eco2,exceptions,14
+lowick_lb_eco2,hold_slack_ns,0.011118
+lowick_lb_eco2,loop_uops_per_slot,0.5
+lowick_lb_eco2,max_delays_ns,1
+lowick_lb_eco2,period_ns,1
+lowick_lb_eco2,power_mw,137.029
+lowick_lb_eco2,setup_slack_ns,-0.241676
+lowick_lb_eco2,synth_cells,39609
+lowick_lb_eco2,timed_endpoints,31330
+lowick_lb_eco2,wire_length_um,599039
