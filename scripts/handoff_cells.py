@@ -14,7 +14,7 @@ STAGES = {
     "5_4_eco": "post-route ECO",
     "6_final": "final database",
     "eco1": "release 1.1 functional ECO, with its repairs",
-    "eco2": "release 2.1 metal-only ECO, spare cells rewired",
+    "eco2": "release 2.1 ECO, all-layer method, 48 new cells",
 }
 
 
