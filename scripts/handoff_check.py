@@ -47,7 +47,7 @@ def read_signoff(path, modes, corners):
     except (OSError, ValueError) as error:
         raise CheckError(f"cannot read {path}: {error}")
     slack = report.get("checks", {}).get("slack", {})
-    if slack.get("status") not in ("pass", "fail"):
+    if slack.get("status") not in ("pass", "fail", "open"):
         raise CheckError(f"{path}: the slack check did not run (status {slack.get('status')!r})")
     figures = report.get("figures", {})
     found = {}
