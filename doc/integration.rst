@@ -101,9 +101,12 @@ region.
      - 256.5 ps, 40.1 ps
      - 256.5 ps, 40.1 ps
 
-You build release 2.1 with ``make final`` followed by ``make eco2``, and
-its views with ``make eco2-handoff``. Its sign-off configuration is
-``signoff/lowick_lb_eco2.toml``.
+You build release 2.1 with ``make final`` followed by ``make
+eco2-final``, and its views with ``make eco2-handoff`` in
+``build/eco2/handoff``. They are the views of release 2.0 made from the
+ECO's database, and ``make eco2-handoff-check`` found them within 0.84 ps
+of the sign-off slack in both modes at both corners. Its sign-off
+configuration is ``signoff/lowick_lb_eco2.toml``.
 
 Earlier releases
 ----------------
