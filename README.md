@@ -137,7 +137,11 @@ Closed for release 2.1 (records in `runs/`, the review table in
 * The metal-only method tried first, with its pre-route hop table; the
   all-layer method taken when the rewired spares missed setup by 509 ps,
   as the plan allows (F1); both frozen tables, the all-layer one used.
-* The ECO's timing and the clock check on the hand-off extraction.
+* The ECO's timing and the clock check on the hand-off extraction, and
+  release 2.1's hand-off views, within 0.84 ps of the sign-off slack
+  (`make eco2-handoff-check`). Their GDS is that of a second make of the
+  signed DEF, whose merge wrote different bytes than the one that
+  `signoff-eco2` read.
 * `chain_hit` proved by its block from the first clock edge on, with a
   harness whose clock is shown to toggle; `read_fill`'s unit proof mended
   for 2.0's lookup (`runs/unit_proofs.rst`).
