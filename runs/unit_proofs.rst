@@ -179,8 +179,8 @@ the test that the lanes between a direct jump at the start PC and a later
 lane are all jumps or invalid. Its unit proof had stayed undecided since
 release 1.0. These runs used the RTL of release 2.0 (``rtl/`` unchanged
 since ``eaaf2a6``) with the prover files of commit ``0dfb557``, and at most
-three threads. The targets and the proof method are described in
-``tools/eqcheck/mutants/README.rst``.
+three threads. The targets and the proof method are described in the
+mutant proofs' README under ``tools/``.
 
 The harness clock
 -----------------
