@@ -95,9 +95,10 @@ set_max_delay 1000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # Scan ports
-# Give the scan ports the south edge's functional budget, because the last
-# flop of each stitched chain drives a scan output in this mode too. No
-# scan input path is live while scan_en is held low.
+# Give the core_clk chains' scan ports the east edge's functional budget and
+# the reg_clk chain's the south edge's, because the last flop of each
+# stitched chain drives a scan output in this mode too. No scan input path
+# is live while scan_en is held low.
 set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_edge -max 400 $scan_core_in
