@@ -29,12 +29,6 @@ include tools/unit_proofs.mk
 include flow/flow.mk
 include flow/handoff.mk
 
-# Release 2.1 metal-only ECO
-include tools/eco2_logic.mk
-include eco/eco2_logic.mk
-include eco/eco2.mk
-include eco/eco2_signoff.mk
-
 # Continuous integration
 ci:
 	scripts/ci.sh

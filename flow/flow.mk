@@ -383,31 +383,24 @@ outline: $(FLOW_RESULTS)/1_synth.odb $(FLOW_WORK)/settings.txt
 	  $(PNR_EXE) -no_init -exit flow/outline.tcl
 
 # Sign-off
-# The whole run: the flow to GDS from the committed files, release 2.1's
-# ECO on that layout, the sign-off command on both releases side by side,
-# then the project's own checks of each. Every part runs even when an
+# The whole run: the flow to GDS from the committed files, the sign-off
+# command, then the project's own checks. Every part runs even when an
 # earlier one fails, and the target fails if any did.
 SIGNOFF_OUT  ?= $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_JOBS ?= $(THREADS)
-# --record writes release 2.1's figures to runs/signoff.csv, and
-# SIGNOFF_FLAGS_2_0 takes flags for release 2.0's run
 SIGNOFF_FLAGS ?=
-SIGNOFF_FLAGS_2_0 ?=
 .PHONY: signoff
 signoff: final
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@status=0; \
 	echo "signoff: signoff/$(DESIGN).toml, log in $(SIGNOFF_OUT).log"; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_2_0) --out $(SIGNOFF_OUT) \
-	  > $(SIGNOFF_OUT).log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory eco2-signoff-run || status=1; \
-	wait $$base || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) \
+	  > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	tail -n 1 $(SIGNOFF_OUT).log; \
-	for check in clock-check floorplan-check scan-shift reset-xcheck fill-fuzz-long lockstep; do \
+	for check in clock-check floorplan-check scan-shift reset-xcheck fill-fuzz-long lockstep-long; do \
 	  echo "signoff: make $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory eco2-own-checks || status=1; \
 	exit $$status
 
 # Draw the floorplan with the units and pins

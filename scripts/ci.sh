@@ -75,32 +75,9 @@ signoff_step() {
     [ $status -eq 0 ] && grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)" "$log"
 }
 
-# Release 2.1 steps: the patched copy's bench, coverage and mutants, its
-# fill unit fuzz and lockstep check, its synthesis and early check
-eco2_function() {
-    make eco2-src && signoff_step "$out/eco2-function.out" \
-        signoff run signoff/lowick_lb_eco2.toml -D build="$build" --only lock,design,bench,coverage,mutants \
-        --out "$out/eco2-function"
-}
-eco2_fill_fuzz() {
-    make fill-fuzz-2.1
-}
-eco2_lockstep() {
-    make lockstep-2.1 && make lockstep-2.1-cases
-}
-eco2_synth() {
-    make eco2-synth
-}
-eco2_early() {
-    signoff_step "$out/eco2-early.out" \
-        signoff run signoff/lowick_lb_eco2.toml -D build="$build" --early "$build/eco2/synth/lowick_lb.v" \
-        --out "$out/eco2-early"
-}
-
 # Model and own checks
 chain_pids=""
 chain_steps=""
-background release-2.1 eco2-function eco2-fill-fuzz eco2-lockstep eco2-synth eco2-early
 step model python3 -m pytest -q -p no:cacheprovider model
 step fill-fuzz make fill-fuzz
 step cell-cases make cell-cases
