@@ -160,7 +160,9 @@ if {[failing_endpoints min slow] + [failing_endpoints min fast] > 0} {
   # Offer the hold cells to the hold repair alone, as at global routing
   set hold_cells [get_lib_cells $::env(FLOW_HOLD_CELLS)]
   unset_dont_use $hold_cells
+  keep_port_nets 0
   repair_timing_helper -hold
+  keep_port_nets 1
   set_dont_use $hold_cells
 }
 puts "eco: repairs done ([elapsed])"

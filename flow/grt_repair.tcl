@@ -20,7 +20,9 @@ repair_setup_with_slvt
 proc repair_hold_with_hold_cells {} {
   set hold_cells [get_lib_cells $::env(FLOW_HOLD_CELLS)]
   unset_dont_use $hold_cells
+  keep_port_nets 0
   repair_timing_helper -hold
+  keep_port_nets 1
   set_dont_use $hold_cells
 }
 repair_hold_with_hold_cells

@@ -14,12 +14,7 @@ proc repair_setup_with_slvt {} {
   # check fails, so the signal nets at the ports are left as buffer_ports
   # made them. The supply nets stay free, because global_connect does not
   # join the fill cells to a dont_touch net.
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getSigType] ni {POWER GROUND} && $net ne "NULL"} {
-      $net setDoNotTouch 1
-    }
-  }
+  keep_port_nets 1
 
   repair_timing_helper -setup
   set slvt_cells [get_lib_cells $::env(FLOW_SETUP_CELLS)]
@@ -41,4 +36,17 @@ proc repair_setup_with_slvt {} {
     }
   }
   puts [format "setup repair: %d of %d cells SLVT (%.2f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+}
+
+# Lock or free the signal nets at the ports
+# Hold repair frees them, because a few input ports drive a register with
+# no buffer between, and a hold buffer there is the only repair (run
+# base-2.2). Inserting a buffer keeps the port buffered.
+proc keep_port_nets {keep} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ni {POWER GROUND} && $net ne "NULL"} {
+      $net setDoNotTouch $keep
+    }
+  }
 }
