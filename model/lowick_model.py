@@ -1,6 +1,7 @@
 # Lowick-LB reference model
 
 from dataclasses import dataclass, field
+from functools import partial
 
 SLOTS = 16
 WAYS = 4
@@ -27,9 +28,11 @@ COUNTED_DROPS = ("buffers full", "branch ring")
 # Release 2.1 restarts after invalidate-all at the PC that the last miss or
 # redirect latched, and keeps an oversize line armed until the first micro-op
 # past the slots. Release 2.0 restarts at the PC of the last resync and ends
-# the armed state at the oversize instruction's first micro-op.
-RELEASES = ("2.0", "2.1")
-RELEASE = "2.1"
+# the armed state at the oversize instruction's first micro-op. Release 2.2
+# uses the retire group sampled with a redirect, a taken miss or a takeover
+# before the event, and drops groups until the invalidate acknowledge falls.
+RELEASES = ("2.0", "2.1", "2.2")
+RELEASE = "2.2"
 
 # One tag probe, then the tag, metadata and slot writes on consecutive edges.
 # The next line is presented only after line_done, so writes do not overlap.
@@ -247,6 +250,7 @@ class Halt:
 @dataclass(frozen=True)
 class InvalidateAll:
     walk: int = SETS
+    handshake: int = 0
 
 
 @dataclass(frozen=True)
@@ -310,6 +314,11 @@ class Purge:
     walk_start: int
     ack: int
     written: int
+    end: int | None = None
+
+    def __post_init__(self):
+        if self.end is None:
+            self.end = self.ack
 
 
 @dataclass
@@ -360,6 +369,8 @@ class FillUnit:
         if release not in RELEASES:
             raise ValueError(f"release {release!r} is not one of {', '.join(RELEASES)}")
         self.release = release
+        self.group_first = release == "2.2"
+        self.late_purge = release == "2.2"
         self.slot_count = slots
         self.write_cycles = write_cycles
         self.buffers = buffers
@@ -374,6 +385,7 @@ class FillUnit:
         self.ready_at = None
         self.walk_from = None
         self.held = None
+        self.deferred = []
         self.line = None
         self.ended = None
         self.overflow = None
@@ -391,42 +403,50 @@ class FillUnit:
     def run(self, stream):
         instructions = self._assemble(stream)
         for number, item in enumerate(stream):
-            if not isinstance(item, list):
-                self._event(item)
-                continue
-
-            # Drop groups until the core domain is ready
-            self._wake()
-            if self.ready_at is not None:
+            if isinstance(item, list):
+                self._group(item, number, instructions)
+                self._apply_deferred()
                 self.cycle += 1
-                continue
-
-            # Drop groups until the invalidate walk ends
-            if self.purge_until is not None:
-                if self.cycle < self.purge_until:
-                    self.cycle += 1
-                    continue
-                self.purge_until = None
-                self.armed = self.start_pc is not None
-                self.mode = "wait" if self.armed else "idle"
-
-            # Mark the fifth and later branches of the group
-            branches = [lane for lane, uop in enumerate(item) if uop.kind == COND]
-            self.ring_lost = set(branches[RING:])
-
-            # One retire group per cycle
-            for lane, uop in enumerate(item):
-                instruction, first = instructions[number, lane]
-                if self._take(uop, instruction, first, item, lane):
-                    break
-            self.cycle += 1
+            else:
+                self._event(item)
+        self._apply_deferred()
 
         return FillResult(self.lines, self.dropped, self.resyncs,
                           self.ended, self.line, self.purges, self.resets,
                           self.drop_log)
 
+    def _group(self, item, number, instructions):
+        # Drop groups until the core domain is ready
+        self._wake()
+        if self.ready_at is not None:
+            return
+
+        # Drop groups until the purge ends
+        if self.purge_until is not None:
+            if self.cycle < self.purge_until:
+                return
+            self.purge_until = None
+            self.armed = self.start_pc is not None
+            self.mode = "wait" if self.armed else "idle"
+
+        # Mark the fifth and later branches of the group
+        branches = [lane for lane, uop in enumerate(item) if uop.kind == COND]
+        self.ring_lost = set(branches[RING:])
+
+        # One retire group per cycle
+        for lane, uop in enumerate(item):
+            instruction, first = instructions[number, lane]
+            if self._take(uop, instruction, first, item, lane):
+                break
+
     def _event(self, item):
         self._wake()
+        if self.group_first and self.ready_at is None and isinstance(item, (Redirect, Miss, Takeover)):
+            self._defer(item)
+            return
+
+        # Take the deferred events of this edge before any other event
+        self._apply_deferred()
         if isinstance(item, CoreReset):
             self._core_reset(item.hold, item.walk)
         elif isinstance(item, RegisterReset):
@@ -434,31 +454,61 @@ class FillUnit:
         elif self.ready_at is not None:
             self._event_not_ready(item)
         elif isinstance(item, Redirect):
-            write = self.cancellable
-            if write is not None and write[0] == self.cycle:
-                self._cancel_write(*write[1:])
-            self._latch(item.pc)
+            self._redirect(item.pc)
         elif isinstance(item, Miss):
-            if self.armed and item.pc & PC_MASK == self.start_pc:
-                self.stopped = True
-            else:
-                self._latch(item.pc)
+            self._miss(item.pc, self._miss_taken(item.pc))
         elif isinstance(item, Takeover):
-            self.stopped = False
-            if not self.armed:
-                self._drop_partial("takeover")
-                self.mode = "idle"
+            self._takeover()
         elif isinstance(item, Halt):
             self._drop_partial("halt")
             self.mode = "idle"
             self.armed = False
             self.stopped = False
         elif isinstance(item, InvalidateAll):
-            self._invalidate(item.walk)
+            self._invalidate(item.walk, item.handshake)
         elif isinstance(item, ClearDrops):
             self.drop_log.append((self.cycle, "clear"))
         else:
             raise TypeError(f"unknown stream item {item!r}")
+
+    def _defer(self, item):
+        # Decide on a miss from the state before the group
+        if isinstance(item, Miss):
+            self.deferred.append(partial(self._miss, item.pc, self._miss_taken(item.pc)))
+        elif isinstance(item, Redirect):
+            self.deferred.append(partial(self._redirect, item.pc))
+        else:
+            self.deferred.append(self._takeover)
+
+    def _apply_deferred(self):
+        deferred, self.deferred = self.deferred, []
+        for action in deferred:
+            action()
+
+    def _miss_taken(self, pc):
+        return not (self.armed and pc & PC_MASK == self.start_pc)
+
+    def _miss(self, pc, taken):
+        if taken:
+            self._latch(pc)
+            return
+
+        # Seek the start PC again if the group at the miss ended the armed line while the lookup ran
+        self.stopped = True
+        if self.mode == "idle" and self.start_pc is not None:
+            self.mode = "wait"
+
+    def _redirect(self, pc):
+        write = self.cancellable
+        if write is not None and write[0] == self.cycle:
+            self._cancel_write(*write[1:])
+        self._latch(pc)
+
+    def _takeover(self):
+        self.stopped = False
+        if not self.armed:
+            self._drop_partial("takeover")
+            self.mode = "idle"
 
     def _event_not_ready(self, item):
         # Ignore a redirect in reset and hold the last one of the walk
@@ -508,10 +558,12 @@ class FillUnit:
         line.written = None
         self.dropped.append((line, "invalidate"))
         walk = purge.ack - purge.walk_start
+        handshake = purge.end - purge.ack
         purge.written -= 1
         purge.walk_start = min(purge.walk_start, self.cycle)
         purge.ack = purge.walk_start + walk
-        self.purge_until = purge.ack
+        purge.end = purge.ack + handshake
+        self.purge_until = purge.end
 
     def _latch(self, pc):
         self._drop_partial("redirect")
@@ -521,7 +573,7 @@ class FillUnit:
         self.armed = True
         self.stopped = True
 
-    def _invalidate(self, walk):
+    def _invalidate(self, walk, handshake):
         # Let the write in progress end, drop the lines not yet begun
         begun = [write for write in self.writes if write[0] < self.cycle]
         waiting = [write for write in self.writes if write[0] >= self.cycle]
@@ -537,8 +589,12 @@ class FillUnit:
             self.start_pc = self.home_pc
         self.armed = False
         self.mode = "purge"
-        self.purge_until = walk_start + walk
-        purge = Purge(self.cycle, walk_start, self.purge_until, len(self.lines))
+
+        # Release 2.2 drops groups until the core domain sees the acknowledge fall
+        ack = walk_start + walk
+        end = ack + handshake if self.late_purge else ack
+        purge = Purge(self.cycle, walk_start, ack, len(self.lines), end)
+        self.purge_until = end
         self.purges.append(purge)
 
         # Let a redirect at the next edge cancel a write probing in this cycle

@@ -31,6 +31,11 @@ def same_set_pcs(count, index=0):
     return [pc_from(tag, index) for tag in range(1, count + 1)]
 
 
+def own_edge(release):
+    # Give events an edge without a group, because release 2.2 uses that group first
+    return [[]] if release == "2.2" else []
+
+
 # Index hash, tag and SRAM words
 
 def test_index_and_tag():
@@ -132,11 +137,30 @@ def test_fill_starts_at_instruction_boundary():
          uop(0x204, RETURN),
          uop(0x300)],
     ]
-    result = fill(stream, None)
+    result = fill(stream, None, release="2.1")
     assert len(result.lines) == 1
     line = result.lines[0]
     assert summary(line) == (0x200, 3, 0x300, "return")
     assert line.slots == values(0x200, 2) + values(0x204, 1)
+
+
+@pytest.mark.parametrize("release", RELEASES)
+def test_boundary_tracked_through_reset_walk(release):
+    head = 0x5000
+    first, second = uop(head, eoi=False, number=0), uop(head, number=1)
+    back = uop(head + 4, RETURN)
+
+    # Split the instruction at the loop head across the end of the reset walk
+    stream = [[uop(0x100)], CoreReset(hold=5, walk=32)]
+    stream += [[] for _ in range(10)] + [Redirect(head)] + [[] for _ in range(25)]
+    stream += [[first], [], [second, back, first, second, back, first, second, back], []]
+    result = fill(stream, None, release=release)
+    assert result.resets == [Reset(cycle=1, ready=38, written=0)]
+
+    # Start the line at the head's first micro-op of the next pass
+    assert [summary(line) for line in result.lines] == [(head, 3, head, "return")]
+    assert result.lines[0].slots == values(head, 2) + values(head + 4, 1)
+    assert result.lines[0].opened == 38
 
 
 def test_fill_starts_mid_group():
@@ -600,7 +624,7 @@ def test_redirect_drops_partial_line():
     stream = [[uop(0x100), uop(0x104, RETURN), uop(0x200), uop(0x204)],
               Redirect(0x500),
               [uop(0x208), uop(0x500), uop(0x504, RETURN), uop(0x600)]]
-    result = fill(stream, 0x100)
+    result = fill(stream, 0x100, release="2.1")
     assert [summary(line) for line in result.lines] == [
         (0x100, 2, 0x200, "return"),
         (0x500, 2, 0x600, "return"),
@@ -611,7 +635,7 @@ def test_redirect_drops_partial_line():
 
 def test_redirect_drops_line_without_exit():
     stream = [[uop(0x100), uop(0x104, RETURN)], Redirect(0x100), [uop(0x200)]]
-    result = fill(stream, 0x100)
+    result = fill(stream, 0x100, release="2.1")
     assert result.lines == []
     assert [(line.start_pc, reason) for line, reason in result.dropped] == [
         (0x100, "redirect")]
@@ -670,6 +694,66 @@ def test_slow_write_overruns_buffers():
         (8, "buffers full")]
 
 
+def carried_chain():
+    # Lines split before instructions that do not fit, the last one spanning three groups
+    sizes = [1] * 7 + [3, 2, 2, 2, 8, 4, 2, 1, 4, 4, 4, 4, 4, 4, 4, 2, 2, 1, 0, 3, 2, 1, 13, 3, 4]
+    uops = []
+    pc = 0x4BC38
+    for count in sizes:
+        if count == 0:
+            uops.append(uop(pc, JUMP))
+            pc = 0x4BCAC
+            continue
+        uops += [uop(pc, eoi=number == count - 1, number=number) for number in range(count)]
+        pc += 4
+    return retire_groups(uops[:88])
+
+
+@pytest.mark.parametrize("slots", [16, 12])
+@pytest.mark.parametrize("release", RELEASES)
+def test_carried_line_keeps_its_own_micro_ops(release, slots):
+    stream = carried_chain() + [[] for _ in range(20)]
+    assert len(stream[0]) == 8 and stream[0][7].pc == 0x4BC54 and len(stream) == 31
+    result = fill(stream, 0x4BC54, slots=slots, release=release)
+    if slots == 16:
+        assert [(line.start_pc, line.length) for line in result.finished()] == [
+            (0x4BC54, 9), (0x4BC64, 15), (0x4BC74, 16), (0x4BC84, 16), (0x4BC98, 1),
+            (0x4BCAC, 6), (0x4BCB8, 16)]
+        assert [line.cycle for line in result.finished()][-2:] == [10, 10]
+
+    # Check every finished line against the micro-ops retired from its start PC
+    retired = [item for group in stream for item in group]
+    for line in result.finished():
+        start = next(number for number, item in enumerate(retired)
+                     if item.pc == line.start_pc and item.value == uop_value(line.start_pc, 0))
+        own = [item.value for item in retired[start:] if item.kind != JUMP][:line.length]
+        assert line.slots == own, hex(line.start_pc)
+
+    # Deliver the line at 0x4BCB8 whole, or miss it
+    cache = LoopCache()
+    replay(cache, result)
+    found = cache.lookup(0x4BCB8, 0)
+    if found.hit:
+        assert found.line.slots[:13] == values(0x4BCB8, 13)
+        assert 0x4BCC0 not in [value & PC_MASK for value in found.line.slots]
+
+
+@pytest.mark.parametrize("release", RELEASES)
+def test_line_after_split_line_finished_by_same_group_is_written(release):
+    big = [uop(0x100, eoi=number == 11, number=number) for number in range(12)]
+    wide = [uop(0x104, eoi=number == 7, number=number) for number in range(8)]
+    tail = [uop(0x108, eoi=number == 2, number=number) for number in range(3)]
+    stream = [big[:8], big[8:] + wide[:4], wide[4:], tail + [uop(0x10C, JUMP)],
+              [uop(0x200), uop(0x204), uop(0x208, RETURN), uop(0x20C)], []]
+    result = fill(stream, 0x100, release=release)
+
+    # Finish the carried line at 0x104 and the whole line at 0x200 with group 4
+    assert [summary(line) for line in result.lines] == [
+        (0x100, 12, 0x104, "full"), (0x104, 11, 0x200, "jump"), (0x200, 3, 0x20C, "return")]
+    assert [line.cycle for line in result.lines] == [2, 4, 4]
+    assert result.dropped == [] and result.drops == 0
+
+
 # Armed fill after a takeover
 
 def test_takeover_while_waiting_keeps_armed_pc():
@@ -693,7 +777,7 @@ def test_takeover_while_building_completes_armed_line():
               Takeover(),
               [uop(0x3008, RETURN), uop(0x3100)],
               [uop(0x3104, RETURN), uop(0x3200)]]
-    result = fill(stream, 0x3000)
+    result = fill(stream, 0x3000, release="2.1")
     assert [summary(line) for line in result.lines] == [(0x3000, 3, 0x3100, "return")]
     assert (result.pending, result.partial, result.dropped) == (None, None, [])
 
@@ -714,7 +798,7 @@ def test_takeover_drops_later_line():
     stream = [[uop(0x3000), uop(0x3004, RETURN), uop(0x3100)],
               Takeover(),
               [uop(0x3104, RETURN), uop(0x3200)]]
-    result = fill(stream, 0x3000)
+    result = fill(stream, 0x3000, release="2.1")
     assert [summary(line) for line in result.lines] == [(0x3000, 2, 0x3100, "return")]
     assert [(line.start_pc, reason) for line, reason in result.dropped] == [
         (0x3100, "takeover")]
@@ -734,7 +818,8 @@ def test_armed_line_dropped_as_oversize_stops_fill():
 @pytest.mark.parametrize("release", RELEASES)
 def test_start_pc_at_jump_ends_armed_state(release):
     group = [uop(0x100, JUMP), uop(0x200), uop(0x204, RETURN), uop(0x208)]
-    stream = [Miss(0x100), Takeover(), group]
+    edge = own_edge(release)
+    stream = [Miss(0x100), Takeover()] + edge + [group]
     result = fill(stream, None, release=release)
 
     # The line at the jump holds no slot, so the running lookup leaves nothing to build
@@ -744,7 +829,7 @@ def test_start_pc_at_jump_ends_armed_state(release):
     assert result.drops == 0
 
     # Miss the jump again, which is a new start PC once the armed state has ended
-    result = fill(stream + [Miss(0x100), group, [uop(0x20C, RETURN)], [uop(0x300)]],
+    result = fill(stream + [Miss(0x100)] + edge + [group, [uop(0x20C, RETURN)], [uop(0x300)]],
                   None, release=release)
     assert [summary(line) for line in result.lines] == [
         (0x200, 2, 0x208, "return"),
@@ -760,7 +845,7 @@ def test_miss_of_armed_pc_changes_nothing():
     tail = [[uop(0x3008, RETURN), uop(0x3100)], [uop(0x5000), uop(0x5004, RETURN)],
             [uop(0x5100)]]
 
-    result = fill(head + [Miss(0x3000)] + tail, 0x3000)
+    result = fill(head + [Miss(0x3000)] + tail, 0x3000, release="2.1")
     assert [summary(line) for line in result.lines] == [
         (0x3000, 3, 0x3100, "return"),
         (0x3100, 3, 0x5100, "return"),
@@ -768,7 +853,7 @@ def test_miss_of_armed_pc_changes_nothing():
     assert result.dropped == []
 
     # Miss another PC, which is latched and drops the partial line
-    result = fill(head + [Miss(0x5000)] + tail, 0x3000)
+    result = fill(head + [Miss(0x5000)] + tail, 0x3000, release="2.1")
     assert [summary(line) for line in result.lines] == [
         (0x5000, 2, 0x5100, "return")]
     assert [(line.start_pc, reason) for line, reason in result.dropped] == [
@@ -798,7 +883,7 @@ def test_redirect_replaces_and_invalidate_rearms():
     stream = [[uop(0x100)], Takeover(), Redirect(0x6000),
               [uop(0x3000), uop(0x3004, RETURN), uop(0x6000), uop(0x6004, RETURN)],
               [uop(0x6100), uop(0x6104, RETURN)], [uop(0x6200)]]
-    result = fill(stream, 0x3000)
+    result = fill(stream, 0x3000, release="2.1")
     assert [summary(line) for line in result.lines] == [
         (0x6000, 2, 0x6100, "return"),
         (0x6100, 2, 0x6200, "return"),
@@ -808,7 +893,7 @@ def test_redirect_replaces_and_invalidate_rearms():
     stream = [[uop(0x100)], Takeover(), InvalidateAll(walk=2), [], [],
               [uop(0x3000), uop(0x3004, RETURN)], [uop(0x3100), uop(0x3104, RETURN)],
               [uop(0x3200)]]
-    assert [summary(line) for line in fill(stream, 0x3000).lines] == [
+    assert [summary(line) for line in fill(stream, 0x3000, release="2.1").lines] == [
         (0x3000, 2, 0x3100, "return"),
     ]
 
@@ -822,9 +907,10 @@ def five_branches_to_jump(pc):
 
 @pytest.mark.parametrize("release", RELEASES)
 def test_miss_of_armed_pc_before_dropped_line_finishes(release):
-    stream = [Redirect(0x2000), Takeover(), five_branches_to_jump(0x2000), Miss(0x2000),
-              [uop(0x3000), uop(0x3004), uop(0x3008, RETURN)],
-              [uop(0x4000), uop(0x4004, RETURN)], [uop(0x5000)]]
+    edge = own_edge(release)
+    stream = [Redirect(0x2000), Takeover()] + edge + [five_branches_to_jump(0x2000), Miss(0x2000)]
+    stream += edge + [[uop(0x3000), uop(0x3004), uop(0x3008, RETURN)],
+                      [uop(0x4000), uop(0x4004, RETURN)], [uop(0x5000)]]
 
     # The armed line is dropped at its finish, and the stopped unit goes on at its exit
     result = fill(stream, None, release=release)
@@ -836,7 +922,7 @@ def test_miss_of_armed_pc_before_dropped_line_finishes(release):
         (0x2000, "branch ring")]
 
     # A miss of another PC latches it and drops the line that waits for its exit
-    stream[3] = Miss(0x2800)
+    stream[stream.index(Miss(0x2000))] = Miss(0x2800)
     result = fill(stream, None, release=release)
     assert result.lines == []
     assert [(line.start_pc, reason) for line, reason in result.dropped] == [
@@ -857,6 +943,126 @@ def test_oversize_armed_line_is_dropped_past_the_slots(release, lines):
     assert [summary(line) for line in result.lines] == lines
     assert [(line.start_pc, reason) for line, reason in result.dropped] == [
         (0x28, "oversize")]
+
+
+# Group at the edge of a redirect, miss or takeover
+
+def edge_loop():
+    # A is a plain micro-op, a two micro-op instruction and a jump to B, B two micro-ops and a jump to A
+    a = [uop(0xA00), uop(0xA04, eoi=False, number=0), uop(0xA04, number=1), uop(0xA08, JUMP)]
+    b = [uop(0xB00, eoi=False, number=0), uop(0xB00, number=1), uop(0xB04, JUMP)]
+    return a, b
+
+
+def redirect_at_group(target):
+    a, b = edge_loop()
+    stream = [Redirect(0xA00), []]
+    for item in a + b + a[:1]:
+        stream += [[item]] + [[] for _ in range(14)]
+    stream += [Redirect(0xA00), Takeover()] + [[] for _ in range(10)]
+    stream += [Redirect(target), Takeover(), a + b[:2]] + [[] for _ in range(60)]
+    return stream
+
+
+@pytest.mark.parametrize("release", RELEASES)
+def test_group_at_redirect_edge_finishes_armed_line(release):
+    result = fill(redirect_at_group(0xA00), None, release=release)
+
+    # Build A and B one micro-op at a time, then A again from the group at the redirect
+    assert [summary(line) for line in result.lines] == [
+        (0xA00, 3, 0xB00, "jump"), (0xB00, 2, 0xA00, "jump"), (0xA00, 3, 0xB00, "jump")]
+    assert result.lines[2].cycle == result.lines[2].opened
+
+
+@pytest.mark.parametrize("release", RELEASES)
+def test_group_at_redirect_edge_before_new_start_pc(release):
+    result = fill(redirect_at_group(0xB00), None, release=release)
+    lines = [summary(line) for line in result.lines]
+    if release == "2.2":
+        # Finish the armed line of A first, then wait for B from the next group
+        assert lines[2:] == [(0xA00, 3, 0xB00, "jump")]
+        assert result.partial is None
+    else:
+        # Seek B in the group at the redirect, so A is not built again
+        assert lines[2:] == []
+        assert result.partial.start_pc == 0xB00
+
+
+@pytest.mark.parametrize("release", RELEASES)
+def test_group_at_redirect_edge_finishes_waiting_line(release):
+    stream = [[uop(0x100), uop(0x104, RETURN)], Redirect(0x300),
+              [uop(0x200), uop(0x300), uop(0x304, RETURN)], [uop(0x400)],
+              [uop(0x300), uop(0x304, RETURN)], [uop(0x500)]]
+    result = fill(stream, 0x100, release=release)
+    lines = [summary(line) for line in result.lines]
+    dropped = [(line.start_pc, reason) for line, reason in result.dropped]
+    if release == "2.2":
+        # Finish the line at 0x100 and seek 0x300 from the next group on
+        assert lines == [(0x100, 2, 0x200, "return"), (0x300, 2, 0x500, "return")]
+        assert dropped == [(0x200, "redirect")]
+    else:
+        assert lines == [(0x300, 2, 0x400, "return"), (0x400, 3, 0x500, "return")]
+        assert dropped == [(0x100, "redirect")]
+
+
+@pytest.mark.parametrize("release", RELEASES)
+def test_group_at_miss_edge_finishes_armed_line(release):
+    stream = [Redirect(0xA00), Takeover(), [], [uop(0xA00), uop(0xA04, RETURN)],
+              Miss(0xC00), [uop(0xC00), uop(0xC04, RETURN)], [uop(0xD00)],
+              [uop(0xC00), uop(0xC04, RETURN)], [uop(0xE00)]]
+    result = fill(stream, None, release=release)
+    lines = [summary(line) for line in result.lines]
+    if release == "2.2":
+        # Write A's line, then build C from its next pass
+        assert lines == [(0xA00, 2, 0xC00, "return"), (0xC00, 2, 0xE00, "return")]
+        assert result.dropped == []
+    else:
+        assert lines == [(0xC00, 2, 0xD00, "return"), (0xD00, 3, 0xE00, "return")]
+        assert [(line.start_pc, reason) for line, reason in result.dropped] == [
+            (0xA00, "redirect")]
+
+
+@pytest.mark.parametrize("release", RELEASES)
+def test_group_at_miss_edge_ends_armed_line_and_seeks_again(release):
+    stream = [Redirect(0x100), Takeover(), [], [uop(0x100)], Miss(0x100),
+              [uop(0x104, RETURN), uop(0x200)], [uop(0x300)],
+              [uop(0x100), uop(0x104, RETURN)], [uop(0x200)]]
+    result = fill(stream, None, release=release)
+    lines = [summary(line) for line in result.lines]
+    if release == "2.2":
+        # End the armed line with the lookup running, then seek its PC again once stopped
+        assert lines == [(0x100, 2, 0x200, "return"), (0x100, 2, 0x200, "return")]
+    else:
+        assert lines == [(0x100, 2, 0x200, "return"), (0x200, 4, 0x200, "return")]
+
+
+@pytest.mark.parametrize("release", RELEASES)
+def test_miss_of_armed_pc_is_judged_before_its_group(release):
+    stream = [[uop(0x3000), uop(0x3004, RETURN)], Miss(0x3000),
+              [uop(0x3100), uop(0x3104, RETURN)], [uop(0x3200)]]
+    result = fill(stream, 0x3000, release=release)
+
+    # The group at the miss ends the armed state, yet the miss of its PC is still ignored
+    assert [summary(line) for line in result.lines] == [
+        (0x3000, 2, 0x3100, "return"), (0x3100, 2, 0x3200, "return")]
+    assert result.dropped == []
+
+
+@pytest.mark.parametrize("release", RELEASES)
+def test_group_at_takeover_edge_is_built_first(release):
+    stream = [[uop(0x3000), uop(0x3004, RETURN), uop(0x3100)],
+              Takeover(),
+              [uop(0x3104, RETURN), uop(0x3200)]]
+    result = fill(stream, 0x3000, release=release)
+    lines = [summary(line) for line in result.lines]
+    dropped = [(line.start_pc, reason) for line, reason in result.dropped]
+    if release == "2.2":
+        # Finish the line at 0x3100 with the group before the lookup starts
+        assert lines == [(0x3000, 2, 0x3100, "return"), (0x3100, 2, 0x3200, "return")]
+        assert dropped == [(0x3200, "takeover")]
+    else:
+        assert lines == [(0x3000, 2, 0x3100, "return")]
+        assert dropped == [(0x3100, "takeover")]
 
 
 # Invalidate-all and fill
@@ -913,6 +1119,40 @@ def test_restart_after_invalidate_all_with_resync(release, restart):
         assert after == [(0x200, 2, 0x100, "return"), (0x100, 1, 0x400, "return")]
     else:
         assert after == [(0x100, 1, 0x400, "return")]
+
+
+@pytest.mark.parametrize("release", RELEASES)
+def test_purge_holds_until_acknowledge_falls(release):
+    loop = [uop(0x1000), uop(0x1004, RETURN)]
+
+    # Stop retiring 10 cycles after the walk, before the handshake is over
+    stream = [loop, [], [], [], InvalidateAll(walk=8, handshake=12)]
+    stream += [loop if cycle % 4 == 0 else [] for cycle in range(18)]
+    stream += [[] for _ in range(20)]
+    result = fill(stream, 0x1000, release=release)
+    end = 24 if release == "2.2" else 12
+    assert result.purges == [Purge(cycle=4, walk_start=4, ack=12, written=0, end=end)]
+
+    # Look the loop up after the handshake
+    cache = LoopCache()
+    replay(cache, result)
+    found = cache.lookup(0x1000, 0)
+    print(f"release {release}: lines {[line.opened for line in result.lines]}, hit {found.hit}")
+    assert found.hit == (release != "2.2")
+    assert all(line.opened >= end for line in result.lines)
+
+
+def test_cancelled_write_keeps_the_handshake():
+    stream = [[uop(0x1000, RETURN)], [uop(0x1004, RETURN)], InvalidateAll(walk=4, handshake=3),
+              [], Redirect(0x1000)] + [[] for _ in range(5)]
+    stream += [[uop(0x1000, RETURN)], [uop(0x1004, RETURN)]] * 2 + [[uop(0x1008)]]
+    result = fill(stream, 0x1000, release="2.2")
+
+    # Cancel the write probing at the command and drop groups up to the handshake's end
+    assert result.purges == [Purge(cycle=2, walk_start=3, ack=7, written=0, end=10)]
+    assert [(line.start_pc, reason) for line, reason in result.dropped] == [
+        (0x1004, "invalidate"), (0x1000, "invalidate")]
+    assert [(line.start_pc, line.opened) for line in result.lines] == [(0x1000, 10), (0x1004, 11)]
 
 
 def test_unknown_release_is_rejected():
@@ -1744,7 +1984,7 @@ def test_unfinished_lines_are_not_counted():
               [uop(0x300)], InvalidateAll(walk=2), [], [], Redirect(0x2000),
               [uop(0x2000, JUMP)] + big[:7], big[7:15],
               big[15:] + [uop(0x3004)], [uop(0x3008, RETURN), uop(0x3100)]]
-    result = fill(stream, 0x100)
+    result = fill(stream, 0x100, release="2.1")
     reasons = [reason for _, reason in result.dropped]
     assert reasons == ["redirect", "halt", "invalidate", "no slots", "oversize"]
     assert [line.start_pc for line in result.lines] == [0x3004]
@@ -1775,7 +2015,7 @@ def test_core_reset_clears_and_loses_drops():
     stream.insert(11, CoreReset())
     ready = 11 + 4 + 32
     stream[12:] = [[] for _ in range(ready - 11)] + [Redirect(0x1000)] + return_chain(8)
-    result = fill(stream, 0x1000)
+    result = fill(stream, 0x1000, release="2.1")
 
     # Count the drops before the reset, then clear them and lose those of lines 7 and 9
     assert result.resets == [Reset(cycle=11, ready=ready, written=5)]

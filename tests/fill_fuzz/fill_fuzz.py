@@ -16,8 +16,8 @@ sys.path.insert(0, str(HERE.parent.parent / "model"))
 
 import lowick_model  # noqa: E402
 from lowick_model import (COND, INDIRECT, JUMP, LANES, PLAIN, RETURN, SERIAL, SLOTS,  # noqa: E402
-                          UOP_MASK, FillUnit, Halt, InvalidateAll, Line, Miss, Redirect,
-                          RetiredUop, Takeover)
+                          UOP_MASK, WALK_CYCLES, CoreReset, FillUnit, Halt, InvalidateAll,
+                          Line, Miss, Redirect, RetiredInstruction, RetiredUop, Takeover)
 
 DRAWS = {
     "short": list(range(1, 601)),
@@ -37,6 +37,15 @@ EVENT_KINDS = {
 }
 WALK = (32, 40)
 DRAIN = 80
+
+# Release 2.2 runs each seed again with edges: a retire group at the edge of a
+# miss, redirect or takeover, each purge held through the acknowledge's
+# handshake, and core resets whose walk hides retire groups from the fill unit.
+SAME_EDGE = 0.5
+HANDSHAKE = (4, 24)
+RESET_RATE = 0.004
+RESET_HOLD = (2, 6)
+QUIET = 40
 
 
 # Program and retire stream
@@ -126,9 +135,11 @@ class Step:
     enable: bool = True
     purge: bool = False
     hold: bool = False
+    reset: bool = False
+    accept: bool = True
 
 
-def schedule(rnd, groups, program, traffic, max_delay):
+def schedule(rnd, groups, program, traffic, max_delay, edges=None):
     pcs = [pc for pc, kinds in program]
     jumps = [pc for pc, kinds in program if kinds == [JUMP]]
 
@@ -146,18 +157,41 @@ def schedule(rnd, groups, program, traffic, max_delay):
     redirect_pc = pcs[0]
     countdown = 0
     purge_steps = []
-    counts = {kind: 0 for kind in ["redirect", "miss", "takeover", "purge", "disable"]}
+    counts = {kind: 0 for kind in ["redirect", "miss", "takeover", "purge", "disable", "reset"]}
+    queue = list(groups)
 
     def event_step(events, **control):
-        steps.append(Step([], events, build=build, enable=enable, **control))
+        group = []
+        if edges is not None and queue and not isinstance(events[0], (InvalidateAll, Halt)):
+            if edges.random() < SAME_EDGE:
+                group = queue.pop(0)
+        steps.append(Step(group, events, build=build, enable=enable, **control))
 
     # Start at the loop head, as after a miss
     event_step([Miss(pcs[0])], load=True, pc=pcs[0])
 
-    queue = list(groups)
     while queue:
         countdown -= 1
         rate = EVENT_RATE[traffic]
+
+        # Let the written lines drain, then reset the core domain and hide the groups of its walk
+        # The groups in reset stay empty, because the model tracks instruction boundaries
+        # through them and the fill unit does not.
+        if edges is not None and len(queue) > WALK_CYCLES + 8 and edges.random() < RESET_RATE:
+            steps.extend(Step([], build=build, enable=enable) for _ in range(QUIET))
+            hold = edges.randint(*RESET_HOLD)
+            steps.append(Step([], [CoreReset(hold, WALK_CYCLES)], build=False, enable=False))
+            steps.extend(Step([], build=False, enable=False, reset=True) for _ in range(hold))
+            for _ in range(WALK_CYCLES - 1):
+                steps.append(Step(queue.pop(0), build=False, enable=False, accept=False))
+
+            # Start where the first group after the walk begins, often inside an instruction
+            build, enable = True, True
+            state = "stopped"
+            pc = queue[0][0].pc if queue[0] and edges.random() < 0.6 else edges.choice(pcs)
+            steps.append(Step([], [Miss(pc)], load=True, pc=pc))
+            counts["reset"] += 1
+            continue
 
         # Leave a running lookup by a miss
         if state == "running" and countdown <= 0:
@@ -198,7 +232,9 @@ def schedule(rnd, groups, program, traffic, max_delay):
                 # The walk drops the groups from the command until it ends
                 delay = max_delay + 2
                 walk = rnd.randint(*WALK)
-                event_step([InvalidateAll(delay + walk)])
+                handshake = edges.randint(*HANDSHAKE) if edges is not None else 0
+                event_step([InvalidateAll(delay + walk, handshake)])
+                walk += handshake
                 purge_steps.append((len(steps) - 1, delay, walk))
                 for _ in range(delay + walk - 1):
                     steps.append(Step(queue.pop(0) if queue else [], build=build, enable=enable))
@@ -206,7 +242,9 @@ def schedule(rnd, groups, program, traffic, max_delay):
             counts[kind] += 1
             continue
 
-        steps.append(Step(queue.pop(0), build=build, enable=enable))
+        # A group taken into the event's edge may have been the last one
+        if queue:
+            steps.append(Step(queue.pop(0), build=build, enable=enable))
 
     # Mark the purge windows on the cycles after each command
     for command, delay, walk in purge_steps:
@@ -223,9 +261,10 @@ def write_stream(path, steps, delays):
         for cycle in range(len(steps) + 1):
             group = steps[cycle].group if cycle < len(steps) else []
             control = steps[cycle - 1] if cycle > 0 else previous
+            own = steps[cycle] if cycle < len(steps) else Step([])
             out.write(f"C {len(group)} {int(control.flush)} {int(control.load)} {control.pc:x} "
                       f"{int(control.build)} {int(control.enable)} {int(control.purge)} "
-                      f"{int(control.hold)}\n")
+                      f"{int(control.hold)} {int(own.reset)} {int(own.accept)}\n")
             for uop in group:
                 out.write(f"{uop.pc:x} {uop.kind} {int(uop.eoi)} {int(uop.taken)} "
                           f"{uop.alt_pc:x} {uop.value:x}\n")
@@ -240,18 +279,72 @@ class LatchedRestart(FillUnit):
         super()._latch(pc)
         self.latched = self.start_pc
 
-    def _invalidate(self, walk):
-        super()._invalidate(walk)
+    def _invalidate(self, walk, handshake):
+        super()._invalidate(walk, handshake)
         self.start_pc = getattr(self, "latched", self.start_pc)
 
 
 class ResyncRestart(FillUnit):
     # After invalidate-all, wait for the start PC as the last resync left it
 
-    def _invalidate(self, walk):
+    def _invalidate(self, walk, handshake):
         start_pc = self.start_pc
-        super()._invalidate(walk)
+        super()._invalidate(walk, handshake)
         self.start_pc = start_pc
+
+
+class EdgeDrop(FillUnit):
+    # Take a redirect or a miss before the group at its edge and drop that group, as release 2.1 does
+
+    def __init__(self, *args, **options):
+        super().__init__(*args, **options)
+        self.group_first = False
+        self.flushed = False
+
+    def _event(self, item):
+        self._wake()
+        if self.ready_at is None:
+            if isinstance(item, Redirect):
+                self.flushed = True
+            elif isinstance(item, Miss):
+                self.flushed |= self._miss_taken(item.pc)
+        super()._event(item)
+
+    def _group(self, item, number, instructions):
+        if self.flushed:
+            self.flushed = False
+            item = []
+        super()._group(item, number, instructions)
+
+
+class WalkBoundary(FillUnit):
+    # Take the first micro-op accepted after a reset walk as an instruction start, as release 2.1 does
+
+    def _assemble(self, stream):
+        instructions = super()._assemble(stream)
+        cycle, ready, current, boundary = 0, None, None, True
+        for number, item in enumerate(stream):
+            if isinstance(item, CoreReset):
+                ready = cycle + item.hold + item.walk
+            if not isinstance(item, list):
+                continue
+            cycle += 1
+            if ready is None:
+                continue
+            if cycle - 1 < ready:
+                boundary = True
+                continue
+            for lane, uop in enumerate(item):
+                if boundary:
+                    current = RetiredInstruction(uop.pc)
+                current.uops.append(uop)
+                instructions[number, lane] = (current, boundary)
+                boundary = uop.eoi
+        return instructions
+
+
+class EdgeDropWalkBoundary(EdgeDrop, WalkBoundary):
+    pass
 
 
 def complete_rest(uops):
@@ -277,6 +370,13 @@ RESTART = {"2.0": LatchedRestart, "2.1": ResyncRestart}
 
 
 def readings(release):
+    # Release 2.2 is read against the edge order and walk boundaries of release 2.1
+    if release == "2.2":
+        return {
+            "edge-drop": (EdgeDrop, None),
+            "walk-boundary": (WalkBoundary, None),
+            "edge-drop+walk-boundary": (EdgeDropWalkBoundary, None),
+        }
     return {
         "restart": (RESTART[release], None),
         "group-rest": (FillUnit, complete_rest),
@@ -284,7 +384,8 @@ def readings(release):
     }
 
 
-MISSES = {"2.0": HERE / "known_misses.txt", "2.1": HERE / "known_misses_2_1.txt"}
+MISSES = {"2.0": HERE / "known_misses.txt", "2.1": HERE / "known_misses_2_1.txt",
+          "2.2": HERE / "known_misses_2_2.txt"}
 
 
 # Comparison
@@ -300,6 +401,7 @@ class Outcome:
     double_written: int = 0
     double_dropped: int = 0
     purged: int = 0
+    reset: int = 0
     ring: int = 0
     events: dict = field(default_factory=dict)
     reading: str = ""
@@ -325,13 +427,15 @@ def read_results(path):
 
 
 def compare(seed, traffic, steps, counts, commands, max_delay, simulator, work, release,
-            unit=FillUnit):
+            unit=FillUnit, name=None):
     outcome = Outcome(seed, traffic, events=counts)
     stream = []
     for step in steps:
         stream.extend(step.events)
         stream.append(step.group)
-    path = work / f"seed{seed}.txt"
+    resets = [number for number, step in enumerate(steps)
+              if any(isinstance(event, CoreReset) for event in step.events)]
+    path = work / f"{name or f'seed{seed}'}.txt"
     rnd = random.Random(seed * 7919)
     delays = [rnd.randint(1, max_delay) for _ in range(len(steps))]
     write_stream(path, steps, delays)
@@ -356,8 +460,13 @@ def compare(seed, traffic, steps, counts, commands, max_delay, simulator, work, 
     finished += [line for line, reason in result.dropped
                  if reason == "invalidate" and line.exit is not None]
     finished += ring
+
+    # A line that the core reset caught before its write may or may not have been written
+    caught = [line for line, reason in result.dropped if reason == "reset" and line.exit is not None]
+    finished += caught
     by_slots = {(line.start_pc, tuple(line.slots)): line for line in finished}
     ring_keys = {(line.start_pc, tuple(line.slots)) for line in ring}
+    caught_keys = {(line.start_pc, tuple(line.slots)) for line in caught}
     step_of = {}
     for number, step in enumerate(steps):
         for uop in step.group:
@@ -405,6 +514,10 @@ def compare(seed, traffic, steps, counts, commands, max_delay, simulator, work, 
             if model.cycle < command and cycle > command:
                 outcome.problems.append(f"cycle {cycle}: line {pc:#x} finished before the "
                                         f"invalidate-all of cycle {command + 1} and written after it")
+        for reset in resets:
+            if model.cycle < reset and cycle > reset:
+                outcome.problems.append(f"cycle {cycle}: line {pc:#x} finished before the "
+                                        f"core reset of cycle {reset + 1} and written after it")
 
     # Account for every model line that was not written
     for line in finished:
@@ -422,6 +535,9 @@ def compare(seed, traffic, steps, counts, commands, max_delay, simulator, work, 
             outcome.held_written += held
             outcome.double_written += double and not held
             continue
+        if key in caught_keys:
+            outcome.reset += 1
+            continue
         if any(line.cycle < command for command in commands):
             outcome.purged += 1
         elif held:
@@ -434,7 +550,7 @@ def compare(seed, traffic, steps, counts, commands, max_delay, simulator, work, 
     return outcome
 
 
-def run_seed(seed, simulator, work, release):
+def run_variant(seed, simulator, work, release, edges):
     rnd = random.Random(seed)
     traffic = TRAFFIC[seed % len(TRAFFIC)]
     mix = {
@@ -447,18 +563,38 @@ def run_seed(seed, simulator, work, release):
     max_delay = rnd.choice([1, 2, 4, 8, 12])
     program = make_program(rnd, 0x100000 + 0x10000 * (seed % 4096), mix)
     groups = make_groups(rnd, program, seed, mix)
-    steps, counts, commands = schedule(rnd, groups, program, traffic, max_delay)
-    outcome = compare(seed, traffic, steps, counts, commands, max_delay, simulator, work, release)
+    extra = random.Random(seed * 104729 + 22) if edges else None
+    steps, counts, commands = schedule(rnd, groups, program, traffic, max_delay, extra)
+    name = f"seed{seed}e" if edges else f"seed{seed}"
+    outcome = compare(seed, traffic, steps, counts, commands, max_delay, simulator, work, release,
+                      name=name)
 
     # Name a reading of the interface under which a failing seed passes
     if outcome.problems:
-        for name, (unit, check) in readings(release).items():
+        for reading, (unit, check) in readings(release).items():
             with rest_check(check):
                 trial = compare(seed, traffic, steps, counts, commands, max_delay, simulator,
-                                work, release, unit)
+                                work, release, unit, name)
             if not trial.problems:
-                outcome.reading = name
+                outcome.reading = reading
                 break
+    return outcome
+
+
+def run_seed(seed, simulator, work, release):
+    outcome = run_variant(seed, simulator, work, release, edges=False)
+    if release != "2.2":
+        return outcome
+
+    # Run release 2.2 on the draw of release 2.1 and again with the new edges
+    edged = run_variant(seed, simulator, work, release, edges=True)
+    for name in ("compared", "written", "held_written", "held_dropped", "double_written",
+                 "double_dropped", "purged", "reset", "ring"):
+        setattr(outcome, name, getattr(outcome, name) + getattr(edged, name))
+    outcome.events = {kind: count + edged.events.get(kind, 0) for kind, count in outcome.events.items()}
+    failing = [variant.reading for variant in (outcome, edged) if variant.problems]
+    outcome.reading = "/".join(dict.fromkeys(failing)) if all(failing) else ""
+    outcome.problems += [f"edges: {problem}" for problem in edged.problems]
     return outcome
 
 
@@ -528,7 +664,8 @@ def main():
 
     # Sum up by traffic kind
     print(f"{'traffic':10s} {'seeds':>5s} {'lines':>6s} {'written':>7s} {'(a) kept':>8s} "
-          f"{'(a) drop':>8s} {'(c) kept':>8s} {'(c) drop':>8s} {'purged':>6s} {'ring':>5s} {'events':>6s}")
+          f"{'(a) drop':>8s} {'(c) kept':>8s} {'(c) drop':>8s} {'purged':>6s} {'reset':>5s} "
+          f"{'ring':>5s} {'events':>6s}")
     for traffic in TRAFFIC:
         group = [outcome for outcome in outcomes if outcome.traffic == traffic]
         if not group:
@@ -538,7 +675,7 @@ def main():
               f"{sum(o.written for o in group):7d} {sum(o.held_written for o in group):8d} "
               f"{sum(o.held_dropped for o in group):8d} {sum(o.double_written for o in group):8d} "
               f"{sum(o.double_dropped for o in group):8d} {sum(o.purged for o in group):6d} "
-              f"{sum(o.ring for o in group):5d} {events:6d}")
+              f"{sum(o.reset for o in group):5d} {sum(o.ring for o in group):5d} {events:6d}")
 
     failed = [o.seed for o in outcomes if o.problems and o.seed not in misses]
     known = [o.seed for o in outcomes if o.problems and o.seed in misses]

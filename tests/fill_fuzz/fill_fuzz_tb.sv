@@ -9,6 +9,7 @@ module fill_fuzz_tb;
 
   logic                clk = 1'b0;
   logic                rst = 1'b1;
+  logic                accept = 1'b1;
   logic [7:0]          ret_valid;
   logic [511:0]        ret_uop;
   logic [383:0]        ret_pc;
@@ -41,7 +42,7 @@ module fill_fuzz_tb;
     .ret_kind   (ret_kind),
     .ret_taken  (ret_taken),
     .ret_eoi    (ret_eoi),
-    .accept     (1'b1),
+    .accept     (accept),
     .enable     (enable),
     .build      (build),
     .flush      (flush),
@@ -96,6 +97,12 @@ module fill_fuzz_tb;
 
   task automatic write_step(input int cycle);
     line_done = 1'b0;
+
+    // Abandon the write at a core reset, which resets the storage as well
+    if (rst) begin
+      writing = 1'b0;
+      return;
+    end
     if (writing) begin
       if (!same_line()) begin
         $fdisplay(out_file, "ERROR %0d presented line changed during its write", cycle);
@@ -130,14 +137,18 @@ module fill_fuzz_tb;
   endtask
 
   // Read one cycle of inputs
+  // The core reset and accept flags belong to the group of the same record.
   function automatic int read_cycle();
     int lanes, flag_flush, flag_load, flag_build, flag_enable, flag_purge, flag_hold;
+    int flag_reset, flag_accept;
     longint unsigned pc, alt_pc, value;
     int kind, eoi, taken;
-    if ($fscanf(stream_file, "C %d %d %d %h %d %d %d %d\n", lanes, flag_flush, flag_load, pc,
-                flag_build, flag_enable, flag_purge, flag_hold) != 8) begin
+    if ($fscanf(stream_file, "C %d %d %d %h %d %d %d %d %d %d\n", lanes, flag_flush, flag_load, pc,
+                flag_build, flag_enable, flag_purge, flag_hold, flag_reset, flag_accept) != 10) begin
       return 0;
     end
+    rst = flag_reset[0];
+    accept = flag_accept[0];
     flush = flag_flush[0];
     start_load = flag_load[0];
     start_pc = pc[47:0];
@@ -218,6 +229,8 @@ module fill_fuzz_tb;
     end
 
     // Let the finished lines drain
+    rst = 1'b0;
+    accept = 1'b1;
     ret_valid = '0;
     flush = 1'b0;
     start_load = 1'b0;
