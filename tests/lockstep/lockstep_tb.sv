@@ -174,19 +174,16 @@ module lockstep_tb;
   int presets = 0;
   bit [31:0] counter_before [5];
   int mismatches = 0;
-  int mismatched_ports = 0;
   longint first_mismatch_cycle = -1;
-  string mismatch_ports [$];
   bit stop_requested = 0;
   bit failed = 0;
-`ifdef LOCKSTEP_RELEASE
 
   // Differences between the releases and their cause
-  // The include lists the fixed cases of the newer release, each with the
-  // fill unit nets that decide it, and is written from the release's table.
+  // The include is written from the table of fixed cases. It holds their probe
+  // and the forces of the rerun, some of which follow force_decisions.
+  bit force_decisions = 0;
 `include "lockstep_decisions.svh"
 
-  bit force_decisions = 0;
   int decision_differences = 0;
   int case_differences [DECISIONS];
   longint case_last_cycle [DECISIONS];
@@ -203,7 +200,6 @@ module lockstep_tb;
   int traces_left = 3;
   string cycle_ports = "";
   longint cycle_ports_at = -1;
-`endif
 
   // Trace of the last cycles
   typedef struct {
@@ -219,9 +215,7 @@ module lockstep_tb;
     bit       reg_req;
     outputs_t reference;
     outputs_t current;
-`ifdef LOCKSTEP_RELEASE
     bit [DECISIONS-1:0] decisions;
-`endif
   } trace_t;
 
   trace_t trace [TRACE];
@@ -684,13 +678,8 @@ module lockstep_tb;
   function automatic void count_reference();
     if (u_ref.line_done)
       line_writes = line_writes + 1;
-`ifdef LOCKSTEP_RELEASE
     if (u_ref.invalidate)
       invalidations = invalidations + 1;
-`else
-    if (u_ref.invalidate_write)
-      invalidations = invalidations + 1;
-`endif
     if (u_ref.u_ctrl.s2_hit && pred_rsp_valid && u_ref.u_ctrl.mismatch && u_ref.u_ctrl.count_over
         && u_ref.u_ctrl.rewritten && !exe_redirect_valid)
       invalidations_written_over = invalidations_written_over + 1;
@@ -745,7 +734,6 @@ module lockstep_tb;
 `endif
 
   // Compare and report
-`ifdef LOCKSTEP_RELEASE
   // Gather the ports that differ in this core cycle
   function automatic void mismatch_found(string port, string reference_value, string current_value);
     mismatches = mismatches + 1;
@@ -855,27 +843,6 @@ module lockstep_tb;
     end
     last_fill_cycle = core_cycle;
   endfunction
-`else
-  function automatic void mismatch_found(string port, string reference_value, string current_value);
-    bit seen;
-    mismatches = mismatches + 1;
-    seen = 0;
-    foreach (mismatch_ports[index])
-      if (mismatch_ports[index] == port)
-        seen = 1;
-    if (seen)
-      return;
-    mismatch_ports.push_back(port);
-    $error("lockstep: %s differs at core cycle %0d (reg cycle %0d): reference %s, current %s",
-           port, core_cycle, reg_cycle, reference_value, current_value);
-    if (first_mismatch_cycle < 0) begin
-      first_mismatch_cycle = core_cycle;
-      failed = 1;
-      print_trace();
-    end
-  endfunction
-
-`endif
 
   function automatic bit [31:0] fold(bit [511:0] value);
     bit [31:0] result;
@@ -906,10 +873,8 @@ module lockstep_tb;
                entry.fetch, entry.fetch_pc, entry.ret_valid, entry.reg_req);
       $display("    reference %s", side_text(entry.reference));
       $display("    current   %s", side_text(entry.current));
-`ifdef LOCKSTEP_RELEASE
       if (entry.decisions != 0)
         $display("    decisions that differ: %s", case_names(entry.decisions));
-`endif
     end
   endfunction
 
@@ -942,9 +907,7 @@ module lockstep_tb;
     end
     if (masked_reference !== masked_current) begin
       compare_ports(masked_reference, masked_current);
-`ifdef LOCKSTEP_RELEASE
       note_port_difference();
-`endif
     end
   endfunction
 
@@ -982,9 +945,7 @@ module lockstep_tb;
   // The inputs change 1 ps after the rising edge, so the falling edge sees the
   // inputs and outputs of one cycle.
   always @(negedge core_clk) begin
-`ifdef LOCKSTEP_RELEASE
     probe_fill();
-`endif
     compare_outputs();
     trace[core_cycle % TRACE].cycle = core_cycle;
     trace[core_cycle % TRACE].core_rst_n = core_rst_n;
@@ -998,9 +959,7 @@ module lockstep_tb;
     trace[core_cycle % TRACE].reg_req = reg_req;
     trace[core_cycle % TRACE].reference = reference;
     trace[core_cycle % TRACE].current = current;
-`ifdef LOCKSTEP_RELEASE
     trace[core_cycle % TRACE].decisions = decisions_differ();
-`endif
     count_reference();
     observe();
   end
@@ -1208,7 +1167,6 @@ module lockstep_tb;
     void'($value$plusargs("directed=%d", directed_cycles));
     void'($value$plusargs("progress=%d", progress_every));
     relaxed = $test$plusargs("relaxed");
-`ifdef LOCKSTEP_RELEASE
     force_decisions = $test$plusargs("force_decisions");
     for (int index = 0; index < DECISIONS; index++) begin
       case_differences[index] = 0;
@@ -1221,7 +1179,6 @@ module lockstep_tb;
     end
     if (force_decisions)
       force_all_decisions();
-`endif
     random_state = {32'h1ce4_e5b9, seed};
     reg_half = 2300 + 2 * below(200) + 1;
     masking = relaxed ? ", don't-care values masked" : "";
@@ -1273,7 +1230,6 @@ module lockstep_tb;
              core_cycle, reg_cycle, line_writes, lines_delivered, lines_mismatched, misses, invalidations,
              invalidations_written_over, invalidations_written_late, takeovers, walks, core_resets, reg_resets,
              reg_reads, reg_writes, counter_reads_high, carries.sum(), wraps.sum(), mismatches);
-`ifdef LOCKSTEP_RELEASE
     for (int index = 0; index < DECISIONS; index++)
       $display("lockstep: fixed case %s differed in %0d cycles", decision_name(index), case_differences[index]);
     $display("lockstep: release counts decision_differences=%0d first_decision=%0d fill_differences=%0d fill_episodes=%0d first_fill=%0d port_episodes=%0d first_port=%0d untraced=%0d",
@@ -1290,15 +1246,6 @@ module lockstep_tb;
       $display("lockstep: %0d core cycles and %0d reg cycles, no port differed", core_cycle, reg_cycle);
       $display("LOCKSTEP PASS");
     end
-`else
-    if (failed) begin
-      $display("lockstep: first difference at core cycle %0d, ports that differed: %p", first_mismatch_cycle, mismatch_ports);
-      $display("LOCKSTEP FAIL");
-    end else begin
-      $display("lockstep: %0d core cycles and %0d reg cycles, no port differed", core_cycle, reg_cycle);
-      $display("LOCKSTEP PASS");
-    end
-`endif
     $finish;
   end
 

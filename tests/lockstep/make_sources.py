@@ -43,40 +43,33 @@ def write_list(out, files):
 def reference(args):
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    if args.tree:
-        source = "the work tree"
-        design = json.loads((ROOT / "design.json").read_text())
-        texts = {path: (ROOT / path).read_text() for path in design["files"]}
-    else:
-        source = args.commit
-        design = json.loads(git_show(args.commit, "design.json"))
-        texts = {path: git_show(args.commit, path) for path in design["files"]}
+    design = json.loads(git_show(args.commit, "design.json"))
+    texts = {path: git_show(args.commit, path) for path in design["files"]}
     names = module_names(texts.values())
     if design["top"] not in names:
-        sys.exit(f"make_sources: top {design['top']} not found in {source}")
+        sys.exit(f"make_sources: top {design['top']} not found at {args.commit}")
     written = []
     for path, text in texts.items():
         target = out / (args.prefix + Path(path).name)
-        origin = f"{path} in the work tree" if args.tree else f"{path} at {args.commit}"
+        origin = f"{path} at {args.commit}"
         target.write_text(GENERATED.format(origin=origin) + rename(text, names, args.prefix))
         written.append(str(target))
     write_list(out, written)
-    print(f"make_sources: {len(names)} modules of {source} renamed with prefix {args.prefix}")
+    print(f"make_sources: {len(names)} modules of {args.commit} renamed with prefix {args.prefix}")
 
 
-# Copy the working RTL, or a patched copy of it, with one line changed
+# Copy the working RTL with one line changed
 def mutant(args):
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    root = Path(args.root) if args.root else ROOT
-    design = json.loads((root / "design.json").read_text())
+    design = json.loads((ROOT / "design.json").read_text())
     if args.file not in design["files"]:
         sys.exit(f"make_sources: {args.file} is not a design file")
     written = []
     changed = 0
     for path in design["files"]:
-        text = (root / path).read_text()
-        origin = f"{path} in {root}" if args.root else f"{path} in the work tree"
+        text = (ROOT / path).read_text()
+        origin = f"{path} in the work tree"
         if path == args.file:
             count = text.count(args.old)
             if count != 1:
@@ -91,37 +84,82 @@ def mutant(args):
     print(f"make_sources: {args.file}: '{args.old.strip()}' -> '{args.new.strip()}'")
 
 
-# Write the probe and force code of the fixed cases from their table
-def decisions(args):
+# Split a listed net into the net under test and the reference net
+# A net that the mended RTL added is listed as net=reference, where the
+# reference is the net of the older release whose value it takes.
+def net_pair(item):
+    net, _, reference = item.partition("=")
+    return net, "u_ref." + (reference or net)
+
+
+# Read the fixed cases, one qualifier per row or one per net
+def read_cases(table):
     cases = []
-    for number, text in enumerate(Path(args.table).read_text().splitlines(), start=1):
+    for number, text in enumerate(Path(table).read_text().splitlines(), start=1):
         if not text.strip() or text.startswith("#"):
             continue
         fields = text.split("\t")
         if len(fields) != 4 or not fields[1].split() or not fields[2].strip():
-            sys.exit(f"make_sources: {args.table}:{number}: want case, nets, qualifier and reading, tab separated")
-        cases.append((fields[0], fields[1].split(), fields[2].strip()))
+            sys.exit(f"make_sources: {table}:{number}: want case, nets, qualifier and reading, tab separated")
+        items = fields[1].split()
+        qualifiers = fields[2].split()
+        if len(qualifiers) == 1:
+            qualifiers = qualifiers * len(items)
+        if len(qualifiers) != len(items):
+            sys.exit(f"make_sources: {table}:{number}: give one qualifier, or one for each of the {len(items)} nets")
+        if any(item.count("=") > 1 or "" in item.split("=") for item in items):
+            sys.exit(f"make_sources: {table}:{number}: a net is written as net or net=reference")
+        pairs = [net_pair(item) for item in items]
+        cases.append((fields[0], [(net, reference, qualifier, item)
+                                  for (net, reference), qualifier, item in zip(pairs, qualifiers, items)]))
     if not cases:
-        sys.exit(f"make_sources: {args.table} lists no fixed case")
+        sys.exit(f"make_sources: {table} lists no fixed case")
+    return cases
+
+
+# Write the probe and force code of the fixed cases from their table
+def decisions(args):
+    cases = read_cases(args.table)
     lines = [GENERATED.format(origin=args.table).rstrip("\n"), "",
              f"localparam int DECISIONS = {len(cases)};", "",
              "function automatic string decision_name(int index);", "  string text;", '  text = "";']
-    lines += [f'  if (index == {index}) text = "{name}";' for index, (name, _, _) in enumerate(cases)]
+    lines += [f'  if (index == {index}) text = "{name}";' for index, (name, _) in enumerate(cases)]
     lines += ["  return text;", "endfunction", "",
               "function automatic string decision_nets(int index);", "  string text;", '  text = "";']
-    lines += [f'  if (index == {index}) text = "{" ".join(nets)}";' for index, (_, nets, _) in enumerate(cases)]
+    for index, (_, entries) in enumerate(cases):
+        described = [item if qualifier == "-" else f"{item} (while {qualifier})"
+                     for _, _, qualifier, item in entries]
+        lines.append(f'  if (index == {index}) text = "{", ".join(described)}";')
     lines += ["  return text;", "endfunction", "",
               "function automatic bit [DECISIONS-1:0] decisions_differ();",
               "  bit [DECISIONS-1:0] differ;"]
-    for index, (_, nets, qualifier) in enumerate(cases):
-        terms = " || ".join(f"u_ref.{net} !== u_cur.{net}" for net in nets)
-        if qualifier != "-":
-            terms = f"(u_ref.{qualifier} || u_cur.{qualifier}) && ({terms})"
-        lines.append(f"  differ[{index}] = {terms};")
+    for index, (_, entries) in enumerate(cases):
+        terms = []
+        for net, reference, qualifier, _ in entries:
+            term = f"{reference} !== u_cur.{net}"
+            if qualifier != "-":
+                term = f"((u_ref.{qualifier} || u_cur.{qualifier}) && {term})"
+            terms.append(term)
+        lines.append(f"  differ[{index}] = {' || '.join(terms)};")
     lines += ["  return differ;", "endfunction", "", "task automatic force_all_decisions();"]
-    for _, nets, _ in cases:
-        lines += [f"  force u_cur.{net} = u_ref.{net};" for net in nets]
+    for _, entries in cases:
+        lines += [f"  force u_cur.{net} = {reference};" for net, reference, qualifier, _ in entries if qualifier == "-"]
     lines += ["endtask", ""]
+
+    # Force a qualified net only while its qualifier is high in the reference
+    # The reference is never forced, so the window cannot feed back on itself.
+    windows = {}
+    for _, entries in cases:
+        for net, reference, qualifier, _ in entries:
+            if qualifier != "-":
+                windows.setdefault(qualifier, []).append((net, reference))
+    for qualifier, pairs in windows.items():
+        lines += [f"always @(u_ref.{qualifier} or force_decisions) begin",
+                  f"  if (force_decisions && u_ref.{qualifier}) begin"]
+        lines += [f"    force u_cur.{net} = {reference};" for net, reference in pairs]
+        lines += ["  end else if (force_decisions) begin"]
+        lines += [f"    release u_cur.{net};" for net, _ in pairs]
+        lines += ["  end", "end", ""]
     out = Path(args.out)
     out.parent.mkdir(parents=True, exist_ok=True)
     out.write_text("\n".join(lines))
@@ -134,14 +172,12 @@ def main():
     ref = commands.add_parser("reference", help="reference RTL from a commit, modules prefixed")
     ref.add_argument("--commit", default="f4fdc6a")
     ref.add_argument("--prefix", default="ref_")
-    ref.add_argument("--tree", action="store_true", help="take the work tree instead of the commit")
     ref.add_argument("--out", required=True)
     ref.set_defaults(run=reference)
     bad = commands.add_parser("mutant", help="working RTL with one line replaced")
     bad.add_argument("--file", required=True)
     bad.add_argument("--old", required=True)
     bad.add_argument("--new", required=True)
-    bad.add_argument("--root", help="copy of the checkout to change, by default the work tree")
     bad.add_argument("--out", required=True)
     bad.set_defaults(run=mutant)
     cases = commands.add_parser("decisions", help="probe and force code of the fixed cases")
