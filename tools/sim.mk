@@ -88,3 +88,23 @@ bench-probes: $(BENCH_OUT)/probes/bench
 	    && grep -q '^line write: [0-9]* tag writes timed' $$log; then \
 	    echo "PASS  $$name"; else echo "FAIL  $$name (see $$log)"; failed=1; fi; \
 	done; exit $$failed; }
+
+# The directed phases of the mended faults with 12 slots a line
+# The block and the bench take SLOTS as a parameter, and the sign-off bench
+# runs at the default of 16, so this build is the only one at 12.
+.PHONY: bench-12
+BENCH_12_PHASES ?= owed_ack reset_split ack_purge group_edges carried_chain split_lend
+
+$(BENCH_OUT)/slots12/bench: $(BENCH_TB) $(wildcard $(BENCH_SRC)/tb/*.svh) $(BENCH_MODELS) $(BENCH_RTL)
+	mkdir -p $(BENCH_OUT)/slots12
+	verilator --binary --timing -GSLOTS=12 -Wno-fatal -Wno-lint -Wno-style $(BENCH_INC) \
+	  --top-module $(BENCH_TOP) --Mdir $(BENCH_OUT)/slots12/obj -o ../bench -j $(BENCH_THREADS) \
+	  $(BENCH_TB) $(BENCH_MODELS) $(BENCH_RTL) > $(BENCH_OUT)/slots12/build.log 2>&1
+
+bench-12: $(BENCH_OUT)/slots12/bench
+	@failed=0; for phase in $(BENCH_12_PHASES); do \
+	  name=slots12-$$phase; log=$(BENCH_OUT)/slots12/$$phase.log; \
+	  $(BENCH_OUT)/slots12/bench +test=directed +phase=$$phase +verilator+error+limit+100 \
+	    +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  $(BENCH_VERDICT); \
+	done; exit $$failed
