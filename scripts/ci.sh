@@ -90,6 +90,7 @@ step function signoff_step "$out/function.out" \
 
 # Synthesis and the flow through global placement
 step bench-probes make bench-probes
+step bench-12 make bench-12
 step synth make synth
 step place-global make place-global
 step floorplan-check make floorplan-check
