@@ -83,9 +83,15 @@ layout run that covers it. The testbench runs are listed in
        only those flops cross. The core-side acknowledge and read-data
        hold flops are not cleared by a core reset. ``reg_ack`` stays low
        after a register-domain reset until the core's acknowledge is seen
-       low.
-     - ``reset`` (each reset alone in mid-transfer and mid-traffic, and an
-       access in the first cycle after each reset ends), ``registers``
+       low. The acknowledge of an invalidate-all is owed only while its
+       request is seen in the core domain, so a request raised after a
+       register-domain reset during the walk waits for the walk and is
+       served normally, and no acknowledge rises without a request.
+     - ``reset`` (each reset alone in mid-transfer and mid-traffic, an
+       access in the first cycle after each reset ends, and ``owed_ack``:
+       a register-domain reset 0 to 3 core cycles into an invalidate-all,
+       then a read and a write, and no ``reg_ack`` without a request at
+       the walk's end or at a core reset), ``registers``
    * - R8
      - An instruction with more micro-ops than a line produced a zero-slot
        line that looped the front end, or a truncated instruction.
@@ -204,8 +210,9 @@ now in the specification, the reference model and the RTL.
        next lookup hits the old micro-ops.
      - high
      - A line write in progress completes, then both buffers and the
-       partial line are dropped, retire groups are dropped until the walk
-       ends, and the register write is acknowledged only after the walk.
+       partial line are dropped, retire groups are dropped from the start
+       of the walk until the handshake of the register write has ended in
+       the core domain, and the write is acknowledged only after the walk.
      - ``mismatch`` (invalidate-all with a line waiting in a buffer, and during a fill at full rate)
    * - S5
      - Clearing lookup enable while a loop is delivered stopped the block
@@ -641,12 +648,13 @@ cases through both fill units and the model in simulation.
        slots 0 and 1. Release 2.0 has the fault too (fuzz seeds 22110,
        27494 and 61987, outside both draws).
      - high
-     - None in release 2.1. The one-gate RTL fix (the guard holds while
-       the carried line borrows the slots) passed the long fuzz draw, but
-       synthesis merged the guard into every lane's slot and branch checks
-       of both buffers, and the ECO's patch point search found about 190
-       points for it. It waits for a release with a new layout.
-     - the three seeds, listed as ``split-overwrite`` for both releases; the patched testbench's split-overwrite case in ``fill_rate``, which fails on release 2.1 and is listed in ``signoff/pending``
+     - From release 2.2 the head buffer's guard holds while a carried
+       line still borrows its slots, so the buffer never takes the
+       group's lanes over the borrowed span.
+     - ``fill_rate``, ``carried_chain`` (the chain of split lines at 16
+       slots and a 12-slot chain, every delivered line checked micro-op
+       by micro-op), which fails on release 2.1; the three seeds, which
+       pass in the release 2.2 fuzz
    * - R21-2
      - An armed line that ends with its group while the block is stopped,
        and is not kept, leaves the armed state at once. A takeover before
@@ -672,10 +680,12 @@ cases through both fill units and the model in simulation.
        other line (seeds 27973 and 39303), which Line write rule (a) does
        not allow.
      - minor
-     - None in release 2.1. Either rule (a) or the buffer choice after a
-       split line must change, and neither was worked out for this ECO.
-       The seeds stay listed as ``split-lend`` for both releases.
-     - ``known_misses_2_1.txt``
+     - From release 2.2 the line after the split line takes over the
+       split and borrows back the free part of the lending buffer in its
+       first group, so it is written as rule (a) requires.
+     - ``fill_rate``, ``split_lend`` (the situations of seeds 27973 and
+       39303, each at two idle lengths), which fails on release 2.1; the
+       two seeds, which pass in the release 2.2 fuzz
    * - R21-5
      - The rest rule did not say that a line which ends with its group
        leaves no rest in its finishing group, so a bench that follows the

@@ -789,14 +789,27 @@ walk is answered with ``dec_miss`` after it.
 
 The register port is a four-phase handshake on ``reg_clk``. You must keep
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable while ``reg_req`` is
-high, and you may start a new request only once ``reg_ack`` is low. An
-access takes about four ``reg_clk`` and four ``core_clk`` cycles each way.
-No request is accepted while either domain is in reset or the reset walk
-runs, and ``reg_ack`` stays low meanwhile. Invalidate-all is acknowledged
-only after its walk, so no line built before the acknowledge stays valid.
+high, and you may start a new request only once ``reg_ack`` is low. While
+the core domain is ready and no invalidate-all or reset is under way,
+``reg_ack`` rises within four ``reg_clk`` cycles after the edge that
+samples ``reg_req`` high, and falls within four after the edge that
+samples it low. No request is accepted while either domain is in reset or
+the reset walk runs, and ``reg_ack`` stays low meanwhile. A request held
+high through a reset is served after it.
+
+Invalidate-all is acknowledged only after its walk, and the fill unit
+drops retire groups until the handshake has ended, so no line built from
+micro-ops retired before the acknowledge stays valid. If a reset of the
+register domain cuts the handshake short, the walk still runs to its end
+but is not acknowledged, and a request raised after that reset is served
+once the walk has ended. "Lowick-LB interface", section Resets and the
+register port, gives the exact rules.
 
 Release 2.0 changes none of this. Only the bound on the reset inputs and
 on the paths between the two clocks moves to 1,000 ps (see Port budgets).
+Release 2.2 adds the rules for a register-domain reset during
+invalidate-all, and holds the fill unit's drop of retire groups until the
+handshake has ended rather than until the walk ends.
 
 What the core provides
 ----------------------

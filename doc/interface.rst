@@ -9,8 +9,9 @@ and sends the matching prefix to decode as 8-wide packets. A fill unit
 builds lines from the retire stream while the lookup is stopped.
 
 This page specifies what you see at the ports and registers of the top
-module ``lowick_lb``. It is written so that you can verify the block from
-it. ``SLOTS`` is 16, PCs are 48 bits and micro-ops are 64 bits.
+module ``lowick_lb`` in release 2.2. It is written so that you can verify
+the block from it. Where a rule of an earlier release differs, the section
+says so. ``SLOTS`` is 16, PCs are 48 bits and micro-ops are 64 bits.
 
 Conventions
 -----------
@@ -289,7 +290,8 @@ cancelled by a redirect.
    * - *T+3*
      - On a hit with a valid response, packet 0 of the line is on
        ``dec_``. On a miss, ``dec_miss`` is high with the missing PC on
-       ``dec_next_pc`` and every ``dec_valid`` bit low.
+       ``dec_next_pc``, and every ``dec_valid`` bit, ``dec_first``,
+       ``dec_last`` and ``dec_mismatch`` are low.
    * - *T+4*
      - Packet 1 of the line, if the delivered prefix is longer than 8.
 
@@ -353,7 +355,9 @@ If ``pred_rsp_valid`` is low in cycle *T+1*, the line is not delivered and
 nothing is counted for it. The same PC is looked up again at edge *T+2*,
 which sends the request again in cycle *T+2*. This repeats until the
 predictor answers or a redirect arrives. No ``pred_upd_valid`` is sent for
-an unanswered request.
+an unanswered request. ``pred_rsp_valid`` in a cycle that follows one
+without ``pred_req_valid`` is ignored, so a predictor can also hold it high
+as a level.
 
 Pausing the stream
 ~~~~~~~~~~~~~~~~~~
@@ -373,9 +377,12 @@ Miss
 ~~~~
 
 A miss stops the lookup. The block raises ``dec_miss`` once, in cycle
-*T+3*, and latches the missing PC as the fill unit's start PC. It stays
-stopped until a redirect arrives or a takeover probe hits. While stopped,
-``dec_valid`` and ``pred_req_valid`` are low except for a takeover.
+*T+3*, and latches the missing PC as the fill unit's start PC. It is
+stopped from edge *T+1*, so the fetch address sampled at *T+1* is probed
+at lookup edge *T+2* (see Takeover), before ``dec_miss`` is seen in cycle
+*T+3*. It stays stopped until a redirect arrives or a takeover probe hits.
+While stopped, ``dec_valid`` and ``pred_req_valid`` are low except for a
+takeover.
 
 Redirect
 ~~~~~~~~
@@ -387,7 +394,8 @@ redirect PC reads its tags at edge *T* = *R+1* or *R+2*, whichever is a
 lookup edge. Its first packet is therefore sampled by decode 5 or 6 cycles
 after *R*, against the specification's limit of 6. A redirect also drops
 the line that the fill unit is building and latches the redirect PC as the
-fill unit's start PC. A redirect while the core domain is in reset is
+fill unit's start PC, after the fill unit has used the retire group
+sampled at *R* (see Fill). A redirect while the core domain is in reset is
 ignored.
 
 A redirect sampled during the reset walk is held, and a later one during
@@ -429,8 +437,10 @@ ready, stopped, and fill is enabled. It drops retire groups until it sees
 the first micro-op of an instruction whose PC equals its start PC, and
 starts a line there. The first micro-op of an instruction is one whose
 previous retired micro-op had ``ret_eoi`` set, or the first retired after
-a core reset. It then builds lines back to back. Each line starts at the
-exit 3 of the line before it.
+the core domain leaves reset. Every group retired from then on counts for
+this, also one that the fill unit drops, such as a group retired during
+the reset walk. It then builds lines back to back. Each line starts at
+the exit 3 of the line before it.
 
 Each new start PC, from a miss or a redirect, arms the fill unit, and it
 stays armed until the line that starts at that PC is finished, whether
@@ -450,17 +460,38 @@ PC while the fill unit is armed changes nothing, so a line that misses on
 every pass of a loop is still filled when the retire stream lags the
 lookup. A redirect or a miss of another PC replaces the start PC. Clearing
 fill enable drops the line being built and ends the armed state. When fill
-is enabled again while the block is stopped, the fill unit waits for the
-start PC of the line that it was building or waiting for when fill was
-disabled. A core reset leaves it idle until the first miss or redirect.
+is enabled again while the block is stopped, the fill unit waits unarmed
+for the start PC of the line that it was building or waiting for when fill
+was disabled. A miss or redirect taken while fill is disabled replaces
+that PC, and an invalidate-all that runs while fill is disabled replaces
+it with the PC that the last miss or redirect latched. After a line that
+had ended and waited for its finishing group when fill was disabled, the
+PC that the unit waits for is not specified. A core reset leaves the fill
+unit idle until the first miss or redirect.
 
-After invalidate-all the fill unit is armed again. From release 2.1 it
-waits for the PC that the last miss or redirect latched, also when a
-dropped rest (see Line end rules) had left it waiting for another PC. No
-line is resident after the walk, and a stopped lookup still stands at
-that PC, so filling from there rebuilds the lines that a takeover probe
-or the next redirect to that address finds first, as after the miss
-itself. Release 2.0 does not say which PC it waits for.
+From release 2.2, the retire group sampled at the edge at which the fill
+unit takes a redirect or a miss, or at which the lookup starts, is used
+first, with the fill unit's state as it was before. That edge is *R* for
+a redirect sampled at edge *R*, *T+1* for a miss whose tag read is at *T*,
+and *T+1* for a takeover hit whose probe reads the tags at *T*. The group
+can finish the line that waits for its finishing group and any line that
+it finishes, an armed line included, and these lines are written as at
+any other edge. The redirect, miss or lookup start takes effect from the
+group sampled at the next edge (*R+1* or *T+2*) on. A redirect or miss
+drops the line that the group leaves unfinished, and the fill unit seeks
+the new start PC from that next group, so a line at that PC never starts
+in the group sampled at *R* or *T+1*. A miss of the armed start PC whose
+group finishes the armed line is ignored like any miss of that PC, and
+the stopped fill unit then waits unarmed for the PC again.
+
+When invalidate-all stops dropping retire groups (see Mismatch counts
+and invalidation), the fill unit is armed again if fill is enabled. From
+release 2.1 it waits for the PC that the last miss or redirect latched,
+also when a dropped rest (see Line end rules) had left it waiting for
+another PC. No line is resident after the walk, and a stopped lookup still
+stands at that PC, so filling from there rebuilds the lines that a
+takeover probe or the next redirect to that address finds first, as after
+the miss itself. Release 2.0 does not say which PC it waits for.
 
 A retire group is the set of valid lanes in one cycle, contiguous from
 lane 0 and in program order. An instruction may span retire groups.
@@ -503,13 +534,17 @@ finishes, the fill unit looks at the rest of the finishing group. For a
 line that ends before an instruction that does not fit, the rest begins
 at that instruction's first micro-op, even in an earlier group, and runs
 to the end of the finishing group. For any other line it begins past the
-direct jumps that follow the line end. A line that ends with the last
-micro-op of a group is finished by a later group, which has no rest to
-check: its first micro-op that is not a direct jump starts the next line.
-If the rest holds another line end (a direct jump, a return, an indirect
-branch, a serializing micro-op, or three conditional branches), it is
-dropped, and the fill unit waits for an instruction whose PC is the exit
-3 of the finished line, as after a miss. Otherwise the rest starts the next line.
+direct jumps that follow the line end. No rest is checked when the
+finishing group is a later group than the one that holds the line's last
+micro-op, where a direct jump that ends the line counts as its last
+micro-op. The first micro-op of the finishing group that is not a direct
+jump then starts the next line. A line that ends before an instruction
+that does not fit is always checked. If the rest holds another line end
+(a direct jump, a return, an indirect branch, a serializing micro-op, or
+three conditional branches), it is dropped, and the fill unit waits
+unarmed for an instruction whose PC is the exit 3 of the finished line. A
+takeover hit therefore stops it, and no line at that exit is then built.
+Otherwise the rest starts the next line.
 
 From release 2.1, every direct jump, return, indirect branch, serializing
 micro-op and conditional branch of the rest counts, including those of an
@@ -560,8 +595,10 @@ finishing group has not yet been sampled is not finished either. It can be
 lost, and is then neither written nor counted, at a redirect, at a miss
 that the fill unit takes, when fill enable is cleared, at invalidate-all,
 when the lookup starts while the fill unit is not armed, and at a core
-reset. A finished line that waits and is then dropped by invalidate-all,
-or lost at a core reset, is not counted either. Apart from these lines,
+reset. The retire group sampled at the edge at which the fill unit takes
+a redirect, a miss or the start of a lookup still finishes it (see Fill).
+A finished line that waits and is then dropped by invalidate-all, or lost
+at a core reset, is not counted either. Apart from these lines,
 ``fills`` plus ``drops`` equals the number of finished lines that hold at
 least one slot. Check that sum rather than either counter alone, because
 which lines under (a) and (c) are dropped is not specified.
@@ -626,7 +663,10 @@ mismatches on every lookup is invalidated by mismatch number *t* + 1.
 Threshold 3 never invalidates.
 
 Invalidate-all clears the valid bit of every way, one set per free tag
-cycle. The write that starts it is acknowledged only after the walk has
+cycle. The walk steps only at edges that are not lookup edges and that
+threshold invalidation leaves free. It therefore never takes a tag cycle
+from a lookup or a takeover probe, and its 32 steps take about 64 cycles
+or more. The write that starts it is acknowledged only after the walk has
 ended, and no line that the fill unit built from micro-ops retired before
 the acknowledge is valid after it:
 
@@ -637,11 +677,14 @@ the acknowledge is valid after it:
   a redirect sampled at the edge after the acceptance can cancel a write
   whose probe was in the acceptance cycle.
 * The fill unit then drops both line buffers and the line that it is
-  building, and drops retire groups until the walk ends. No line is
-  written during the walk.
-* After the walk, the fill unit is armed again and waits for its start
-  PC, as after a miss. From release 2.1 that is the PC that the last miss
-  or redirect latched (see Fill).
+  building. From release 2.2 it drops retire groups from the start of the
+  walk until the core domain has seen ``reg_req`` fall and has lowered its
+  acknowledge, which is before ``reg_ack`` falls. If ``reg_req`` falls
+  before the walk ends, in a reset of the register domain, it drops them
+  until the walk ends. No line is written in that time.
+* The fill unit is then armed again and waits for its start PC, as after
+  a miss. From release 2.1 that is the PC that the last miss or redirect
+  latched (see Fill).
 
 Invalidate-all does not stop the lookup. Lookups during the walk may hit
 lines not yet cleared, and a lookup that reads the tags after its set was
@@ -656,6 +699,13 @@ block raises ``reg_ack`` when the access is done (with ``reg_rdata`` valid
 for a read), you lower ``reg_req``, and the block lowers ``reg_ack``. Keep
 the inputs stable while ``reg_req`` is high. A new request may start once
 ``reg_ack`` is low.
+
+The request crosses into ``core_clk`` through two synchronizer flops and
+the acknowledge returns through two. At the rated clocks, ``reg_ack``
+rises within 4 ``reg_clk`` cycles after the edge that samples ``reg_req``
+high, and falls within 4 after the edge that samples it low. This holds
+while the core domain is ready, no invalidate-all runs and no reset is
+under way or has just ended.
 
 .. list-table::
    :header-rows: 1
@@ -702,7 +752,12 @@ the inputs stable while ``reg_req`` is high. A new request may start once
        release 1.1)
 
 Counters are 32 bits and wrap. A write to a counter clears it, whatever
-the data. Other addresses read 0 and ignore writes, and are acknowledged.
+the data. A hit, a miss or a mismatch is added at the edge at which decode
+samples the packet 0 or the ``dec_miss`` that it counts. A read accepted
+at that edge returns the old count, and one accepted at a later edge
+returns the new count, as for ``drops`` (see Line write). Other
+addresses read 0 and ignore writes, and are acknowledged.
+
 With lookup disabled, every lookup misses, whatever the tags hold, and no
 takeover probe starts. A running block therefore stops at its next lookup
 and raises ``dec_miss`` with that lookup's PC on ``dec_next_pc``, and a
@@ -719,11 +774,20 @@ Resets and the register port
 No transfer is accepted while the logic behind the port is in reset.
 
 * While ``reg_rst_n`` is low, or until the register domain has left reset,
-  ``reg_ack`` is low and requests are ignored. After the register domain
-  leaves reset, ``reg_ack`` stays low until the core domain's acknowledge
-  has been seen low, so that an acknowledge of a transfer from before the
-  reset is never taken for a new one. A request raised in the first
-  ``reg_clk`` cycle after the reset ends is then served normally.
+  ``reg_ack`` is low and requests are ignored. A request that is raised
+  in the reset and held high is served once the domain has left reset.
+  After the register domain leaves reset, ``reg_ack`` stays low until the
+  core domain's acknowledge has been seen low, so that an acknowledge of a
+  transfer from before the reset is never taken for a new one. A request
+  raised in the first ``reg_clk`` cycle after the reset ends is then
+  served normally.
+* From release 2.2, the acknowledge of an invalidate-all write is owed
+  only while the core domain sees its request high. If a reset of the
+  register domain lowers ``reg_req`` during the walk, the walk still runs
+  to its end and no acknowledge is given for it. A request raised after
+  that reset waits until the walk has ended and is then served normally,
+  so a read returns the register and a write is performed. ``reg_ack``
+  therefore never rises for a request that has fallen.
 * While the core domain is in reset or walking its sets, a new request is
   not accepted and ``reg_ack`` stays low. It is served once the block is
   ready, so a request raised in the first cycle after the walk ends
@@ -732,10 +796,9 @@ No transfer is accepted while the logic behind the port is in reset.
   completes. ``reg_ack`` rises and falls as usual, and a read returns the
   data captured when the request was accepted. A write accepted before
   the reset has been performed, and the reset then clears the register.
-
-The request crosses into ``core_clk`` through two synchronizer flops and
-the acknowledge returns through two, so an access takes about 4
-``reg_clk`` cycles and 4 ``core_clk`` cycles each way.
+  An invalidate-all write whose walk the core reset cuts short is
+  acknowledged at once if its request is still high, because the reset
+  walk clears every line.
 
 Requests that meet
 ------------------
@@ -768,6 +831,9 @@ Requests that meet
      - at most three packets follow, then none until it is high again
    * - redirect and a lookup in flight
      - the redirect cancels the lookup in every cycle, see Redirect
+   * - redirect, miss or lookup start and a retire group at the same edge
+     - the group is used first, with the fill unit's state from before,
+       see Fill
    * - takeover probe and fill
      - fill has priority on the tag arrays and the probe is dropped, but a
        dropped probe reserves the next lookup edge for the next one

@@ -123,9 +123,14 @@ takeover, while armed for its start PC, is written the same way.
 
 Invalidate-all first stops ``lb_storage`` from starting another line
 write and waits until a write in progress has finished. It then raises
-``purge`` to ``lb_fill`` and walks the sets in free tag cycles. ``purge``
-stays high until the walk ends, and the register write is acknowledged
-then.
+``purge`` to ``lb_fill`` and walks the sets at the non-lookup edges that
+threshold invalidation leaves free. The register write is owed its
+acknowledge only while ``lb_ctrl`` sees the request high, and it is
+acknowledged when the walk ends. ``purge`` stays high until that
+acknowledge has fallen again after the request, so no group retired
+before ``reg_ack`` rises builds a line. If the request falls during the
+walk, as in a register-domain reset, nothing is owed, the walk runs to its
+end and ``purge`` falls with it.
 
 Fill interface
 --------------

@@ -164,12 +164,14 @@ the block's behaviour for them open.
      - fill stops building (fill was disabled). The partial line is
        dropped, the armed state ends and groups are ignored until the next
        ``Redirect`` or ``Miss``.
-   * - ``InvalidateAll(walk)``
+   * - ``InvalidateAll(walk, handshake)``
      - invalidate-all. A line write that has begun completes, the
        buffered, waiting and partial lines are dropped, and the groups of
        the next cycles are dropped until the walk of ``walk`` cycles (32
-       by default) has ended. A stopped unit then waits for its start PC
-       again. While the unit is stopped, a ``Redirect`` one cycle after
+       by default) has ended. From release 2.2 they are dropped for
+       ``handshake`` cycles more (0 by default), the time until the core
+       domain has lowered the acknowledge. A stopped unit then waits for
+       its start PC again. While the unit is stopped, a ``Redirect`` one cycle after
        the command cancels the write whose probe is in the command's
        cycle, and that line is dropped with the buffers.
    * - ``ClearDrops()``
@@ -186,6 +188,13 @@ the block's behaviour for them open.
    * - ``RegisterReset()``
      - a reset of the register domain alone, which changes nothing in the
        fill unit or its counter.
+
+From release 2.2, ``Redirect``, ``Miss`` and ``Takeover`` are taken at the
+edge of the next group in the list, and the unit uses that group first,
+with its state from before the event. Whether a ``Miss`` is taken is
+decided from that state too. Put an empty group after the event for an
+edge at which nothing retires. Before release 2.2 the event takes effect
+before the next group.
 
 A direct jump ends the line and takes no slot. Jumps that follow a line
 end belong to no line, and exit 3 is the PC of the first micro-op after
@@ -252,40 +261,53 @@ Dropped lines are listed with one of these reasons:
 
 Each invalidate-all adds a ``Purge`` to the result with the cycle of the
 command, the cycle in which the walk starts (after the write in
-progress), the cycle of the acknowledge at the end of the walk, and the
-number of lines written before it. ``replay(cache, result)`` writes the
+progress), the cycle of the acknowledge at the end of the walk, the
+number of lines written before it, and the cycle from which groups are
+taken again (``end``, which is the acknowledge's cycle before release
+2.2). ``replay(cache, result)`` writes the
 lines in order and calls ``invalidate_all`` at each purge, so the cache
 then holds only lines built after the last acknowledge.
 
 Releases
 ~~~~~~~~
 
-``FillUnit`` and ``fill`` take ``release="2.0"`` or ``release="2.1"``,
-and 2.1 is the default. The fill unit fuzz passes the release that it
-checks, so that each release is compared with its own behaviour and its
-own known misses. The two differ in two places:
+``FillUnit`` and ``fill`` take ``release="2.0"``, ``"2.1"`` or
+``"2.2"``, and 2.2 is the default. The fill unit fuzz passes the release
+that it checks, so that each release is compared with its own behaviour
+and its own known misses. They differ in these places:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 25 25 25 25
 
    * - case
      - release 2.0
      - release 2.1
+     - release 2.2
    * - start PC after invalidate-all
      - the start PC as the last dropped rest left it
      - the PC that the last miss or redirect latched
+     - as release 2.1
    * - armed state of a line that an oversize instruction starts
      - ends at the instruction's first micro-op
      - ends at its first micro-op past the slots, where the fill unit
        sees the drop, so a miss of the same PC before then changes
        nothing
+     - as release 2.1
+   * - ``Redirect``, ``Miss`` and ``Takeover``
+     - take effect before the next group
+     - as release 2.0
+     - taken at the edge of the next group, which is used first
+   * - groups dropped after invalidate-all
+     - until the walk ends
+     - as release 2.0
+     - ``handshake`` cycles more
 
 The 2.0 column of the second row is a fault of the model, since the
-interface ends the armed state where the drop is seen in both releases.
+interface ends the armed state where the drop is seen in every release.
 It is kept for release 2.0 so that the known misses of release 2.0 stay
-as they were signed off. Both releases check the whole rest of a finishing
-group, including an instruction that continues into the next group, as
+as they were signed off. Every release checks the whole rest of a
+finishing group, including an instruction that continues into the next group, as
 "Lowick-LB interface" (section Line end rules) gives from release 2.1.
 
 Dropped-line counter
@@ -422,29 +444,42 @@ below, and a testbench that checks them must take the same ones.
   hits is written as ``Redirect`` followed by ``Takeover()``, so that the
   unit completes the line at the redirect PC, as the interface's Fill
   section gives for every start PC.
+* A ``Redirect``, ``Miss`` or ``Takeover`` stands for the event that the
+  fill unit takes at the edge of the next group, as the interface's Fill
+  section orders them from release 2.2 (see Releases).
 * After invalidate-all the unit is armed again and waits for its start
-  PC, whether the block runs or not. Release 2.1 takes the PC of the last
-  miss or redirect (see Releases).
+  PC, whether the block runs or not. From release 2.1 it takes the PC of
+  the last miss or redirect (see Releases).
 * ``Halt`` clears fill enable. The model has no event that sets it again,
   so the interface's rule for re-enabling fill is not modelled.
 * A line write has begun when its line finished in a cycle before the
   invalidate-all command. Groups from the command to the end of the walk
   are all dropped, since whatever fill builds from them before the walk
-  starts is dropped with the buffers.
+  starts is dropped with the buffers. From release 2.2 the groups up to
+  the fall of the core domain's acknowledge are dropped too, and
+  ``handshake`` gives that time.
 * A redirect drops a line that has ended but still waits for the micro-op
   that gives its exit 3.
 * A lookup hit moves the pseudo-LRU tree when the tags are read, also when
-  the predictor does not answer. In the timed lookup the counters, the
-  tree and the mismatch count change at the tag read, also when a
-  redirect later cancels the lookup's outputs.
+  the predictor does not answer.
+* The block counts a hit, a miss or a mismatch only from the packet 0 or
+  ``dec_miss`` that decode sees, and a mismatch count changes only for a
+  delivered line. The timed lookup changes the counters, the tree and the
+  mismatch count at the tag read, also when a redirect later cancels the
+  lookup's outputs, so its counters and mismatch counts differ from the
+  block's there. Compare them only for lookups that no redirect cancels.
 * Exit words of absent branches (banks 0 to 2) are written as zero.
 * Invalidate-all clears valid bits only. A mismatch count is cleared when
   its way is written again.
 * A redirect in the cycle of the invalidate-all command, or two cycles
   after it, does not cancel the write in progress, which completes.
-* After a core reset the first micro-op of the next group is taken as the
-  start of an instruction, and boundaries are then tracked through the
-  groups that the reset and its walk drop.
+* After a core reset the first micro-op retired after the core domain
+  leaves reset is taken as the start of an instruction, and boundaries are
+  then tracked through every group, also those that the reset walk drops.
+  The model starts tracking at the first group after ``CoreReset``, so it
+  also tracks the ``hold`` groups that the block drops in reset. A stream
+  that leaves an instruction open at the end of those groups is read
+  differently by the two.
 
 What the model leaves out
 -------------------------
@@ -457,10 +492,10 @@ is not shown. ``run_lookups`` therefore sees no fill traffic, and a
 takeover probe in it always reads the tags. A threshold invalidation takes
 effect at once, and the case in which a fill of the same way drops it is
 not modelled. Invalidate-all clears all sets at once in the cache, and its
-walk length is a parameter of the fill events, not derived from free tag
-cycles. The time that a register write takes to cross into the core
-domain, the register port itself, the reset synchronizers and the fill
-enable bit's timing are not modelled. A write that a redirect or
+walk length and handshake are parameters of the fill events, not derived
+from free tag cycles and the register port. The time that a register
+write takes to cross into the core domain, the register port itself, the
+reset synchronizers and the fill enable bit's timing are not modelled. A write that a redirect or
 takeover hit cancels in any other case than the ``InvalidateAll`` row
 gives is not modelled, so a line whose write was cancelled shortly before
 invalidate-all is kept in the model. Slot contents past a line's length
