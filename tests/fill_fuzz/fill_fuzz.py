@@ -50,7 +50,7 @@ QUIET = 40
 
 # Program and retire stream
 
-def make_program(rnd, base, mix):
+def make_program(rnd, base, mix, slots):
     instructions = []
     pc = base
     for _ in range(rnd.randint(12, 40)):
@@ -61,9 +61,9 @@ def make_program(rnd, base, mix):
             count = rnd.choice([1, 1, 1, 2, 3, 4])
             draw = rnd.random()
             if draw < mix["oversize"]:
-                count = rnd.randint(SLOTS + 1, SLOTS + 4)
+                count = rnd.randint(slots + 1, slots + 4)
             elif draw < mix["oversize"] + 0.08:
-                count = rnd.randint(5, SLOTS)
+                count = rnd.randint(5, slots)
             kinds = [PLAIN] * count
         elif pick < 0.78:
             count = rnd.randint(1, 3)
@@ -426,7 +426,7 @@ def read_results(path):
     return valid, writes, errors, end
 
 
-def compare(seed, traffic, steps, counts, commands, max_delay, simulator, work, release,
+def compare(seed, traffic, steps, counts, commands, max_delay, simulator, work, release, slots,
             unit=FillUnit, name=None):
     outcome = Outcome(seed, traffic, events=counts)
     stream = []
@@ -453,8 +453,14 @@ def compare(seed, traffic, steps, counts, commands, max_delay, simulator, work, 
         return outcome
     outcome.problems.extend(errors)
 
+    # Refuse a harness that was compiled for another line size
+    sizes = {len(uops) for _, _, _, uops in writes}
+    if sizes - {slots}:
+        outcome.problems.append(f"harness writes lines of {min(sizes)} slots, not {slots}")
+        return outcome
+
     # Every finished line of the model
-    result = unit(None, buffers=10 ** 6, release=release).run(stream)
+    result = unit(None, slots=slots, buffers=10 ** 6, release=release).run(stream)
     finished = [line for line in result.lines]
     ring = [line for line, reason in result.dropped if reason == "branch ring"]
     finished += [line for line, reason in result.dropped
@@ -550,7 +556,7 @@ def compare(seed, traffic, steps, counts, commands, max_delay, simulator, work, 
     return outcome
 
 
-def run_variant(seed, simulator, work, release, edges):
+def run_variant(seed, simulator, work, release, slots, edges):
     rnd = random.Random(seed)
     traffic = TRAFFIC[seed % len(TRAFFIC)]
     mix = {
@@ -561,33 +567,33 @@ def run_variant(seed, simulator, work, release, edges):
         "whole": rnd.random() < 0.4,
     }
     max_delay = rnd.choice([1, 2, 4, 8, 12])
-    program = make_program(rnd, 0x100000 + 0x10000 * (seed % 4096), mix)
+    program = make_program(rnd, 0x100000 + 0x10000 * (seed % 4096), mix, slots)
     groups = make_groups(rnd, program, seed, mix)
     extra = random.Random(seed * 104729 + 22) if edges else None
     steps, counts, commands = schedule(rnd, groups, program, traffic, max_delay, extra)
     name = f"seed{seed}e" if edges else f"seed{seed}"
     outcome = compare(seed, traffic, steps, counts, commands, max_delay, simulator, work, release,
-                      name=name)
+                      slots, name=name)
 
     # Name a reading of the interface under which a failing seed passes
     if outcome.problems:
         for reading, (unit, check) in readings(release).items():
             with rest_check(check):
                 trial = compare(seed, traffic, steps, counts, commands, max_delay, simulator,
-                                work, release, unit, name)
+                                work, release, slots, unit, name)
             if not trial.problems:
                 outcome.reading = reading
                 break
     return outcome
 
 
-def run_seed(seed, simulator, work, release):
-    outcome = run_variant(seed, simulator, work, release, edges=False)
+def run_seed(seed, simulator, work, release, slots):
+    outcome = run_variant(seed, simulator, work, release, slots, edges=False)
     if release != "2.2":
         return outcome
 
     # Run release 2.2 on the draw of release 2.1 and again with the new edges
-    edged = run_variant(seed, simulator, work, release, edges=True)
+    edged = run_variant(seed, simulator, work, release, slots, edges=True)
     for name in ("compared", "written", "held_written", "held_dropped", "double_written",
                  "double_dropped", "purged", "reset", "ring"):
         setattr(outcome, name, getattr(outcome, name) + getattr(edged, name))
@@ -626,6 +632,8 @@ def main():
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--release", choices=sorted(MISSES), default="2.0",
                         help="model behaviour and known misses of this release")
+    parser.add_argument("--slots", type=int, default=SLOTS,
+                        help="slots per line, as the harness was compiled with")
     parser.add_argument("--misses", type=Path, help="known misses, by default the release's list")
     parser.add_argument("--summary", type=Path)
     parser.add_argument("--list-misses", type=Path, help="write the failing seeds to this file")
@@ -641,13 +649,14 @@ def main():
         return 1
     misses = read_misses(misses_path)
     began = time.time()
-    print(f"fill-fuzz: release {args.release}, {len(seeds)} seeds of the {args.draw} draw on "
-          f"{args.jobs} jobs, known misses from {misses_path.name}", flush=True)
+    print(f"fill-fuzz: release {args.release}, {args.slots} slots, {len(seeds)} seeds of the "
+          f"{args.draw} draw on {args.jobs} jobs, known misses from {misses_path.name}", flush=True)
 
     # Run the seeds
     outcomes = []
     with ProcessPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run_seed, seed, args.sim, args.work, args.release) for seed in seeds]
+        futures = [pool.submit(run_seed, seed, args.sim, args.work, args.release, args.slots)
+                   for seed in seeds]
         for future in futures:
             outcome = future.result()
             outcomes.append(outcome)
@@ -687,7 +696,7 @@ def main():
     compared = sum(o.compared for o in outcomes)
     failures = len(failed) + len(stale)
     summary = (f"fill-fuzz {args.draw}: {len(outcomes)} seeds, release {args.release}, "
-               f"{compared} lines compared, "
+               f"{args.slots} slots, {compared} lines compared, "
                f"{failures} failures, {len(known)} known misses, {time.time() - began:.0f} s")
     print(summary)
     if compared == 0:

@@ -2,9 +2,10 @@
 
 `timescale 1ns/1ps
 
-module fill_fuzz_tb;
+module fill_fuzz_tb #(
+  parameter int SLOTS = 16
+);
 
-  localparam int SLOTS = 16;
   localparam int LANES = 8;
 
   logic                clk = 1'b0;
