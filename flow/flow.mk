@@ -401,6 +401,10 @@ signoff: final
 	  echo "signoff: make $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	echo "signoff: make fill-fuzz-long FUZZ_SLOTS=12"; \
+	$(MAKE) --no-print-directory fill-fuzz-long FUZZ_SLOTS=12 || { echo "signoff: fill-fuzz-long at 12 slots failed"; status=1; }; \
+	echo "signoff: make bench-12"; \
+	$(MAKE) --no-print-directory bench-12 || { echo "signoff: bench-12 failed"; status=1; }; \
 	exit $$status
 
 # Draw the floorplan with the units and pins

@@ -80,6 +80,7 @@ chain_pids=""
 chain_steps=""
 step model python3 -m pytest -q -p no:cacheprovider model
 step fill-fuzz make fill-fuzz
+step fill-fuzz-12 make fill-fuzz FUZZ_SLOTS=12
 step cell-cases make cell-cases
 step lockstep make lockstep
 step lockstep-cases make lockstep-cases
