@@ -20,6 +20,17 @@ turns each spare of the committed list ``eco/fill_line_end_spares.tsv``
 into a new SLVT cell (``scripts/eco_new_cells.py``), as the run record
 "Release 2.1" in ``runs/`` describes.
 
+Release 2.2 is a new layout of the mended RTL, so the head has no ECO
+target. The make includes of release 2.1 (``eco/eco2.mk``,
+``eco/eco2_logic.mk``, ``eco/eco2_signoff.mk`` and
+``tools/eco2_logic.mk``), its patches, connection lists and sign-off
+configurations are at commit ``a20d991``, and the sections below describe
+them there. To rebuild release 2.1, check out ``a20d991`` in a tree of its
+own over a build of release 2.0 (``make final`` at ``eaaf2a6``) and run
+``make eco2-final``. The scripts in this folder and in ``scripts/`` stay
+for the next ECO, which starts from release 2.2's final database and its
+576 spare cells.
+
 Release 2.1, metal-only
 -----------------------
 
