@@ -97,7 +97,7 @@ BENCH_12_PHASES ?= owed_ack reset_split ack_purge group_edges carried_chain spli
 
 $(BENCH_OUT)/slots12/bench: $(BENCH_TB) $(wildcard $(BENCH_SRC)/tb/*.svh) $(BENCH_MODELS) $(BENCH_RTL)
 	mkdir -p $(BENCH_OUT)/slots12
-	verilator --binary --timing -GSLOTS=12 -Wno-fatal -Wno-lint -Wno-style $(BENCH_INC) \
+	verilator --binary --timing -GSLOTS=12 +define+LB_TB_SLOTS -Wno-fatal -Wno-lint -Wno-style $(BENCH_INC) \
 	  --top-module $(BENCH_TOP) --Mdir $(BENCH_OUT)/slots12/obj -o ../bench -j $(BENCH_THREADS) \
 	  $(BENCH_TB) $(BENCH_MODELS) $(BENCH_RTL) > $(BENCH_OUT)/slots12/build.log 2>&1
 
