@@ -93,7 +93,7 @@ bench-probes: $(BENCH_OUT)/probes/bench
 # The block and the bench take SLOTS as a parameter, and the sign-off bench
 # runs at the default of 16, so this build is the only one at 12.
 .PHONY: bench-12
-BENCH_12_PHASES ?= owed_ack reset_split ack_purge group_edges carried_chain split_lend
+BENCH_12_PHASES ?= owed_ack reset_split ack_purge group_edges carried_chain split_lend carried_full oversize_lend
 
 $(BENCH_OUT)/slots12/bench: $(BENCH_TB) $(wildcard $(BENCH_SRC)/tb/*.svh) $(BENCH_MODELS) $(BENCH_RTL)
 	mkdir -p $(BENCH_OUT)/slots12
