@@ -600,9 +600,10 @@ release 2.0 as landed, by a reader who had no part in it. Its findings:
      - Release 2.0 keeps its model reading and list, release 2.1 has its
        own (``--release 2.1``, ``known_misses_2_1.txt``), and the fuzz and
        the lockstep check run once per release.
-     - ``make signoff``'s own checks (``fill-fuzz-long``, ``lockstep``,
-       ``fill-fuzz-2.1-long``, ``lockstep-2.1-long``) and CI's short
-       forms
+     - ``make signoff``'s own checks ``fill-fuzz-long`` (release 2.2,
+       at 16 and 12 slots) and ``lockstep-long`` (2.2 against 2.1), and
+       CI's short forms. Release 2.1 ran its own at commit ``a20d991``
+       (``fill-fuzz-2.1-long``, ``lockstep-2.1-long``).
    * - F4
      - The k-th gate of a type comes from the k-th nearest spare group, so
        a cone of several gates of one type reaches 25 um or more, and an

@@ -30,7 +30,7 @@ from the top of the repository:
    python3 -m pip install pytest
    python3 -m pytest -v model
 
-The 160 tests take about two seconds. Each fill rule, each line end, the
+The 210 tests take about three seconds. Each fill rule, each line end, the
 direction compare at each branch, the packets, the replacement order, the
 mismatch threshold, the armed fill after a takeover, invalidate-all, the
 lookup timing, the dropped-line counter and the recovery of micro-op PCs
