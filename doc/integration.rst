@@ -4,20 +4,21 @@ Lowick-LB integration notes
 Lowick-LB is delivered as one hard block, ``lowick_lb``, for each core of
 the die. It is a rectangle, long east to west, with 24 SRAM macros in the
 middle and east, the fill unit in a west band at the retire pins and the
-packet registers in an east band at the decode pins. In release 2.0 it
-runs on ``core_clk`` at 1 GHz, and its register port runs on ``reg_clk``.
+packet registers in an east band at the decode pins. It runs on
+``core_clk`` at 1 GHz, and its register port runs on ``reg_clk``.
 The port and register behaviour is specified in "Lowick-LB interface", and
 the sizes and budgets are derived in "Lowick-LB design specification".
 
-Release 2.0 keeps the outline, the pins and their order, the 24 macros,
-the function and the cycle timing at every port of release 1.1. Only the
-clock period, the port budgets in picoseconds and the logic and layout
-inside the block change, and spare cells are added. Releases 1.0 and 1.1 run
-``core_clk`` at 850 MHz. You can still build them from commits ``7c65ac7``
-and ``cba9945`` (see Earlier releases).
+Release 2.2 keeps the outline, the pins and their order, the 24 macros,
+the clock, the port budgets, the register map, the cycle timing at every
+port and the scan chains of release 2.0. It mends six faults of the fill
+unit and the register port (see Release 2.2), and is a new layout from
+synthesis with the same floorplan and spare cells. Releases 1.0 and 1.1
+run ``core_clk`` at 850 MHz, and release 2.1 was not signed off (see
+Earlier releases).
 
-Figures on this page come from run ``signoff-9``, which is ``make signoff
-THREADS=8`` in a clean checkout of commit ``eaaf2a6``. Layout figures are
+Figures on this page come from run ``signoff-11``, which is ``make signoff
+THREADS=8`` in a clean checkout of commit ``47063f1``. Layout figures are
 those of its ``make final``, and sign-off figures those of the sign-off
 command's full run on that layout. The hand-off figures come from ``make
 handoff`` and ``make handoff-check`` on the same build. Each table names
@@ -26,13 +27,13 @@ its run.
 .. figure:: ../runs/lowick_lb_floorplan.png
    :width: 100%
 
-   Floorplan of run ``signoff-9`` after routing: macros, standard cells
+   Floorplan of run ``signoff-11`` after routing: macros, standard cells
    coloured by the unit in their instance name, spare cells in yellow with
    a frame round each group, and pins by edge. The netlist is flat, and
    only registers, clock gates, tie cells and macros keep a unit in their
    name, so most logic cells are grey.
 
-.. list-table:: Outline, run ``signoff-9``
+.. list-table:: Outline, run ``signoff-11``
    :header-rows: 1
 
    * - item
@@ -47,80 +48,62 @@ its run.
        ``fakeram_32x46`` (tag arrays), all R0 or MY, at the places of
        release 1.1
    * - standard cells, taps and fill aside
-     - 52,280 (8,861 LVT, 36,259 RVT, 7,160 SLVT), of which 576 are spare
+     - 53,083 (11,330 LVT, 35,476 RVT, 6,277 SLVT), of which 576 are spare
        cells
    * - flops
-     - 6,676, of which 6,628 are scan flops and 48 are spare flops
+     - 6,681, of which 6,633 are scan flops and 48 are spare flops
 
-Release 2.1
+Release 2.2
 -----------
 
-Release 2.1 changes the fill unit's function, as a functional ECO on
-release 2.0's layout. It is not signed off: its layout misses setup in
-functional mode at SS (see Timing below), and its testbench still shows
-one fill unit fault that release 2.0 has too. Unless you need its line end
-rules, stay with release 2.0.
+What changes for the core is the behaviour in six corner cases, each a
+fault of release 2.1 that release 2.0 had too. "Lowick-LB interface"
+gives the rules, in sections Fill, Line write, Mismatch counts and
+invalidation, and Resets and the register port.
 
-What changes for the core is which lines the fill unit builds. The rest of
-a finishing group now counts the line ends of an instruction that
-continues into the next group, an armed line that ends with its group
-stays armed until its finishing group whether the lookup runs or not, and
-after invalidate-all the fill unit waits for the PC of the last miss or
-redirect ("Lowick-LB interface", sections Fill and Line end rules). The
-ports, the register map, the cycle timing at every port, the reset
-behaviour and the scan chains are those of release 2.0. The values of
-``fills`` and ``drops`` follow the new rules, so they can differ from
-release 2.0's for the same retire stream.
+* Invalidate-all is acknowledged once its walk has ended, and the fill
+  unit drops retire groups until ``core_ack`` falls again, so no line
+  built from micro-ops retired before ``reg_ack`` rises is valid after it.
+* After a register-domain reset that cuts an invalidate-all short, the
+  next request is served normally, and ``reg_ack`` never rises without a
+  request.
+* After a core reset, the first micro-op of an instruction is found
+  through the groups that retire during the reset walk, so no line starts
+  inside an instruction.
+* The retire group sampled at the edge of a redirect, of a miss that the
+  fill unit takes or of a lookup start is used first, with the state from
+  before that edge, so a line that it finishes is written.
+* A carried line holds its own micro-ops, and a line that follows a split
+  line finished by the same group is written when no other line waits.
 
-The ECO adds 48 combinational SLVT cells (``eco2_cell_0`` to
-``eco2_cell_47``) in free sites of the fill unit's west band and line
-buffers (x from 15 to 49 um), takes out 212 fillers under them and adds
-16, and reroutes 98 nets. Every other cell
-of release 2.0 keeps its master and place, and the outline, pins, pin
-order, macros, clock tree and power grid are unchanged. No spare cell is
-used: the rewired spares missed setup by 509 ps, so all 576 remain for a
-later ECO, and ``lowick_lb_spare_use.tsv`` in the hand-off lists them by
-region.
+The values of ``fills`` and ``drops`` follow these rules, so they can
+differ from release 2.1's and 2.0's for the same retire stream. After an
+invalidate-all, retire groups are dropped for the 10 to 15 core cycles
+more that the end of the handshake takes.
 
-.. list-table:: Release 2.1 against release 2.0, the ECO's own timing on the hand-off extraction
-   :header-rows: 1
-
-   * - figure
-     - release 2.0
-     - release 2.1 (run ``eco2-4``)
-   * - setup, functional mode, SS
-     - +30.7 ps
-     - -242.5 ps, 407 endpoints in the fill unit
-   * - hold, functional mode, FF
-     - +12.4 ps
-     - +12.5 ps
-   * - setup, shift mode, SS
-     - +285.9 ps
-     - +285.9 ps
-   * - clock insertion delay and skew, SS
-     - 256.5 ps, 40.1 ps
-     - 256.5 ps, 40.1 ps
-
-You build release 2.1 with ``make final`` followed by ``make
-eco2-final``, and its views with ``make eco2-handoff`` in
-``build/eco2/handoff``. They are the views of release 2.0 made from the
-ECO's database, and ``make eco2-handoff-check`` found them within 0.84 ps
-of the sign-off slack in both modes at both corners. Its sign-off
-configuration is ``signoff/lowick_lb_eco2.toml``.
+The fill unit was synthesized and laid out again, so the netlist, the
+GDS and the parasitics change throughout. The views keep their interface.
 
 Earlier releases
 ----------------
+
+Release 2.1 changed the fill unit's line end rules as a functional ECO on
+release 2.0's layout (run ``eco2-4``). It missed setup in functional mode
+at SS by 241.7 ps and was not signed off. Release 2.2 holds its rules.
+
+Release 2.0 (run ``signoff-9``, commit ``eaaf2a6``) took the block from
+850 MHz to 1 GHz with the same outline, pins, function and cycle timing
+as release 1.1, and added the spare cells.
 
 Release 1.0 was closed at 850 MHz (run ``full-8``), and rebuilt exactly
 from commit ``7c65ac7`` by run ``signoff-6``. Release 1.1 added register
 8, ``drops``, which counts the finished lines that the fill unit drops (see
 "Lowick-LB interface", Line write and Register port), as an all-layer ECO
 on the release 1.0 layout. It was signed off at commit ``cba9945`` (run
-``signoff-eco1``). Release 2.0 holds register 8 in its RTL, so software
-sees the same registers as in release 1.1. To rebuild release 1.0, run
-``make final`` in a checkout of ``7c65ac7``. The page "Functional ECO"
-in ``eco/`` says how to rebuild release 1.1 from ``cba9945``. The head of
-the tree has no make target for either.
+``signoff-eco1``). To rebuild release 1.0, run ``make final`` in a
+checkout of ``7c65ac7``. The page "Functional ECO" in ``eco/`` says how to
+rebuild releases 1.1 and 2.1. The head of the tree has no make target for
+them.
 
 Hand-off views
 --------------
