@@ -113,7 +113,7 @@ the GDS and the cell report is written from one routed database, the
 final stage's ``6_final.odb``. The final stage starts from the post-route
 ECO stage, which runs between detailed routing and the final stage and
 repairs any setup, hold, slew or capacitance violation left after routing,
-with placement-legal changes and an incremental route. In ``signoff-9``
+with placement-legal changes and an incremental route. In ``signoff-11``
 the ECO stage found no violation and left the layout unchanged.
 
 .. list-table::
@@ -151,64 +151,69 @@ the ECO stage found no violation and left the layout unchanged.
      - the master, placement status and place of every spare cell, from
        a DEF of the final database (see Spare cells)
 
-Release 2.0 is a new layout, so the GDS, netlist and SPEF change
+Release 2.2 is a new layout, so the GDS, netlist and SPEF change
 throughout. The interface of the views stays as it was.
 
-.. list-table:: What moved in the views, run ``signoff-9`` against ``signoff-eco1``
+.. list-table:: What moved in the views, run ``signoff-11`` against ``signoff-9``
    :header-rows: 1
 
    * - view
-     - release 2.0
+     - release 2.2
    * - ``lowick_lb.v``
-     - 52,280 standard cells against 50,670, and 6,676 flops against
-       6,344. The restructured RTL has 6,628 registers, 284 more than
-       release 1.1, and the 576 spare cells include 48 flops that are not
-       scan flops.
+     - 53,083 standard cells against 52,280, and 6,681 flops against
+       6,676. The mended RTL has 6,633 registers, five more than release
+       2.0, and the 576 spare cells include 48 flops that are not scan
+       flops.
    * - ``lowick_lb.lef``
-     - the same size, layers and pin shapes, compared pin by pin with
-       release 1.1's abstract. The obstructions follow the new wires.
+     - the same size (201.798 x 134.730 um), the same 2,196 signal pins
+       on M4, M5 and M6, and ``VDD`` and ``VSS`` on M9. It was not
+       compared pin by pin with release 2.0's abstract. The obstructions
+       follow the new wires.
    * - ``lowick_lb_slow.lib``, ``lowick_lb_fast.lib``
-     - the same 2,196 pins, arcs and clocks, timed at a ``core_clk``
-       period of 1,000 ps. Area 13,521.8 um2 against 13,355.8 (cells and
-       SRAM views, not the die).
+     - the same 2,196 pins and clocks, timed at a ``core_clk`` period of
+       1,000 ps, and the same 28 pins without an arc. Area 13,634.8 um2
+       against 13,521.8 (cells and SRAM views, not the die).
    * - hand-off SDCs
-     - the same lines with new numbers: the 1,000 ps period, the port
-       budgets of release 2.0 (see Port budgets), the bound of 1,000 ps
-       on crossings and resets, and the clock latency of the new tree
+     - the same lines, period, port budgets and bound of 1,000 ps on
+       crossings and resets as release 2.0, with the clock latency of the
+       new tree in the numbers. The comment on the scan ports now names
+       the edge budget that each chain takes, and the values are
+       unchanged.
    * - ``lowick_lb.spef``, ``lowick_lb.gds``
      - a new layout on every layer, with the same outline, pins, macros
        and power grid
    * - ``lowick_lb_cells.txt``
-     - 8,861 LVT, 36,259 RVT and 7,160 SLVT cells in the final database
-       (13.70% SLVT against 1.53% in release 1.1), no off-list cell, and
-       no ECO row
+     - 11,330 LVT, 35,476 RVT and 6,277 SLVT cells in the final database
+       (11.82% SLVT against 13.70% in release 2.0), no off-list cell, and
+       a row for the post-route ECO stage, which changed nothing
    * - ``lowick_lb_spare_cells.tsv``
-     - new in release 2.0
+     - the same 576 cells, masters and group centres as in release 2.0,
+       all ``FIXED``
 
-In release 2.0 the layout flow offers SLVT cells to setup repair alone.
-Each setup repair runs a first pass without them and a second pass that
-may use them. The synthesized netlist holds SLVT cells too, and 184 of
-them are left after placement. The cell report gives the share after every
-stage, against the cap of 25%.
+Since release 2.0 the layout flow offers SLVT cells to setup repair
+alone. Each setup repair runs a first pass without them and a second pass
+that may use them. The synthesized netlist holds SLVT cells too, and 455
+of them are left after placement. The cell report gives the share after
+every stage, against the cap of 25%.
 
-.. list-table:: SLVT share of the standard cells, run ``signoff-9``
+.. list-table:: SLVT share of the standard cells, run ``signoff-11``
    :header-rows: 1
 
    * - stage
      - SLVT cells
      - share
    * - placement
-     - 184
-     - 0.38%
+     - 455
+     - 0.92%
    * - clock tree, with setup repair
-     - 7,164
-     - 14.34%
+     - 6,734
+     - 13.35%
    * - global route, with setup repair
-     - 7,160
-     - 13.70%
+     - 6,277
+     - 11.82%
    * - detailed route, post-route ECO and final
-     - 7,160
-     - 13.70%
+     - 6,277
+     - 11.82%
 
 The timing views are timed with the hand-off SPEF and the flow's copy of
 the functional SDC, which leaves ``scan_en`` free so that the scan ports
@@ -226,8 +231,8 @@ number. A comment in it gives the clock latency that the numbers assume,
 from the clock port to the register nearest the mean arrival. That latency
 is added to input delays and taken off output delays, with the late
 arrival for setup and the early one for hold on inputs, and the reverse on
-outputs. In ``signoff-9`` the ``core_clk`` latency is 208.8 ps early and
-242.5 ps late at SS, and 120.0 ps and 140.7 ps at FF. The committed SDCs
+outputs. In ``signoff-11`` the ``core_clk`` latency is 209.3 ps early and
+247.0 ps late at SS, and 123.5 ps and 143.5 ps at FF. The committed SDCs
 stay the source, and ``make handoff`` writes the hand-off copies again
 whenever the source or the database changes.
 
@@ -235,7 +240,7 @@ The SPEF is not the router's own extraction. On the layout of run
 ``full-6`` the router's extraction gave about 7% more net capacitance than
 the sign-off command's, which put setup at SS 12 to 17 ps below the
 sign-off figures. OpenROAD's extractor reads a DEF of the final database,
-with the platform's extraction rules and via resistance. For ``signoff-9``
+with the platform's extraction rules and via resistance. For ``signoff-11``
 its SPEF equals the sign-off command's SS SPEF line for line, apart from
 the date. Since release 2.0 the flow also times its routed stages on a SPEF
 written this way, so its report no longer reads the router's extraction.
@@ -255,7 +260,7 @@ slack checks on the same build. ``make handoff`` does not run this check,
 so you run it after the views are written. ``make handoff-check-cases``
 shows it failing on changed port delays and on a poor timing view.
 
-.. list-table:: Hand-off check, run ``signoff-9``, worst slack in ps
+.. list-table:: Hand-off check, run ``signoff-11``, worst slack in ps
    :header-rows: 1
 
    * - mode
@@ -266,43 +271,43 @@ shows it failing on changed port delays and on a poor timing view.
    * - functional
      - SS
      - setup
-     - +36.5
-     - +33.9
+     - +28.0
+     - +28.3
    * - functional
      - SS
      - hold
-     - +37.5
-     - +35.0
+     - +36.2
+     - +36.2
    * - functional
      - FF
      - setup
-     - +193.1
-     - +193.6
+     - +193.0
+     - +192.3
    * - functional
      - FF
      - hold
-     - +10.3
-     - +10.8
+     - +12.2
+     - +12.2
    * - shift
      - SS
      - setup
-     - +285.9
-     - +286.0
+     - +273.1
+     - +273.2
    * - shift
      - FF
      - setup
-     - +665.2
-     - +665.2
+     - +651.9
+     - +652.0
 
-The check passed on the views of ``signoff-9``. Hold in the shift mode
+The check passed on the views of ``signoff-11``. Hold in the shift mode
 reads as in the functional mode at both corners. Every worst slack of the
-views equals the database's and is within 2.7 ps of sign-off, every
+views equals the database's and is within 0.8 ps of sign-off, every
 input's slack is within 1 ps of the database's, and outputs read up to
-27.7 ps more pessimistic at SS and 20.1 ps at FF, never more optimistic.
+24.0 ps more pessimistic at SS and 6.8 ps at FF, never more optimistic.
 Both timing views have the abstract's 2,196 pins and both clocks. The 28
 pins without an arc are inputs that the block never reads. The hand-off
-GDS and the GDS that ``signoff-9`` checked have the same SHA-256
-(``c7b67600...d85567b0``).
+GDS and the GDS that ``signoff-11`` checked have the same SHA-256
+(``2adb1ecf...0e884516``).
 
 Corners and extraction
 ----------------------
@@ -334,38 +339,38 @@ single set of RC rules, so the routed wires are extracted once and every
 corner is timed on the same parasitics. The sign-off command extracts
 again with the same rules for each of its corners.
 
-.. list-table:: Slack, run ``signoff-9``
+.. list-table:: Slack, run ``signoff-11``
    :header-rows: 1
 
    * - check
      - flow report
      - sign-off command
    * - setup, functional mode, SS
-     - +33.8 ps
-     - +33.9 ps
+     - +27.5 ps
+     - +28.3 ps
    * - setup, functional mode, FF
-     - +192.4 ps
-     - +193.6 ps
+     - +193.7 ps
+     - +192.3 ps
    * - setup, shift mode, SS
      -
-     - +286.0 ps
+     - +273.2 ps
    * - setup, shift mode, FF
      -
-     - +665.2 ps
+     - +652.0 ps
    * - hold, FF, both modes
-     - +11.9 ps
-     - +10.8 ps
+     - +12.2 ps
+     - +12.2 ps
    * - hold, SS, both modes
-     - +38.1 ps
-     - +35.0 ps
+     - +36.2 ps
+     - +36.2 ps
 
 The flow reports its own timing with its copy of the functional SDC, on
 the final database and the open extractor's SPEF. The sign-off command
 times each mode with its committed SDC. The worst setup path at SS runs
-from the input ``ret_kind[5]`` into the fill unit
-(``u_fill.ring_ahead[7][0]``). The worst setup path of the shift mode is
-the register port's crossing from ``u_regport.address[3]`` to
-``u_ctrl.core_rdata[17]`` under the bound of 1,000 ps.
+from the input ``ret_valid[0]`` into the fill unit
+(``u_fill.slot_ahead[7][3]``) in both. The worst setup path of the shift
+mode is the register port's crossing from ``u_regport.address[0]`` to
+``u_ctrl.core_rdata[10]`` under the bound of 1,000 ps.
 
 Clocks
 ------
@@ -375,7 +380,7 @@ over every ``core_clk`` flop and the 24 SRAM clock pins. ``reg_clk`` enters
 under the metadata block and clocks only the register port's request side
 and its reset synchronizer. The two clocks are asynchronous.
 
-.. list-table:: Clock pins, run ``signoff-9``
+.. list-table:: Clock pins, run ``signoff-11``
    :header-rows: 1
 
    * - port
@@ -391,11 +396,12 @@ and its reset synchronizer. The two clocks are asynchronous.
 The core spine must balance the block's registers with decode and the
 predictor, so it needs the block's insertion delay at each corner. The
 table gives the late arrival of the rising edge from the ``core_clk`` pin
-at 6,629 flops (the 6,581 scan flops of ``core_clk`` and the 48 spare
-flops) and 24 SRAM clock pins, with the 5% derate. The limits of 350 ps
-insertion delay and 80 ps skew apply at SS.
+at every ``core_clk`` flop and the 24 SRAM clock pins, with the 5% derate.
+In ``signoff-11`` these are 6,634 flops (the 6,586 scan flops of
+``core_clk`` and the 48 spare flops), and in ``signoff-9`` they were
+6,629. The limits of 350 ps insertion delay and 80 ps skew apply at SS.
 
-.. list-table:: ``core_clk`` insertion delay, run ``signoff-9``
+.. list-table:: ``core_clk`` insertion delay, runs ``signoff-11`` and ``signoff-9``
    :header-rows: 1
 
    * - corner
@@ -403,12 +409,12 @@ insertion delay and 80 ps skew apply at SS.
      - mean
      - latest sink
      - skew
-   * - SS
-     - 217.8 ps
-     - 246.0 ps
-     - 258.4 ps
-     - 40.6 ps
-   * - FF
+   * - SS, ``signoff-11``
+     - 215.1 ps
+     - 246.7 ps
+     - 263.6 ps
+     - 48.6 ps
+   * - FF, ``signoff-9`` (release 2.0)
      - 123.2 ps
      - 141.0 ps
      - 150.3 ps
@@ -416,17 +422,20 @@ insertion delay and 80 ps skew apply at SS.
 
 Both rows come from the clock check on the routed database with the
 extracted wires read back. The SS row is ``make clock-check`` of
-``signoff-9``, which passed. The FF row is the same check's script on the
-same database, with the FF libraries in place of the SS ones. The check
+``signoff-11``, which passed. The FF row is the same check's script on
+the database of ``signoff-9``, with the FF libraries in place of the SS
+ones, and no FF figure of ``signoff-11`` is recorded yet. The check
 extracts with the router's extraction, not with the open extractor. Before
 commit ``9ea639f`` the check did not read the extracted wires back, and
 figures for runs before it were about 90 ps low.
 
-The earliest sink at both corners is the clock pin of a tag array, and
-the SRAM clock pins alone average 240.5 ps at SS and 138.0 ps at FF. The
-47 ``reg_clk`` flops see 72.3 to 75.2 ps at SS and 41.5 to 43.8 ps at FF.
+In ``signoff-11`` the earliest sink at SS is the clock pin of a tag
+array (``u_storage.g_tag[1]``), and the SRAM clock pins alone average
+237.9 ps at SS. In ``signoff-9`` the earliest sink was a tag array at
+both corners, the SRAM clock pins averaged 138.0 ps at FF, and the 47
+``reg_clk`` flops saw 72.3 to 75.2 ps at SS and 41.5 to 43.8 ps at FF.
 The port budgets count from the sign-off command's mean ``core_clk``
-arrival, which is 225.7 ps at SS and 130.4 ps at FF in ``signoff-9``.
+arrival, which is 228.2 ps at SS and 133.5 ps at FF in ``signoff-11``.
 
 Port budgets
 ------------
@@ -500,13 +509,15 @@ Pins
 
 The pins are those of release 1.0 and 1.1. Every pin of the final DEF of
 ``signoff-9`` has the name, layer and place that it had in ``full-8``,
-compared pin by pin. Signal pins sit on the four die edges, grouped by the
-unit that they serve. West and east pins take M4 and M6 in turn, because
+compared pin by pin. The final DEF of ``signoff-11`` was not compared pin
+by pin, and its pins have the counts, layers and spans of the table below.
+Signal pins sit on the four die edges, grouped by the unit that they
+serve. West and east pins take M4 and M6 in turn, because
 the 1,377 west pins do not fit on M4 alone. North and south pins are on
 M5. Positions are measured along the edge from the die's lower left
 corner.
 
-.. list-table:: Signal pins, run ``signoff-9``
+.. list-table:: Signal pins, run ``signoff-11``
    :header-rows: 1
    :widths: 10 42 10 12 26
 
@@ -553,7 +564,7 @@ Power
 grid must connect to them on M9. The block has no other supply pins. The
 straps are those of release 1.1.
 
-.. list-table:: Supply pins, run ``signoff-9``
+.. list-table:: Supply pins, run ``signoff-11``
    :header-rows: 1
 
    * - net
@@ -577,32 +588,33 @@ workload at 1 GHz (2,164 ns at TT), with each ``fakeram7_128x64`` at
 2.36 mW and each ``fakeram_32x46`` at 1.18 mW (51.9 mW for the macros), as
 the specification states. The block was fed at its M9 pins.
 
-.. list-table:: Static IR drop, run ``signoff-9``
+.. list-table:: Static IR drop, run ``signoff-11``
    :header-rows: 1
 
    * - figure
      - value
      - limit
    * - block power on the workload
-     - 137.03 mW
+     - 137.09 mW
      -
    * - drop on ``VDD``
-     - 1.75% (12.2 mV)
+     - 1.74% (12.2 mV)
      - 3%
    * - drop on ``VSS``
      - 1.36% (9.5 mV)
      - 3%
 
 Both worst drops lie at a tag array (``u_storage.g_tag[3]``). Note that
-``signoff-9`` counts 120.33 mW for the macros, the 51.92 mW above and
-68.41 mW that the timer gives the macros' Liberty views, so the block
+``signoff-11`` counts 120.39 mW for the macros, the 51.92 mW above and
+68.47 mW that the timer gives the macros' Liberty views, so the block
 power is likely on the high side. The 3% limit is for the block alone. The
 drop in the core's grid, down to the M9 pins, adds to it.
 
 Spare cells
 -----------
 
-Release 2.0 carries 48 spare groups of 12 cells, 576 instances in all, so
+Since release 2.0 the block carries 48 spare groups of 12 cells, 576
+instances in all, so
 that a later fix can be made by changing metal only. Every group holds the
 same RVT cells, named ``spare_<group>_<role>`` with a two-digit group
 number. A tie cell of the group drives every input, and every output is
@@ -659,7 +671,7 @@ The fill unit and control get more groups than an even spread would
 give them, and the last region, the whole core, fills the gaps that the
 others leave.
 
-.. list-table:: Spare groups by region, run ``signoff-9``
+.. list-table:: Spare groups by region, run ``signoff-11``
    :header-rows: 1
    :widths: 16 10 12 36 26
 
@@ -690,14 +702,14 @@ others leave.
      - the whole core
      - 13.1 to 161.0 um
 
-The groups take 58.8 um2, 0.23% of the core. In ``signoff-9`` all 576
+The groups take 58.8 um2, 0.23% of the core. In ``signoff-11`` all 576
 spare cells kept the places that the floorplan gave them through every
 stage and in the hand-off DEF, and all are ``FIXED``.
 
 ``lowick_lb_spare_cells.tsv`` in the hand-off folder lists every spare
 cell with its group, master, placement status, the lower left corner of
 the cell in um from the die origin, and its orientation. It begins as
-follows in ``signoff-9``:
+follows in ``signoff-11``:
 
 .. code-block:: text
 
@@ -725,9 +737,9 @@ it holds an odd number of flops.
 Release 1.1's ECO had added its 40 flops to chain 7, which held 816 flops.
 In release 2.0 the chains are balanced again, and ``make chain-budget``
 counts them on the synthesized netlist before the floorplan. In
-``signoff-9`` it counted the same lengths that the stitch then gave.
+``signoff-11`` it counted the same lengths that the stitch then gave.
 
-.. list-table:: Scan chains, run ``signoff-9``
+.. list-table:: Scan chains, run ``signoff-11``
    :header-rows: 1
 
    * - chains
@@ -739,12 +751,12 @@ counts them on the synthesized netlist before the floorplan. In
      - ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to
        ``scan_out[6]``
      - ``core_clk``
-     - 823 each
-     - inverted
+     - 824 each
+     - not inverted
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``core_clk``
-     - 820
+     - 818
      - not inverted
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
@@ -754,10 +766,11 @@ counts them on the synthesized netlist before the floorplan. In
 
 In shift mode, you run both clocks at 100 MHz with ``scan_en`` high. The
 clock gates pass the clock while ``scan_en`` is high. No chain ends on
-the first stage of a synchronizer. In ``signoff-9`` the scan shift
-simulation (``make scan-shift``) passed through all nine chains, with the
-6,628 scan flops at their reported places and the 53 clock gates passing
-the clock in every shift cycle.
+the first stage of a synchronizer. In ``signoff-9`` (release 2.0) the
+scan shift simulation (``make scan-shift``) passed through all nine
+chains, with the 6,628 scan flops at their reported places and the 53
+clock gates passing the clock in every shift cycle. No scan shift result
+of ``signoff-11`` and its 6,633 scan flops is recorded yet.
 
 Resets and the register port
 ----------------------------
@@ -811,32 +824,33 @@ predictor gave. Lines never hold a direct jump.
 Not checked, or estimated
 -------------------------
 
-* ``signoff-9`` ran the whole sign-off command, which passed with 28
-  checks. Six did not apply: the kit has no antenna rules, so antennas
-  were not checked, and the run wrote its figures to the record without
-  comparing them. Frozen views, rebuilt views, hardened levels and listed
-  faults do not occur in this block.
+* ``signoff-9`` (release 2.0) ran the whole sign-off command, which
+  passed with 28 checks. Six did not apply: the kit has no antenna rules,
+  so antennas were not checked, and the run wrote its figures to the
+  record without comparing them. Frozen views, rebuilt views, hardened
+  levels and listed faults do not occur in this block.
 * The SRAM macros have a typical view only. Their timing at SS and FF is
   the typical view with a 10% derate, not a characterized corner, so
   slack on paths through the SRAMs, the power and the IR drop are
   estimates.
-* The testbench runs the mismatch and random tests with a ``core_clk``
-  period of 1.176 ns in ``signoff-9``, because their fixed sequences count
-  cycles at the 850 MHz clock ratio. Its other ten runs use 1.0 ns.
+* The testbench runs all twelve of its runs with a ``core_clk`` period
+  of 1.0 ns in ``signoff-11``. In ``signoff-9`` the mismatch and random
+  tests ran at 1.176 ns, because their fixed sequences counted cycles at
+  the 850 MHz clock ratio.
 * The kit has no sign-off DRC deck. The sign-off command runs the flow's
   KLayout deck on a sample of 10 um windows, and allows the markers that
-  stock blocks show. In ``signoff-9`` it checked 59 of the die's 294
-  windows and set aside 51,304 markers in 16 such rules. The whole die
-  was not checked.
+  stock blocks show. In ``signoff-9`` (release 2.0) it checked 59 of the
+  die's 294 windows and set aside 51,304 markers in 16 such rules. The
+  whole die was not checked.
 * The static IR drop is fed at the M9 pins as ideal sources. Dynamic drop
   and current density were not checked.
 * The kit has one set of RC rules, so no RC corner was analysed.
 * The insertion delays and the ``reg_clk`` arrivals are measurements
-  made on the routed database of ``signoff-9``, with the router's
-  extraction, not figures of the sign-off command. Only the SS row of
-  ``core_clk`` is judged by ``make clock-check``. The FF row and the
-  ``reg_clk`` arrivals were read from sessions of the same check's script
-  outside ``make signoff``.
+  made on a routed database with the router's extraction, not figures of
+  the sign-off command. Only the SS row of ``core_clk`` is judged by
+  ``make clock-check``, and it is that of ``signoff-11``. The FF row and
+  the ``reg_clk`` arrivals were read on ``signoff-9`` from sessions of the
+  same check's script outside ``make signoff``.
 * The sign-off command does not compare the hand-off views with the
   block. ``make handoff-check`` is their only check.
 * The timing views' area is the sum of the cells and the SRAM views, not
