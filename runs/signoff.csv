@@ -3,20 +3,20 @@ lowick_lb,bench_cycles,2164
 lowick_lb,bench_first_packet_cycles,6
 lowick_lb,bench_line_slots,16
 lowick_lb,bench_loop_uops_per_cycle,8
-lowick_lb,cell_area_um2,6394.82
+lowick_lb,cell_area_um2,6507.87
 lowick_lb,core_area_um2,25471.4
 lowick_lb,die_area_um2,27188.2
-lowick_lb,excepted_endpoints,976
+lowick_lb,excepted_endpoints,980
 lowick_lb,exceptions,14
-lowick_lb,hold_slack_ns,0.010786
+lowick_lb,hold_slack_ns,0.012245
 lowick_lb,loop_uops_per_slot,0.5
 lowick_lb,max_delays_ns,1
 lowick_lb,period_ns,1
-lowick_lb,power_mw,137.026
-lowick_lb,setup_slack_ns,0.03388
-lowick_lb,synth_cells,39053
-lowick_lb,timed_endpoints,31330
-lowick_lb,wire_length_um,598443
+lowick_lb,power_mw,137.09
+lowick_lb,setup_slack_ns,0.028294
+lowick_lb,synth_cells,39467
+lowick_lb,timed_endpoints,31350
+lowick_lb,wire_length_um,608712
 lowick_lb_eco1,bench_cycles,2122
 lowick_lb_eco1,bench_first_packet_cycles,6
 lowick_lb_eco1,bench_line_slots,16
