@@ -53,6 +53,11 @@ eco2-1      2.1      ECO GDS        -509.3     -109,705  +12.4      --        0 
 eco2-2      2.1      ECO GDS        -270.6     -33,625   +12.4      --        0    --          release_2_1.rst
 eco2-3      2.1      ECO GDS        -228.8     -22,263   +12.4      --        0    --          release_2_1.rst
 eco2-4      2.1      ECO GDS        -242.5     -26,281   +12.5      --        0    --          release_2_1.rst
+base-2.2    2.1      GDS            +29.5      0         -15.0      --        --   --          release_2_2.rst
+base-2.2b   2.1      GDS            +30.3      0         +9.9       3         0    --          release_2_2.rst
+mend-1      mend     GDS            +40.1      0         +12.2      31        0    6,600       release_2_2.rst
+mend-2      2.2      GDS            +27.5      0         +12.2      23        0    6,505       release_2_2.rst
+signoff-11  2.2      sign-off       +28.3 so   0         +12.2 so   23        0    6,508       release_2_2.rst
 ==========  =======  =============  =========  ========  =========  ========  ===  ==========  ===========================
 
 The timing of ``grt-stock`` is that of its clock tree stage. The netlists
@@ -129,3 +134,14 @@ the others with new cells by the all-layer method. ``eco2-1`` to
 ``eco2-3`` carry the group rest and the armed-line rule while the lookup
 runs, and ``eco2-4`` adds the rule for a stopped block. Area is left out
 for them, because the ECO adds at most 48 cells.
+
+The runs from ``base-2.2`` on are release 2.2's new layout ("Release
+2.2"). ``base-2.2`` and ``base-2.2b`` carry release 2.1's RTL synthesized
+again (``2.1``), ``base-2.2b`` with hold repair free to buffer the port
+nets. ``mend-1`` carries the six mends at 16 slots of commit ``b9ded25``
+(``mend``), and ``mend-2`` the RTL of release 2.2, which adds the two
+12-slot mends of commit ``67894c8``. ``signoff-11`` is ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout of commit ``47063f1`` with an
+empty build folder, and its ``make final`` gave the same final DEF as
+``mend-2``. Its ``runs/signoff.csv`` rows (``lowick_lb``) replace those of
+``signoff-9``.
