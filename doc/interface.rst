@@ -480,9 +480,10 @@ any other edge. The redirect, miss or lookup start takes effect from the
 group sampled at the next edge (*R+1* or *T+2*) on. A redirect or miss
 drops the line that the group leaves unfinished, and the fill unit seeks
 the new start PC from that next group, so a line at that PC never starts
-in the group sampled at *R* or *T+1*. A miss of the armed start PC whose
-group finishes the armed line is ignored like any miss of that PC, and
-the stopped fill unit then waits unarmed for the PC again.
+in the group sampled at *R* or *T+1*. Whether the fill unit takes a miss
+is decided from its state before that group, so a miss of the armed start
+PC is ignored also when that group ends the armed state, and the stopped
+fill unit then waits unarmed for the PC again.
 
 When invalidate-all stops dropping retire groups (see Mismatch counts
 and invalidation), the fill unit is armed again if fill is enabled. From
@@ -766,7 +767,8 @@ timing of a miss. These lookups count as misses, and the fill unit latches
 their PCs as after any miss, so the front end always learns where to
 fetch. With fill disabled, retire groups are
 dropped. A write that changes an enable takes effect from the next
-lookup edge.
+lookup edge, and a fill unit that is enabled again builds from the retire
+group sampled at the edge after it.
 
 Resets and the register port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
