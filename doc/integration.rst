@@ -401,7 +401,7 @@ In ``signoff-11`` these are 6,634 flops (the 6,586 scan flops of
 ``core_clk`` and the 48 spare flops), and in ``signoff-9`` they were
 6,629. The limits of 350 ps insertion delay and 80 ps skew apply at SS.
 
-.. list-table:: ``core_clk`` insertion delay, runs ``signoff-11`` and ``signoff-9``
+.. list-table:: ``core_clk`` insertion delay, run ``signoff-11``
    :header-rows: 1
 
    * - corner
@@ -409,33 +409,31 @@ In ``signoff-11`` these are 6,634 flops (the 6,586 scan flops of
      - mean
      - latest sink
      - skew
-   * - SS, ``signoff-11``
+   * - SS
      - 215.1 ps
      - 246.7 ps
      - 263.6 ps
      - 48.6 ps
-   * - FF, ``signoff-9`` (release 2.0)
-     - 123.2 ps
-     - 141.0 ps
-     - 150.3 ps
-     - 27.0 ps
+   * - FF
+     - 125.6 ps
+     - 143.2 ps
+     - 152.9 ps
+     - 27.3 ps
 
 Both rows come from the clock check on the routed database with the
 extracted wires read back. The SS row is ``make clock-check`` of
 ``signoff-11``, which passed. The FF row is the same check's script on
-the database of ``signoff-9``, with the FF libraries in place of the SS
-ones, and no FF figure of ``signoff-11`` is recorded yet. The check
-extracts with the router's extraction, not with the open extractor. Before
-commit ``9ea639f`` the check did not read the extracted wires back, and
-figures for runs before it were about 90 ps low.
+that database with the FF libraries in place of the SS ones (commands in
+the run record of release 2.2, section Clock arrivals). The check
+extracts with the router's extraction, not with the open extractor.
 
-In ``signoff-11`` the earliest sink at SS is the clock pin of a tag
-array (``u_storage.g_tag[1]``), and the SRAM clock pins alone average
-237.9 ps at SS. In ``signoff-9`` the earliest sink was a tag array at
-both corners, the SRAM clock pins averaged 138.0 ps at FF, and the 47
-``reg_clk`` flops saw 72.3 to 75.2 ps at SS and 41.5 to 43.8 ps at FF.
-The port budgets count from the sign-off command's mean ``core_clk``
-arrival, which is 228.2 ps at SS and 133.5 ps at FF in ``signoff-11``.
+The earliest sink at both corners is the clock pin of a tag array
+(``u_storage.g_tag[1]``), and the SRAM clock pins alone average 237.9 ps
+at SS and 136.8 ps at FF. The port budgets count from the sign-off
+command's mean ``core_clk`` arrival, which is 228.2 ps at SS and 133.5 ps
+at FF in ``signoff-11``. Its mean ``reg_clk`` arrival is 77.4 ps at SS and
+44.0 ps at FF. The spread of the ``reg_clk`` arrivals was not measured on
+release 2.2.
 
 Port budgets
 ------------
@@ -844,12 +842,12 @@ Not checked, or estimated
 * The static IR drop is fed at the M9 pins as ideal sources. Dynamic drop
   and current density were not checked.
 * The kit has one set of RC rules, so no RC corner was analysed.
-* The insertion delays and the ``reg_clk`` arrivals are measurements
-  made on a routed database with the router's extraction, not figures of
-  the sign-off command. Only the SS row of ``core_clk`` is judged by
-  ``make clock-check``, and it is that of ``signoff-11``. The FF row and
-  the ``reg_clk`` arrivals were read on ``signoff-9`` from sessions of the
-  same check's script outside ``make signoff``.
+* The insertion delays are measurements made on a routed database with
+  the router's extraction, not figures of the sign-off command. Only the
+  SS row is judged by ``make clock-check``. The FF row was read on
+  ``signoff-11``'s database by the same check's script outside ``make
+  signoff``. The mean ``reg_clk`` arrivals are the sign-off command's,
+  and their spread was not measured.
 * The sign-off command does not compare the hand-off views with the
   block. ``make handoff-check`` is their only check.
 * The timing views' area is the sum of the cells and the SRAM views, not

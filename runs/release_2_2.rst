@@ -243,6 +243,35 @@ them within 0.8 ps of the sign-off slack::
   handoff_check: PASS
 
 
+Clock arrivals
+--------------
+
+The FF row of ``core_clk`` was read after the release on ``signoff-11``'s
+build, with the clock check's script and a copy of the flow's settings
+whose slow libraries are the FF ones (the script's report still says
+"slow corner")::
+
+  sed -e '/^SLOW_LIB_FILES:/d' -e 's/^FAST_LIB_FILES:/SLOW_LIB_FILES:/' \
+    build/flow/settings.txt > settings_ff.txt
+  python3 scripts/clock_check.py --exe <place-and-route tool> \
+    --sdc build/flow/lowick_lb_flow.sdc --settings settings_ff.txt \
+    --db <flow results>/6_final.odb --extract --work core_ff
+
+  sinks     count      min     mean      max   spread
+  flops      6634    131.0    143.2    152.9     22.0
+  macros       24    125.6    136.8    145.7     20.1
+  all        6658    125.6    143.2    152.9     27.3
+  earliest u_storage.g_tag[1].u_tag.u_ram/clk 125.6
+  skew 27.3 ps (limit 80)
+  clock_check: PASS
+
+The same script with ``--clock reg_clk --macros 0`` stops at the first
+SRAM clock pin, which ``reg_clk`` does not reach (``no rising reg_clk
+arrival``), so the ``reg_clk`` spread was not measured. The sign-off
+command's mean ``reg_clk`` arrival in ``signoff-11`` is 77.4 ps at SS and
+44.0 ps at FF.
+
+
 Not run or not met
 ------------------
 
@@ -256,7 +285,8 @@ Not run or not met
 * ``make unit-proofs`` against release 1.1 fails for the control unit and
   the fill unit's bounded run, whose function the mends change. Lookup
   and path are still proved. The proofs were not reworked.
-* The FF insertion delay and the ``reg_clk`` arrivals were not measured.
+* The spread of the ``reg_clk`` arrivals was not measured (see Clock
+  arrivals).
 * The four-state simulator ran the new testbench cases when they were
   written, but not every bench run on release 2.2. ``make bench-probes``
   runs in CI, not in ``make signoff``.

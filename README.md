@@ -61,7 +61,7 @@ Release 1.1 met the same targets at 850 MHz in run `signoff-eco1`, with
 | 1.1 | `cba9945` | `signoff-eco1` (`runs/release_1_1.rst`) | register 8 `drops` as an ECO on 1.0's layout; fill unit fuzz with fixed seeds; the model's cancelled write and exact lookup edge; `read_fill` proved equivalent on its unit | R10; `chain_hit` undecided; 645 fuzz seeds where the fill unit and the model differ; setup at SS +6.1 ps |
 | 2.0 | `eaaf2a6` | `signoff-9`, `release-2.0` (`runs/release_2_0.rst`) | 1 GHz: the fill unit's enable sources and line start cone, the counters, the lookup, path and storage paths restructured with every port event at its cycle; SLVT for setup repair alone; spare cells; routed timing with the hand-off extraction; the release 1.1 patches folded in | R10 (18 tracks over); the bench's two ratio-bound runs at 1.176 ns; 645 fuzz seeds; a new mutant survivor that only the fill unit fuzz catches; the fill unit unproved against 1.1 |
 | 2.1 (not signed off) | `0506b2b` for the layout | `signoff-eco2` (`runs/release_2_1.rst`) | the group rest and restart rules in the specification, model and fill unit; the armed state of an ended line; the fuzz and lockstep check per release; every bench run at 1.0 ns; `chain_hit` proved by its block | setup at SS -241.7 ps; the carried-line fault (R21-1) and its bench case; the split-lend drop (R21-4); R10 |
-| 2.2 | `47063f1` | `signoff-11` (`runs/release_2_2.rst`) | the six port-level faults of release 2.1: the owed invalidate-all acknowledge after a register reset, instruction starts through the reset walk, the retire group at a redirect, miss or takeover edge, the carried line (R21-1), purge until the handshake ends, the line after a split line (R21-4); setup met again with the fill unit synthesized anew; hold repair at the ports | R10 (23 tracks over); the end place and free buffer mutant survivors, which rule (a) excuses; the unit proofs against 1.1 not reworked; the FF insertion delay not measured |
+| 2.2 | `47063f1` | `signoff-11` (`runs/release_2_2.rst`) | the six port-level faults of release 2.1: the owed invalidate-all acknowledge after a register reset, instruction starts through the reset walk, the retire group at a redirect, miss or takeover edge, the carried line (R21-1), purge until the handshake ends, the line after a split line (R21-4); setup met again with the fill unit synthesized anew; hold repair at the ports | R10 (23 tracks over); the end place and free buffer mutant survivors, which rule (a) excuses; the unit proofs against 1.1 not reworked; the `reg_clk` arrival spread not measured |
 
 A release is its commit. Release 2.2 rebuilds from `47063f1` with `make
 final THREADS=8` and an empty build folder, to a final DEF whose checksum
@@ -164,8 +164,8 @@ Still open, each listed in `signoff/pending` where it has a key:
   finishing group. The block takes neither the latched PC nor the waiting
   line's in every case, so "Lowick-LB interface", section Fill, says that
   it is not specified.
-* The FF insertion delay and the `reg_clk` arrivals were not measured on
-  release 2.2's layout. `doc/integration.rst` gives release 2.0's.
+* The spread of the `reg_clk` arrivals was not measured on release 2.2's
+  layout; `doc/integration.rst` gives the sign-off command's mean arrival.
 * Utilization at placement (53.9%), the SLVT share, power, the hold cells
   at the input ports and the statistics counters' free-running increment
   registers (V2) wait for an area and power release.
